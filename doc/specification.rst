@@ -1,0 +1,273 @@
+Oarfish-SNT specification
+=========================
+
+Oarfish-SNT tracks 24G SAS speed negotiation and link training for one quad of a 16-lane retimer. Each of
+the four lanes passes 20-bit words from its A side (west) to its B side (east) and back, one word a cycle in
+each direction with no stalls, at 22.5 Gb/s or 12 Gb/s. Beside that path every receive direction detects OOB
+signals, times the speed-negotiation windows, aligns and decodes the line, finds TRAIN_Tx patterns and mirrors
+their coefficient requests to the far side's transmitter. Events go to eight logs in SRAM at the top, which
+you read over AXI4-Lite. Ports, registers and formats are in :doc:`interface`.
+
+The quad is built on ASAP7 in two levels: the lane partition ``snt_lane``, hardened once and placed four
+times as ``u_lane0`` to ``u_lane3``, and the top ``snt_quad`` with the shared logic, the eight
+``fakeram_256x64`` SRAMs and the clock root.
+
+Clocks and time
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - 22.5G
+     - 12G
+   * - ``core_clk``
+     - glitch-free mux of ``pll22_clk`` and ``pll12_clk`` at the top
+     - 0.888889 ns
+     - 1.666667 ns
+   * - ``cfg_clk``
+     - core_clk divided by 2
+     - 1.777778 ns
+     - 3.333334 ns
+   * - ``rclk_a``, ``rclk_b``
+     - PHY recovered clock through each side's glitch-free mux
+     - 0.8867 ns
+     - 1.6626 ns
+   * - ``scan_clk``
+     - pin, shift mode only
+     - 10 ns
+     - 10 ns
+
+A SAS link partner may transmit centre-spread SSC of ±2,300 ppm on top of its ±100 ppm, so a recovered clock
+can run up to 2,400 ppm fast or slow against core_clk. The recovered-clock periods above are the nominal
+period less 2,400 ppm. The elastic buffer is sized for 2,500 ppm.
+
+The core mux selects pll22_clk while the asynchronous pin ``rate_sel`` is 1. It reports the leg that it
+actually passes as ``rate_22g``, a core_clk signal that every lane receives. At reset the mux starts on the
+leg that ``rate_sel`` selects. A switch disables the running leg, waits for that through a synchronizer in
+the new clock, and enables the new leg, so the output has a dead time but no short pulse.
+
+Time is counted in ticks of 1/9 ns. A core cycle is 8 ticks at 22.5G and 15 ticks at 12G, and every timer
+adds the tick count of the rate given by ``rate_22g``. Timers therefore keep their units through a rate
+step, and lose only the dead time of the mux switch, at most 12 ns (108 ticks) per switch.
+
+Recovered-clock muxes
+~~~~~~~~~~~~~~~~~~~~~
+
+Each side's receive logic runs on the output of that side's glitch-free mux, which passes core_clk until the
+side's ``cdr_lock`` rises and the recovered clock after it. Each leg is an ICG on its own clock, the legs are
+combined by an OR gate after the ICGs, and a plain test mux after that selects core_clk when ``test_mode`` is
+1. The recovered leg has a force-low AND gate after its ICG, driven by reset, ``test_mode`` and a watchdog.
+
+- Switching to the recovered clock: the core leg's enable is cleared, and once it is off the select crosses
+  into the rclk domain, which sets the recovered enable. ``on_rclk`` rises when the rclk domain has
+  acknowledged.
+- Switching back when ``cdr_lock`` falls: the rclk domain clears its enable, and the core leg is enabled when
+  that has been acknowledged.
+- A recovered clock that stops, high or low, cannot acknowledge. The watchdog fires after 8 core cycles with
+  no recovered edge, forces the recovered leg low at once and withdraws the select. The core leg starts two
+  core cycles after the force, when the output is already low.
+- The force is held, whatever ``cdr_lock`` does, until a flop clocked by the recovered clock has captured the
+  cleared enable on a rising edge. One full low phase has then latched 0 into the ICG, so removing the force
+  cannot pass a partial pulse. The recovered clock is selected again only through a new handover.
+- After reset the force stays on in the same way. With no recovered clock at power-up the force simply stays
+  and the core leg runs.
+- The enable and handshake flops clear asynchronously on reset and are not in scan chains. No output pulse,
+  high or low, is shorter than 45% of the faster clock's period (400 ps at 22.5G).
+
+Every switch of a side's mux re-centres that side's elastic buffer (see below).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+   * - ``core_rst_n``
+     - the core_clk domain of the top and of every lane, the lanes' receive domains, and the clock muxes
+   * - ``cfg_rst_n``
+     - the cfg_clk domain alone (AXI slave and the bridge's cfg side), and the cfg_clk divider
+   * - ``side_a_rst``, ``side_b_rst``
+     - that side's receive domain, both ends of the elastic buffer that it writes, and its status receivers
+
+Each domain has its own reset synchronizer (asynchronous assertion, release after two flops of its own
+clock). The lanes synchronize locally. Every register other than the synchronizers and the clock muxes'
+enable flops resets synchronously. No port accepts a transfer while the logic behind it is in reset.
+
+A cfg reset leaves every control register as it was, because the control registers exist only in the
+core_clk domain. The divider is cleared by the cfg reset released synchronously to core_clk, so cfg_clk stops
+while that reset is active and restarts with a full first pulse.
+
+Pass-through path
+-----------------
+
+The table follows one word from side A to side B. B to A is the mirror image.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - clock
+     - stage
+   * - 0
+     - rclk_a
+     - west input register of ``a_rx_word``
+   * - 1
+     - rclk_a
+     - aligned word (bit offset from the comma or block lock)
+   * - 2
+     - rclk_a
+     - buffer write
+   * - 3 + occupancy
+     - core_clk
+     - buffer read register
+   * - 4 + occupancy
+     - core_clk
+     - compensation (insert or delete)
+   * - 5 + occupancy
+     - core_clk
+     - east output register ``b_tx_word``
+
+*Occupancy* is the number of words stored in the buffer when the word is written, counted by the writer,
+not the count that the read side sees. The read side sees the write pointer two to three core cycles late
+through a Gray-coded register and a two-flop synchronizer, so its own count (the level) runs 2 below the
+stored occupancy.
+
+Alignment at 12G
+~~~~~~~~~~~~~~~~
+
+The receiver searches the 39-bit window of the previous and current word for the comma (bits ``abcdefg`` of
+0011111 or 1100000) at each of 20 bit offsets. The offset is the one that puts the comma's character into
+bits 9:0 of the aligned word. Alignment is gained after four commas in a row at the same offset, and lost
+after four commas in a row at another offset, when the search starts again. While it is lost the buffer still
+passes the words at the last offset.
+
+Block lock at 22.5G
+~~~~~~~~~~~~~~~~~~~
+
+A candidate position is a bit offset (0 to 19) and a word phase (0 to 14), 300 in all. A codeword is good
+when both block headers are ``01`` or ``10``. While hunting, a bad codeword slips the candidate by one bit.
+Lock is gained after 32 good codewords in a row and lost after 4 bad codewords in a row, when hunting starts
+again from the next bit. Only the idle codeword is used to compensate, and the lock marks its words.
+
+Elastic buffer and compensation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 32 words with two tag bits each: the first and the last word of a deletable unit. A
+deletable unit is a deletable dword (two words) at 12G and an idle codeword (15 words) at 22.5G, and it is
+marked only while alignment or block lock holds. The read side inserts a unit by reading the unit that it has
+just read once more, and deletes a unit by stepping over it when the whole unit is in the buffer at the head.
+Units are never split, so the far receiver keeps its framing.
+
+.. list-table:: Levels, as the read side counts
+   :header-rows: 1
+
+   * - rate
+     - insert when the level is below
+     - delete when the level is above
+     - stored occupancy held
+   * - 12G
+     - 2
+     - 5
+     - 4 to 8 words
+   * - 22.5G
+     - 2
+     - 17
+     - 4 to 21 words
+
+At 2,500 ppm the buffer gains or loses one word every 400 words. At 12G a 4-to-8-word window therefore
+needs a deletable dword at least every 416 dwords, which is a condition on the link partner. At 22.5G the only
+unit that keeps the codeword framing without decoding is a whole idle codeword, and an idle codeword at least
+every 400 codewords is needed. A step of 15 words cannot be held in a window of 4 to 8 words, so at 22.5G the
+occupancy spans 4 to 21 words and a word can take up to 5 + 21 = 26 cycles against the 6 + 8 = 14 of the
+latency target. That conflict between the latency and framing requirements is kept as a listed miss: the
+design keeps the framing.
+
+If the level leaves 1 to 30 (units too rare), the read side re-centres.
+
+Re-centring: after a reset of either end or a switch of the writing side's clock mux, the read side holds
+``b_tx_idle`` at 1 and ``b_tx_word`` at 0 until the write side is out of reset and writing, then restarts six
+words behind the write pointer, ignoring the pointer synchronizer while either end is in reset.
+
+``b_tx_idle`` is 1 while side A is not passed: side A's mux does not pass the recovered clock, side A is in
+reset, the buffer is re-centring, or ``a_rx_idle`` (synchronized to core_clk) is 1.
+
+Monitor path
+------------
+
+The monitor taps the aligned words and never delays the pass-through.
+
+At 12G ``decoder_8b10b`` decodes both characters of each aligned word with running disparity.
+At 22.5G ``fec_decoder`` decodes RS(30,26) at one word (two symbols) a cycle, one codeword every 15 cycles,
+correcting up to two symbol errors, with at most one GF(2^10) multiply in any cycle of its key-equation loop.
+A codeword with more errors is counted as uncorrectable, unless it lies within two symbols of another
+codeword, which a bounded-distance decoder then returns. The ``gearbox`` gathers the corrected words into
+150-bit halves of the codeword, so that each 130-bit block is available whole. Uncorrectable codewords are
+not passed to the TRAIN_Tx detector. The corrected and uncorrectable counts appear in ``FEC_A`` and
+``FEC_B``.
+
+``train_detect`` finds TRAIN_Tx dwords (12G) or blocks (22.5G). A request R is detected after four TRAIN_Tx
+patterns with the same R and no pattern with another R between them. A pattern whose ``~R`` does not match is
+ignored. When a detected R differs from the side's current request, the current request becomes R, and an
+event of code 5 is raised.
+
+``status_sync`` carries the receive domain's status (``align_lock``, the current request, the FEC counts)
+into core_clk as a toggle-qualified word: the source holds the word and flips a toggle, and the destination
+takes the word when the synchronized toggle changes and returns an acknowledge toggle. A change reaches the
+core side within 12 core cycles. The word bus is bounded by a maximum delay of one core period.
+
+``coef_mirror`` drives ``b_tx_coef`` with side A's current request while ``mirror_en`` is 1, and with 0
+otherwise.
+
+OOB detector
+~~~~~~~~~~~~
+
+``oob_detect`` runs on core_clk from ``a_rx_idle``, synchronized. It measures each burst (``rx_idle`` low)
+and each idle gap in ticks. A burst is valid from 450 to 1440 ticks (50 to 160 ns). A gap after a valid burst
+is classified: shorter than ``oob_idle_min`` is invalid, up to ``oob_idle_t1`` is COMWAKE, up to
+``oob_idle_t2`` COMINIT, up to ``oob_idle_max`` COMSAS, and longer ends the signal. Four gaps of one class in
+a row, each between valid bursts, classify the signal: the last class is updated and an event of code 1 is
+raised. Any invalid burst or gap, or a gap of another class, restarts the count. A signal is reported once,
+and the detector re-arms after a gap longer than ``oob_idle_max``.
+
+Speed-negotiation window timers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sn_timers`` of a side starts when that side's OOB detector classifies COMSAS. Window 0 begins with the
+RCDT phase (``rcdt_limit`` ticks), followed by the SNTT phase (``sntt_limit`` ticks). The window is locked if
+``align_lock`` is 1 when ``snlt_limit`` ticks of the SNTT phase have passed. At the end of the SNTT phase an
+event of code 2 is raised. A locked window ends the negotiation (state done). Otherwise the next window
+starts, up to window 15, after which the state returns to idle. A COMINIT classification returns the state to
+idle at any time. Each phase ends between its limit and its limit plus two core periods plus the dead time of
+any core mux switch during it.
+
+Event queues
+~~~~~~~~~~~~
+
+Each receive direction has a queue of ``EVQ_DEPTH`` 64-bit entries on core_clk, drained over the north edge
+by valid and ready. The event sources of a side (OOB, window, CDR lock, alignment, request) each hold one
+pending event, and the lowest code is queued first, one a cycle. An event that finds the queue full is
+dropped and counted. ``EVQ_DEPTH`` is 8.
+
+Top
+---
+
+``axi_slave`` (cfg_clk) decodes the AXI4-Lite transactions, one at a time, and serves ``ID`` and the
+captured high word itself. Every other access crosses to core_clk through ``cfg_core_bridge``, which is timed
+as a related 2:1 pair: the core side launches and captures only in the core cycle that ``cfg_phase`` marks.
+``cfg_phase`` is a core_clk toggle flop beside the bridge, reset with the divider, so it is 1 in the core
+cycle that ends with a rising cfg_clk edge.
+
+``lane_regs`` (core_clk) holds the control registers of each lane, the only copy, and collects the lanes'
+status words. ``timestamp`` counts ticks and feeds the lanes through two register stages each.
+``event_arbiter`` drains each lane direction's queue into its own ``sram_log``, one event a cycle while the
+log is enabled, and shares each SRAM's single port with AXI reads as :doc:`interface` states. A log is a
+circular buffer of 256 entries, with a write pointer, a count that saturates at 256 and a lost-entry count.
+
+Floorplan
+---------
+
+See :doc:`floorplan`.
