@@ -1,0 +1,14 @@
+// Clock AND gate
+module clock_and (
+  input  logic clk,
+  input  logic enable,
+  output logic gated_clk
+);
+
+  AND2x2_ASAP7_75t_R u_and (
+    .A (clk),
+    .B (enable),
+    .Y (gated_clk)
+  );
+
+endmodule
