@@ -223,7 +223,9 @@ x^10 + x^3 + 1, generator roots a^0 to a^3), 15 words each. Word k of a codeword
 [20k+19:20k]. Symbol j is codeword bits [10j+9:10j], and the codeword polynomial is the sum of s_j x^(29-j),
 so symbol 0 is sent first and has the highest degree. Symbols 0 to 25 carry two 130-bit blocks (block 0 in
 codeword bits 129:0, block 1 in bits 259:130) and symbols 26 to 29 are the parity. A block has a 2-bit header
-in its bits 1:0 (``01`` data, ``10`` control) and a 128-bit payload in bits 129:2, byte 0 in payload bits 7:0.
+in its bits 1:0 and a 128-bit payload in bits 129:2, byte 0 in payload bits 7:0. Headers are written as the
+value of bits 1:0: a data block has bit 0 = 1 and bit 1 = 0 (``01``), a control block bit 0 = 0 and bit 1 = 1
+(``10``). The idle codeword's parity symbols 26 to 29 are 31, 122, 660 and 753.
 
 .. list-table:: Special dwords and blocks
    :header-rows: 1

@@ -44,13 +44,16 @@ can run up to 2,400 ppm fast or slow against core_clk. The recovered-clock perio
 period less 2,400 ppm. The elastic buffer is sized for 2,500 ppm.
 
 The core mux selects pll22_clk while the asynchronous pin ``rate_sel`` is 1. It reports the leg that it
-actually passes as ``rate_22g``, a core_clk signal that every lane receives. At reset the mux starts on the
-leg that ``rate_sel`` selects. A switch disables the running leg, waits for that through a synchronizer in
-the new clock, and enables the new leg, so the output has a dead time but no short pulse.
+actually passes as ``rate_22g``, a core_clk signal that every lane receives. During and after reset the mux
+runs on pll22_clk, so the core_clk domain has a clock while it resets, and it follows ``rate_sel`` once the
+reset is released. A switch disables the running leg, waits for that through a synchronizer in the new
+clock, and enables the new leg, so the output has a dead time but no short pulse. ``rate_22g`` reaches the
+core_clk domain through a synchronizer, two core cycles after the leg changes.
 
 Time is counted in ticks of 1/9 ns. A core cycle is 8 ticks at 22.5G and 15 ticks at 12G, and every timer
 adds the tick count of the rate given by ``rate_22g``. Timers therefore keep their units through a rate
-step, and lose only the dead time of the mux switch, at most 12 ns (108 ticks) per switch.
+step. They lose the dead time of the mux switch and the two cycles by which ``rate_22g`` lags the clock,
+at most 12 ns (108 ticks) per switch.
 
 Recovered-clock muxes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -66,15 +69,21 @@ combined by an OR gate after the ICGs, and a plain test mux after that selects c
 - Switching back when ``cdr_lock`` falls: the rclk domain clears its enable, and the core leg is enabled when
   that has been acknowledged.
 - A recovered clock that stops, high or low, cannot acknowledge. The watchdog fires after 8 core cycles with
-  no recovered edge, forces the recovered leg low at once and withdraws the select. The core leg starts two
-  core cycles after the force, when the output is already low.
+  no recovered edge (it watches a toggle that changes every second recovered edge, so it also serves while
+  the recovered clock runs faster than core_clk during a rate step) and withdraws the select. The force is
+  taken first by a second clock gate, which closes only while the leg is low, and two core cycles later by
+  the AND gate, which ends a clock stopped high. The core leg starts after that, when the output is already
+  low.
 - The force is held, whatever ``cdr_lock`` does, until a flop clocked by the recovered clock has captured the
   cleared enable on a rising edge. One full low phase has then latched 0 into the ICG, so removing the force
   cannot pass a partial pulse. The recovered clock is selected again only through a new handover.
 - After reset the force stays on in the same way. With no recovered clock at power-up the force simply stays
   and the core leg runs.
 - The enable and handshake flops clear asynchronously on reset and are not in scan chains. No output pulse,
-  high or low, is shorter than 45% of the faster clock's period (400 ps at 22.5G).
+  high or low, is shorter than 45% of the faster clock's period (400 ps at 22.5G) in any switch, stop or
+  restart. The one exception is the assertion of ``core_rst_n`` while a side runs on its recovered clock:
+  the force then acts at once and can cut the pulse in progress, while that side's domain is entering its
+  own reset, which clears whatever the short pulse left.
 
 Every switch of a side's mux re-centres that side's elastic buffer (see below).
 
@@ -131,7 +140,8 @@ The table follows one word from side A to side B. B to A is the mirror image.
      - core_clk
      - east output register ``b_tx_word``
 
-*Occupancy* is the number of words stored in the buffer when the word is written, counted by the writer,
+A word's cycle 0 is the input register that receives its last bit, because the aligned word combines the
+current and previous input words. *Occupancy* is the number of words stored in the buffer when the word is written, counted by the writer,
 not the count that the read side sees. The read side sees the write pointer two to three core cycles late
 through a Gray-coded register and a two-flop synchronizer, so its own count (the level) runs 2 below the
 stored occupancy.
@@ -205,7 +215,7 @@ At 22.5G ``fec_decoder`` decodes RS(30,26) at one word (two symbols) a cycle, on
 correcting up to two symbol errors, with at most one GF(2^10) multiply in any cycle of its key-equation loop.
 A codeword with more errors is counted as uncorrectable, unless it lies within two symbols of another
 codeword, which a bounded-distance decoder then returns. The ``gearbox`` gathers the corrected words into
-150-bit halves of the codeword, so that each 130-bit block is available whole. Uncorrectable codewords are
+the codeword's two 130-bit blocks, each with its codeword's failed flag. Uncorrectable codewords are
 not passed to the TRAIN_Tx detector. The corrected and uncorrectable counts appear in ``FEC_A`` and
 ``FEC_B``.
 
@@ -217,7 +227,7 @@ event of code 5 is raised.
 ``status_sync`` carries the receive domain's status (``align_lock``, the current request, the FEC counts)
 into core_clk as a toggle-qualified word: the source holds the word and flips a toggle, and the destination
 takes the word when the synchronized toggle changes and returns an acknowledge toggle. A change reaches the
-core side within 12 core cycles. The word bus is bounded by a maximum delay of one core period.
+core side within 16 core cycles. The word bus is bounded by a maximum delay of one core period.
 
 ``coef_mirror`` drives ``b_tx_coef`` with side A's current request while ``mirror_en`` is 1, and with 0
 otherwise.

@@ -1,0 +1,244 @@
+// Status crossing unit bench
+
+`timescale 1ns / 1ps
+
+module status_sync_tb;
+
+  localparam int WIDTH = 41;
+  localparam int BOUND_CYCLES = 12;
+
+  logic             src_clk;
+  logic             src_rst_n;
+  logic [WIDTH-1:0] src_word;
+  logic             dst_clk;
+  logic             dst_rst_n;
+  logic [WIDTH-1:0] dst_word;
+  logic             dst_update;
+
+  status_sync #(.WIDTH(WIDTH)) dut (
+    .src_clk    (src_clk),
+    .src_rst_n  (src_rst_n),
+    .src_word   (src_word),
+    .dst_clk    (dst_clk),
+    .dst_rst_n  (dst_rst_n),
+    .dst_word   (dst_word),
+    .dst_update (dst_update)
+  );
+
+  real src_half;
+  real dst_half;
+  real bound_ns;
+  real settle_from;
+  real held_changed;
+  real worst_latency;
+  bit  settled;
+  int  errors;
+  int  captures;
+  int  converged;
+  int  resets;
+  bit  running;
+  bit  finished;
+
+  initial begin
+    src_clk = 1'b0;
+    forever #(src_half) src_clk = ~src_clk;
+  end
+
+  initial begin
+    dst_clk = 1'b0;
+    forever #(dst_half) dst_clk = ~dst_clk;
+  end
+
+  task automatic fail(string what);
+    errors++;
+    if (errors <= 10) begin
+      $display("  FAIL at %0t: %s", $time, what);
+    end
+  endtask
+
+  // Note the source edge at which the held word last moved
+  logic [WIDTH-1:0] held_seen;
+
+  initial begin
+    forever begin
+      @(posedge src_clk);
+      #0.001;
+      if (dut.held_word !== held_seen) begin
+        held_seen = dut.held_word;
+        held_changed = $realtime - 0.001;
+      end
+    end
+  end
+
+  // Change the source word in bursts and quiet stretches
+  always @(negedge src_clk) begin
+    if (running && $urandom_range(0, 99) < 6) begin
+      src_word <= {9'($urandom), 32'($urandom)};
+      settle_from = $realtime;
+    end
+  end
+
+  // Check every destination cycle, against the resets as the clocks sampled them
+  logic [WIDTH-1:0] dst_last;
+  logic             src_reset_sampled;
+  logic             dst_reset_sampled;
+
+  always @(posedge src_clk) begin
+    if (src_rst_n && !src_reset_sampled) begin
+      settle_from = $realtime;
+    end
+    src_reset_sampled <= src_rst_n;
+  end
+
+  always @(posedge dst_clk) begin
+    if (dst_rst_n && !dst_reset_sampled) begin
+      settle_from = $realtime;
+    end
+    dst_reset_sampled <= dst_rst_n;
+  end
+
+  always @(negedge dst_clk) begin
+    if (!dst_reset_sampled) begin
+      if (dst_word !== '0 || dst_update !== 1'b0) begin
+        fail("destination not cleared in reset");
+      end
+    end else begin
+
+      // a capture takes a held word that has been still for a whole cycle
+      if (dst_update) begin
+        captures++;
+        if ($realtime - dst_half - held_changed < 2.0 * dst_half) begin
+          fail($sformatf("held word moved %.3f ns before the capture", $realtime - dst_half - held_changed));
+        end
+      end else if (dst_word !== dst_last) begin
+        fail("destination word changed without an update");
+      end
+
+      // the source word arrives within the bound
+      if (src_reset_sampled && dst_word === src_word && !settled) begin
+        settled = 1'b1;
+        converged++;
+        if ($realtime - settle_from > worst_latency) begin
+          worst_latency = $realtime - settle_from;
+        end
+      end else if (dst_word !== src_word) begin
+        settled = 1'b0;
+      end
+      if (src_reset_sampled && dst_word !== src_word && $realtime - settle_from > bound_ns) begin
+        fail($sformatf("word %h not shown %.1f ns after it settled", src_word, $realtime - settle_from));
+        settle_from = $realtime;
+      end
+    end
+    dst_last = dst_word;
+  end
+
+  // Reset one side or both, with either release first
+  task automatic reset_sides(bit source_side, bit destination_side);
+    int source_cycles;
+    int destination_cycles;
+    source_cycles = $urandom_range(1, 6);
+    destination_cycles = $urandom_range(1, 6);
+    resets++;
+    fork
+      if (source_side) begin
+        @(negedge src_clk);
+        src_rst_n <= 1'b0;
+        repeat (source_cycles) @(negedge src_clk);
+        src_rst_n <= 1'b1;
+      end
+      if (destination_side) begin
+        @(negedge dst_clk);
+        dst_rst_n <= 1'b0;
+        repeat (destination_cycles) @(negedge dst_clk);
+        dst_rst_n <= 1'b1;
+      end
+    join
+  endtask
+
+  // Reset the source a few cycles after it sends, while the destination may still be
+  // sampling the request toggle that the reset withdraws
+  task automatic reset_after_send(int steps);
+    int delay;
+    for (int step = 0; step < steps; step++) begin
+      #($urandom_range(5, 40) * 1.0);
+      @(posedge src_clk iff dut.send);
+      delay = $urandom_range(0, 2);
+      repeat (delay) @(posedge src_clk);
+      @(negedge src_clk);
+      src_rst_n <= 1'b0;
+      repeat ($urandom_range(1, 2)) @(negedge src_clk);
+      src_rst_n <= 1'b1;
+      resets++;
+    end
+  endtask
+
+  task automatic run_phase(real source_period, real destination_period, int steps);
+    src_half = source_period / 2.0;
+    dst_half = destination_period / 2.0;
+    bound_ns = BOUND_CYCLES * ((source_period > destination_period) ? source_period : destination_period);
+    worst_latency = 0.0;
+    settle_from = $realtime;
+    captures = 0;
+    converged = 0;
+    resets = 0;
+    for (int step = 0; step < steps; step++) begin
+      #($urandom_range(5, 80) * 1.0);
+      case ($urandom_range(0, 3))
+        0: reset_sides(1'b1, 1'b0);
+        1: reset_sides(1'b0, 1'b1);
+        2: reset_sides(1'b1, 1'b1);
+        default: ;
+      endcase
+    end
+    reset_after_send(steps);
+    #100;
+    $display("  %0d captures, %0d settled words, %0d resets, worst %.1f ns (%.1f destination cycles)",
+             captures, converged, resets, worst_latency, worst_latency / destination_period);
+    if (captures < 100 || converged < 50) begin
+      fail("too few transfers");
+    end
+  endtask
+
+  initial begin
+    errors = 0;
+    running = 1'b0;
+    settled = 1'b0;
+    held_changed = 0.0;
+    settle_from = 0.0;
+    src_half = 0.44335;
+    dst_half = 0.444444;
+    bound_ns = 100.0;
+    src_word = '0;
+    dst_last = '0;
+    src_rst_n = 1'b0;
+    dst_rst_n = 1'b0;
+    #20;
+    src_rst_n <= 1'b1;
+    dst_rst_n <= 1'b1;
+    running = 1'b1;
+
+    $display("recovered clock 2,400 ppm fast");
+    run_phase(0.8867, 0.888889, 300);
+    $display("recovered clock 2,400 ppm slow");
+    run_phase(0.891022, 0.888889, 300);
+    $display("source at 22.5G, destination at 12G");
+    run_phase(0.888889, 1.666667, 200);
+    $display("source at 12G, destination at 22.5G");
+    run_phase(1.6626, 0.888889, 200);
+
+    finished = 1'b1;
+    $finish;
+  end
+
+  // Print the verdict after the simulator's own $finish line. A run that ends any
+  // other way fails.
+  final begin
+    if (finished && errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+  end
+
+endmodule
