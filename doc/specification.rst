@@ -180,27 +180,33 @@ Units are never split, so the far receiver keeps its framing.
      - delete when the level is above
      - stored occupancy held
    * - 12G
-     - 2
-     - 5
+     - 3
+     - 4
      - 4 to 8 words
    * - 22.5G
-     - 2
+     - 3
      - 17
      - 4 to 21 words
 
-At 2,500 ppm the buffer gains or loses one word every 400 words. At 12G a 4-to-8-word window therefore
-needs a deletable dword at least every 416 dwords, which is a condition on the link partner. At 22.5G the only
-unit that keeps the codeword framing without decoding is a whole idle codeword, and an idle codeword at least
-every 400 codewords is needed. A step of 15 words cannot be held in a window of 4 to 8 words, so at 22.5G the
+At 2,500 ppm the buffer gains or loses one word every 400 words, so a deletable dword every 400 dwords just
+keeps pace on average. The read side acts on a level that is two to three cycles old and only when a unit
+passes, so it needs units more often than that to hold its window: at 12G a deletable dword at least every
+200 dwords, and at 22.5G an idle codeword at least every 26 codewords. These densities are conditions on the
+link partner. With a deletable dword only every 416 dwords, the 12G occupancy was seen to reach 3 words
+under full SSC. At 22.5G the only unit that keeps the codeword framing without decoding is a whole idle
+codeword. A step of 15 words cannot be held in a window of 4 to 8 words, so at 22.5G the
 occupancy spans 4 to 21 words and a word can take up to 5 + 21 = 26 cycles against the 6 + 8 = 14 of the
 latency target. That conflict between the latency and framing requirements is kept as a listed miss: the
 design keeps the framing.
 
-If the level leaves 1 to 30 (units too rare), the read side re-centres.
+If the level leaves 1 to 27 (units too rare), or the seen write pointer steps by more than two words, the
+read side re-centres.
 
 Re-centring: after a reset of either end or a switch of the writing side's clock mux, the read side holds
-``b_tx_idle`` at 1 and ``b_tx_word`` at 0 until the write side is out of reset and writing, then restarts six
-words behind the write pointer, ignoring the pointer synchronizer while either end is in reset.
+``b_tx_idle`` at 1 and ``b_tx_word`` at 0 until the write side is out of reset and writing, then restarts
+three words behind the synchronized write pointer (six to seven words stored at the first read), once the
+seen write pointer has moved by single steps for six cycles. It ignores the pointer synchronizer while either
+end is in reset. ``b_tx_word`` is 0 whenever ``b_tx_idle`` is 1.
 
 ``b_tx_idle`` is 1 while side A is not passed: side A's mux does not pass the recovered clock, side A is in
 reset, the buffer is re-centring, or ``a_rx_idle`` (synchronized to core_clk) is 1.
@@ -239,14 +245,14 @@ OOB detector
 and each idle gap in ticks. A burst is valid from 450 to 1440 ticks (50 to 160 ns). A gap after a valid burst
 is classified: shorter than ``oob_idle_min`` is invalid, up to ``oob_idle_t1`` is COMWAKE, up to
 ``oob_idle_t2`` COMINIT, up to ``oob_idle_max`` COMSAS, and longer ends the signal. Four gaps of one class in
-a row, each between valid bursts, classify the signal: the last class is updated and an event of code 1 is
-raised. Any invalid burst or gap, or a gap of another class, restarts the count. A signal is reported once,
+a row, each between valid bursts, classify the signal at the end of the fifth valid burst: the last class is
+updated and an event of code 1 is raised. Any invalid burst or gap, or a gap of another class, restarts the count. A signal is reported once,
 and the detector re-arms after a gap longer than ``oob_idle_max``.
 
 Speed-negotiation window timers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sn_timers`` of a side starts when that side's OOB detector classifies COMSAS. Window 0 begins with the
+``sn_timers`` of a side starts window 0 whenever that side's OOB detector classifies COMSAS. Window 0 begins with the
 RCDT phase (``rcdt_limit`` ticks), followed by the SNTT phase (``sntt_limit`` ticks). The window is locked if
 ``align_lock`` is 1 when ``snlt_limit`` ticks of the SNTT phase have passed. At the end of the SNTT phase an
 event of code 2 is raised. A locked window ends the negotiation (state done). Otherwise the next window
@@ -260,7 +266,9 @@ Event queues
 Each receive direction has a queue of ``EVQ_DEPTH`` 64-bit entries on core_clk, drained over the north edge
 by valid and ready. The event sources of a side (OOB, window, CDR lock, alignment, request) each hold one
 pending event, and the lowest code is queued first, one a cycle. An event that finds the queue full is
-dropped and counted. ``EVQ_DEPTH`` is 8.
+dropped and counted, and so is a pending event that a newer one of the same source replaces. The lane
+registers ``lane_ctrl``, ``rate_22g`` and ``timestamp`` at its input, so an event's timestamp trails the top's
+counter by three cycles. ``EVQ_DEPTH`` is 8.
 
 Top
 ---

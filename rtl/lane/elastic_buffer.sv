@@ -1,0 +1,225 @@
+// Elastic buffer
+
+module elastic_buffer (
+  input  logic        wr_clk,
+  input  logic        wr_rst_n,
+  input  logic        wr_valid,
+  input  logic [19:0] wr_word,
+  input  logic        wr_unit_first,
+  input  logic        wr_unit_last,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rate_22g,
+  input  logic        on_rclk,
+  input  logic        switch_busy,
+  output logic [19:0] rd_word,
+  output logic        rd_valid,
+  output logic [4:0]  level
+);
+
+  // Thresholds on the level, which runs two to three words below the stored occupancy.
+  // The delete thresholds exceed the unit length, so a unit found at the head by a
+  // delete has its last word in the buffer already.
+  localparam int DEPTH = 32;
+  localparam logic [4:0] INSERT_BELOW_12G = 5'd3;
+  localparam logic [4:0] DELETE_ABOVE_12G = 5'd4;
+  localparam logic [4:0] INSERT_BELOW_22G = 5'd3;
+  localparam logic [4:0] DELETE_ABOVE_22G = 5'd17;
+  localparam logic [4:0] RESTART_BEHIND = 5'd3;
+  localparam logic [4:0] LEVEL_LIMIT = 5'd27;
+  localparam logic [2:0] STEADY_STEPS = 3'd6;
+  localparam logic [4:0] UNIT_12G = 5'd2;
+  localparam logic [4:0] UNIT_22G = 5'd15;
+
+  // Write side
+
+  logic [DEPTH-1:0][19:0] words;
+  logic [DEPTH-1:0]       unit_first;
+  logic [DEPTH-1:0]       unit_last;
+  logic [4:0]             write_pointer;
+  logic [4:0]             write_next;
+  logic [4:0]             write_gray;
+
+  assign write_next = write_pointer + 5'd1;
+
+  // advance the pointer and its Gray copy
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (wr_valid) begin
+      write_pointer <= write_next;
+      write_gray    <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  // store the word and its tags
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid) begin
+      words[write_pointer]      <= wr_word;
+      unit_first[write_pointer] <= wr_unit_first;
+      unit_last[write_pointer]  <= wr_unit_last;
+    end
+  end
+
+  // Read side
+
+  logic [4:0] gray_seen;
+  logic [4:0] gray_binary;
+  logic [4:0] write_seen;
+  logic [4:0] write_seen_last;
+
+  // synchronize the Gray pointer
+  for (genvar i = 0; i < 5; i++) begin : g_pointer_sync
+    sync_bit #(.STAGES(2)) u_sync (
+      .clk (clk),
+      .d   (write_gray[i]),
+      .q   (gray_seen[i])
+    );
+  end
+
+  // register the pointer in binary
+  for (genvar i = 0; i < 5; i++) begin : g_pointer_binary
+    assign gray_binary[i] = ^gray_seen[4:i];
+  end
+
+  always_ff @(posedge clk) begin
+    write_seen      <= gray_binary;
+    write_seen_last <= write_seen;
+  end
+
+  logic       running;
+  logic [2:0] steady_steps;
+  logic       on_rclk_last;
+  logic [4:0] read_pointer;
+  logic [4:0] read_address;
+  logic [4:0] read_head;
+  logic [4:0] read_unit_end;
+  logic [4:0] level_now;
+  logic [4:0] write_step;
+  logic       switch_seen;
+  logic       restart;
+  logic       stop;
+
+  // pick the thresholds of the rate
+  logic [4:0] unit_length;
+  logic [4:0] insert_below;
+  logic [4:0] delete_above;
+
+  assign unit_length  = rate_22g ? UNIT_22G : UNIT_12G;
+  assign insert_below = rate_22g ? INSERT_BELOW_22G : INSERT_BELOW_12G;
+  assign delete_above = rate_22g ? DELETE_ABOVE_22G : DELETE_ABOVE_12G;
+
+  // Judge the level and the writer's step a cycle ahead of their use. A flag made
+  // before a pointer jump is one cycle old after it, so the cycle after a jump or
+  // a restart neither compensates nor leaves on the range check.
+  logic insert_wanted;
+  logic delete_wanted;
+  logic out_of_range;
+  logic single_step;
+  logic write_jump;
+  logic pointer_moved;
+
+  assign level_now  = write_seen - read_pointer;
+  assign write_step = write_seen - write_seen_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_wanted <= 1'b0;
+      delete_wanted <= 1'b0;
+      out_of_range  <= 1'b0;
+      single_step   <= 1'b0;
+      write_jump    <= 1'b0;
+    end else begin
+      insert_wanted <= level_now < insert_below;
+      delete_wanted <= level_now > delete_above;
+      out_of_range  <= (level_now == 5'd0) | (level_now > LEVEL_LIMIT);
+      single_step   <= write_step == 5'd1;
+      write_jump    <= write_step > 5'd2;
+    end
+  end
+
+  // Pick the compensation. The head (read_pointer + 1) and the end of a unit there
+  // (read_pointer + unit length) are kept in registers of their own, and every next
+  // value is formed beside the tag lookups, so one cycle holds only a tag mux and the
+  // choice.
+  logic       insert_unit;
+  logic       delete_unit;
+  logic [4:0] restart_pointer;
+
+  assign switch_seen     = switch_busy | (on_rclk != on_rclk_last);
+  assign restart         = !running & !switch_seen & single_step & (steady_steps == STEADY_STEPS);
+  assign stop            = running & (switch_seen | write_jump | (out_of_range & !pointer_moved));
+  assign insert_unit     = insert_wanted & !pointer_moved & unit_last[read_pointer];
+  assign delete_unit     = delete_wanted & !pointer_moved & unit_first[read_head] & unit_last[read_unit_end];
+  assign restart_pointer = write_seen - RESTART_BEHIND;
+
+  // Hold until the writer steps steadily, then restart behind it. The data mux
+  // reads through its own copy of the pointer, which keeps its load off the tag
+  // lookups.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running       <= 1'b0;
+      steady_steps  <= '0;
+      pointer_moved <= 1'b0;
+      read_pointer  <= '0;
+      read_address  <= '0;
+      read_head     <= 5'd1;
+      read_unit_end <= UNIT_12G;
+    end else if (restart) begin
+      running       <= 1'b1;
+      steady_steps  <= '0;
+      pointer_moved <= 1'b1;
+      read_pointer  <= restart_pointer;
+      read_address  <= restart_pointer;
+      read_head     <= restart_pointer + 5'd1;
+      read_unit_end <= restart_pointer + unit_length;
+    end else if (stop) begin
+      running       <= 1'b0;
+      pointer_moved <= 1'b0;
+    end else if (running & insert_unit) begin
+      pointer_moved <= 1'b1;
+      read_pointer  <= read_head - unit_length;
+      read_address  <= read_head - unit_length;
+      read_head     <= read_head - unit_length + 5'd1;
+      read_unit_end <= read_head;
+    end else if (running & delete_unit) begin
+      pointer_moved <= 1'b1;
+      read_pointer  <= read_head + unit_length;
+      read_address  <= read_head + unit_length;
+      read_head     <= read_head + unit_length + 5'd1;
+      read_unit_end <= read_head + unit_length + unit_length;
+    end else if (running) begin
+      pointer_moved <= 1'b0;
+      read_pointer  <= read_head;
+      read_address  <= read_head;
+      read_head     <= read_head + 5'd1;
+      read_unit_end <= read_head + unit_length;
+    end else if (switch_seen | !single_step) begin
+      steady_steps  <= '0;
+    end else if (steady_steps != STEADY_STEPS) begin
+      steady_steps  <= steady_steps + 3'd1;
+    end
+  end
+
+  // track the clock mux
+  always_ff @(posedge clk) begin
+    on_rclk_last <= on_rclk;
+  end
+
+  // read the head word
+  always_ff @(posedge clk) begin
+    rd_word <= words[read_address];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      level    <= '0;
+    end else begin
+      rd_valid <= running & !stop & on_rclk;
+      level    <= running ? level_now : 5'd0;
+    end
+  end
+
+endmodule
