@@ -1,0 +1,236 @@
+// Register bridge from cfg_clk to core_clk
+module cfg_core_bridge (
+  input  logic             cfg_clk,
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             divider_rst_n,
+  input  logic             cfg_request_open,
+  input  logic             cfg_request_valid,
+  input  logic             cfg_request_write,
+  input  logic [13:0]      cfg_request_address,
+  input  logic [31:0]      cfg_request_data,
+  input  logic [3:0]       cfg_request_strobe,
+  output logic             cfg_core_ready,
+  output logic             core_response_valid,
+  output logic             core_response_error,
+  output logic [63:0]      core_response_data,
+  output logic             access_quad,
+  output logic [3:0]       access_lane,
+  output logic [3:0]       access_log,
+  output logic             access_write,
+  output logic [7:0]       access_index,
+  output logic             access_entry,
+  output logic             access_side,
+  output logic [31:0]      access_data,
+  output logic [3:0]       access_strobe,
+  input  logic             quad_read_done,
+  input  logic [31:0]      quad_read_data,
+  input  logic [3:0]       lane_read_done,
+  input  logic [3:0][31:0] lane_read_data,
+  input  logic [3:0]       log_read_done,
+  input  logic [3:0][63:0] log_read_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    RESULT,
+    HOLD
+  } state_t;
+
+  state_t      state;
+  logic        cfg_phase;
+  logic        response_update;
+  logic        core_request_valid;
+  logic        core_request_blocked;
+  logic        core_request_write;
+  logic [13:0] core_request_address;
+  logic [31:0] core_request_data;
+  logic [3:0]  core_request_strobe;
+  logic        core_result_error;
+  logic [63:0] core_result_data;
+  logic        target_quad;
+  logic        target_lane;
+  logic        target_log_register;
+  logic        target_log_entry;
+  logic        result_done;
+  logic [63:0] result_data;
+
+  // Show the core reset to the cfg side
+  // The slave only uses it to refuse a new access at once. The core side answers for everything that it has
+  // been passed, so a late view here can refuse an access but never lose one.
+  sync_bit #(
+    .STAGES (2)
+  ) u_core_reset_sync (
+    .clk (cfg_clk),
+    .d   (core_rst_n),
+    .q   (cfg_core_ready)
+  );
+
+  // Mark the core cycle that ends on a rising cfg_clk edge
+  // Reset with the divider, so that it is 1 in the first cycle after the divider starts.
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      cfg_phase <= 1'b1;
+    end else begin
+      cfg_phase <= ~cfg_phase;
+    end
+  end
+
+  // Capture the request from cfg_clk
+  // Multicycle: u_axi_slave launches cfg_request_* on a rising cfg_clk edge, and these registers capture them
+  // only at the end of a cfg_phase cycle, two core periods later (slow to fast: setup 2, hold 1, at the end).
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      core_request_valid <= 1'b0;
+    end else if (cfg_phase) begin
+      core_request_valid <= cfg_request_valid;
+    end
+  end
+
+  // Block a transaction that either reset has overtaken
+  // Such a transaction gets an error and is never carried out. The block lifts only when the cfg side is seen
+  // between transactions, so it also covers one accepted but not yet passed on, and one frozen in the cfg_clk
+  // registers while cfg_clk stops for the cfg reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !divider_rst_n) begin
+      core_request_blocked <= 1'b1;
+    end else if (cfg_phase && !cfg_request_open) begin
+      core_request_blocked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (cfg_phase) begin
+      core_request_write <= cfg_request_write;
+      core_request_address <= cfg_request_address;
+      core_request_data <= cfg_request_data;
+      core_request_strobe <= cfg_request_strobe;
+    end
+  end
+
+  // Decode the target from the word address
+  always_comb begin
+    target_quad = core_request_address[13:2] == 12'd0;
+    target_lane = core_request_address[13:6] == 8'd1;
+    target_log_register = core_request_address[13:4] == 10'd8;
+    target_log_entry = core_request_address[13:12] == 2'b01;
+  end
+
+  // Sequence one access
+  // The handshake follows the cfg_clk domain's reset, so it runs on through a core reset and answers every
+  // request made during one, or overtaken by one before its result, with an error.
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      state <= IDLE;
+      access_quad <= 1'b0;
+      access_lane <= '0;
+      access_log <= '0;
+    end else begin
+      access_quad <= 1'b0;
+      access_lane <= '0;
+      access_log <= '0;
+      case (state)
+        IDLE: begin
+          if (core_request_valid && !core_request_blocked && core_rst_n) begin
+            access_quad <= target_quad;
+            access_lane <= target_lane ? 4'd1 << core_request_address[5:4] : 4'd0;
+            if (target_log_entry) begin
+              access_log <= 4'd1 << core_request_address[11:10];
+            end else if (target_log_register) begin
+              access_log <= 4'd1 << core_request_address[3:2];
+            end
+            state <= ACCESS;
+          end else if (core_request_valid) begin
+            state <= RESULT;
+          end
+        end
+        ACCESS: begin
+          if (result_done || core_request_blocked || !core_rst_n) begin
+            state <= RESULT;
+          end
+        end
+        RESULT: begin
+          if (response_update) begin
+            state <= HOLD;
+          end
+        end
+        HOLD: begin
+          if (response_update) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Format the index fields for the units
+  // Write, data and strobe go straight from the captured request, which stays put until the response.
+  assign access_write = core_request_write;
+  assign access_data = core_request_data;
+  assign access_strobe = core_request_strobe;
+
+  always_ff @(posedge core_clk) begin
+    if (state == IDLE) begin
+      access_entry <= target_log_entry;
+      if (target_log_entry) begin
+        access_index <= core_request_address[8:1];
+        access_side <= core_request_address[9];
+      end else begin
+        access_index <= core_request_address[7:0];
+        access_side <= core_request_address[1];
+      end
+    end
+  end
+
+  // Gather the unit results
+  // Only the addressed unit answers, and the others hold their data at zero.
+  always_comb begin
+    result_done = quad_read_done | (|lane_read_done) | (|log_read_done);
+    result_data = {32'd0, quad_read_data};
+    for (int unit = 0; unit < 4; unit++) begin
+      result_data = result_data | {32'd0, lane_read_data[unit]} | log_read_data[unit];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (state == IDLE) begin
+      core_result_error <= 1'b1;
+      core_result_data <= '0;
+    end else if (state == ACCESS && result_done && !core_request_blocked && core_rst_n) begin
+      core_result_error <= 1'b0;
+      core_result_data <= result_data;
+    end
+  end
+
+  // Time each response change one cycle ahead
+  // cfg_phase toggles, so a strobe set in a cycle without it falls in the next cfg_phase cycle.
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      response_update <= 1'b0;
+    end else begin
+      response_update <= !cfg_phase && (state == RESULT || (state == HOLD && !core_request_valid));
+    end
+  end
+
+  // Launch the response toward cfg_clk
+  // Multicycle: these registers change only at the end of a cfg_phase cycle, and u_axi_slave captures them on
+  // the next rising cfg_clk edge, two core periods later (fast to slow: setup 2, hold 1, at the start). The
+  // cfg reset may clear them at any edge, while cfg_clk is stopped and its registers are held in reset.
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      core_response_valid <= 1'b0;
+    end else if (response_update) begin
+      core_response_valid <= state == RESULT;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (response_update && state == RESULT) begin
+      core_response_error <= core_result_error | core_request_blocked | ~core_rst_n;
+      core_response_data <= core_result_data;
+    end
+  end
+
+endmodule
