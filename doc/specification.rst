@@ -267,8 +267,8 @@ Each receive direction has a queue of ``EVQ_DEPTH`` 64-bit entries on core_clk, 
 by valid and ready. The event sources of a side (OOB, window, CDR lock, alignment, request) each hold one
 pending event, and the lowest code is queued first, one a cycle. An event that finds the queue full is
 dropped and counted, and so is a pending event that a newer one of the same source replaces. The lane
-registers ``lane_ctrl``, ``rate_22g`` and ``timestamp`` at its input, so an event's timestamp trails the top's
-counter by three cycles. ``EVQ_DEPTH`` is 8.
+registers ``lane_ctrl``, ``rate_22g`` and ``timestamp`` at its input. The top feeds each lane's timestamp
+through one register of its own, so an event's timestamp trails the top's counter by two cycles. ``EVQ_DEPTH`` is 8.
 
 Top
 ---
@@ -280,7 +280,7 @@ as a related 2:1 pair: the core side launches and captures only in the core cycl
 cycle that ends with a rising cfg_clk edge.
 
 ``lane_regs`` (core_clk) holds the control registers of each lane, the only copy, and collects the lanes'
-status words. ``timestamp`` counts ticks and feeds the lanes through two register stages each.
+status words. ``timestamp`` counts ticks and feeds each lane through one register stage in that lane's band.
 ``event_arbiter`` drains each lane direction's queue into its own ``sram_log``, one event a cycle while the
 log is enabled, and shares each SRAM's single port with AXI reads as :doc:`interface` states. A log is a
 circular buffer of 256 entries, with a write pointer, a count that saturates at 256 and a lost-entry count.
