@@ -1,0 +1,166 @@
+# Oarfish-SNT build
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := help
+
+THREADS      ?= 8
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CLOCK_GATING ?= 0
+SLVT_MAX_PCT ?= 35
+CORNERS      := SS TT FF
+MODES        := func22 func12
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Slow-corner cell views, three thresholds
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+             $(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))))
+
+# Sources of each level, packages first
+PACKAGES  := $(sort $(wildcard rtl/*/*_pkg.sv))
+COMMON    := $(sort $(wildcard rtl/common/*.sv))
+lane_RTL  := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/lane/*.sv))) $(COMMON)
+quad_RTL  := $(PACKAGES) rtl/lane/snt_lane.sv $(filter-out $(PACKAGES),$(sort $(wildcard rtl/quad/*.sv))) $(COMMON)
+
+# What each level is built from
+lane_TOP  := snt_lane
+lane_BOX  :=
+quad_TOP  := snt_quad
+quad_BOX  := snt_lane
+lane_SYNTH_LIBS :=
+quad_SYNTH_LIBS := $(LIB_DIR)/fakeram_256x64.lib
+lane_MACRO_LEFS :=
+quad_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/lane/views/snt_lane.lef
+$(foreach corner,$(CORNERS),$(eval lane_MACRO_LIBS_$(corner) :=))
+$(foreach corner,$(CORNERS),$(eval quad_MACRO_LIBS_$(corner) := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/lane/views/snt_lane_$(corner).lib))
+
+include tools/tools.mk
+include tools/netsim.mk
+
+# Make the build folder where the link points, even where the link is dangling
+$(shell mkdir -p $$(readlink -m $(BUILD))/lane $$(readlink -m $(BUILD))/quad)
+
+help:
+	@echo "make lane-place | quad-place   synthesis through placement and its timing report"
+	@echo "make ci-place                  the lane through placement, with the floorplan checks"
+	@echo "make eqcheck-lane              the lane's placed netlist against its RTL"
+	@echo "make LEVEL-STAGE               one stage and what it needs: synth floorplan pins pdn"
+	@echo "                               scan_swap global_place scan_stitch timing check"
+	@echo "make lane-views                the lane's abstract and timing models for the quad"
+	@echo "make picture-LEVEL             a picture of the placed level"
+
+.PHONY: help FORCE lane-place quad-place ci-place eqcheck-lane
+FORCE:
+
+# Inputs of a stage, hashed by content
+# A hash file changes only when the content of what it lists changes, so a
+# stage is redone for a real change and never for a newer date alone.
+.SECONDEXPANSION:
+HASHED_SETTINGS = $(THREADS)
+%.hash: $$(HASHED) FORCE
+	@sha256sum $(HASHED) > $@.new
+	@echo "$(HASHED_SETTINGS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+
+# Everything one level's layout stages read
+define level_rules
+$(1)_B        := $(BUILD)/$(1)
+$(1)_SDC      := constraints/$(1)/flow.sdc
+$(1)_LAYOUT   := flow/common.tcl flow/settings/$(1).tcl $$(sort $$(wildcard constraints/$(1)/*.sdc)) \
+                 $$($(1)_MACRO_LEFS) $$(foreach corner,SS,$$($(1)_MACRO_LIBS_$$(corner)))
+$(1)_ENV      := LEVEL=$(1) BUILD_DIR=$$($(1)_B) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+                 NETLIST=$$($(1)_B)/synth.v FLOW_SDC=$$($(1)_SDC) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+                 $$(foreach corner,$(CORNERS),MACRO_LIBS_$$(corner)="$$($(1)_MACRO_LIBS_$$(corner))")
+
+# Synthesis
+$$($(1)_B)/synth.hash: HASHED = tools/synth.tcl $$($(1)_RTL) $$($(1)_SDC) $$(sort $$(wildcard constraints/$(1)/*.sdc))
+$$($(1)_B)/synth.hash: HASHED_SETTINGS = $$($(1)_TOP) $$($(1)_BOX) $(CLOCK_GATING) $(SLVT_MAX_PCT) $$($(1)_SYNTH_LIBS)
+$$($(1)_B)/synth.v: $$($(1)_B)/synth.hash
+	@echo "synthesis: $(1)"
+	SYNTH_TOP=$$($(1)_TOP) SYNTH_OUT=$$($(1)_B) SYNTH_SDC=$$($(1)_SDC) SYNTH_BLACKBOX="$$($(1)_BOX)" \
+	  SYNTH_FILES="$$($(1)_RTL)" SYNTH_MACRO_LIBS="$$($(1)_SYNTH_LIBS)" CLOCK_GATING=$(CLOCK_GATING) \
+	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  $$(SYNTH_RUN) 2>&1 | tee $$($(1)_B)/synth.log
+
+# Layout stages, each from the database of the one before
+$$($(1)_B)/1_floorplan.hash: HASHED = $$($(1)_B)/synth.v flow/floorplan.tcl flow/outline_$(1).tcl $$($(1)_LAYOUT)
+$$($(1)_B)/2_pins.hash:      HASHED = $$($(1)_B)/1_floorplan.odb flow/pins.tcl flow/$(1).pins $$($(1)_LAYOUT)
+$$($(1)_B)/3_pdn.hash:       HASHED = $$($(1)_B)/2_pins.odb flow/pdn.tcl flow/macro_grid_$(1).tcl $$($(1)_LAYOUT)
+$$($(1)_B)/4_scan_swap.hash: HASHED = $$($(1)_B)/3_pdn.odb flow/scan_swap.tcl $$($(1)_LAYOUT)
+$$($(1)_B)/5_place.hash:     HASHED = $$($(1)_B)/4_scan_swap.odb flow/place.tcl $$($(1)_LAYOUT)
+$$($(1)_B)/6_stitch.hash:    HASHED = $$($(1)_B)/5_place.odb flow/scan_stitch.tcl $$($(1)_LAYOUT)
+
+$$($(1)_B)/1_floorplan.odb: $$($(1)_B)/1_floorplan.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $$($(1)_B)/1_floorplan.log
+$$($(1)_B)/2_pins.odb: $$($(1)_B)/2_pins.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/pins.tcl 2>&1 | tee $$($(1)_B)/2_pins.log
+$$($(1)_B)/3_pdn.odb: $$($(1)_B)/3_pdn.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/pdn.tcl 2>&1 | tee $$($(1)_B)/3_pdn.log
+$$($(1)_B)/4_scan_swap.odb: $$($(1)_B)/4_scan_swap.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/scan_swap.tcl 2>&1 | tee $$($(1)_B)/4_scan_swap.log
+$$($(1)_B)/5_place.odb: $$($(1)_B)/5_place.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $$($(1)_B)/5_place.log
+$$($(1)_B)/6_stitch.odb: $$($(1)_B)/6_stitch.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/scan_stitch.tcl 2>&1 | tee $$($(1)_B)/6_stitch.log
+
+# Timing at placement in each functional mode, and the flow's own constraints
+$$($(1)_B)/timing_%.hash: HASHED = $$($(1)_B)/6_stitch.odb flow/timing.tcl $$($(1)_LAYOUT)
+$$($(1)_B)/timing_%.done: $$($(1)_B)/timing_%.hash
+	$$($(1)_ENV) TIMING_MODE=$$* TIMING_SDC=constraints/$(1)/$$*.sdc \
+	  $$(LAYOUT_RUN) flow/timing.tcl 2>&1 | tee $$($(1)_B)/timing_$$*.log
+	@touch $$@
+
+# Floorplan and scan checks of the placed level
+$$($(1)_B)/check.hash: HASHED = $$($(1)_B)/6_stitch.def scripts/check_floorplan.tcl flow/$(1).pins $$($(1)_LAYOUT)
+$$($(1)_B)/check.done: $$($(1)_B)/check.hash
+	$$($(1)_ENV) DEF=$$($(1)_B)/6_stitch.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	  2>&1 | tee $$($(1)_B)/check.log
+	@touch $$@
+
+$(1)-synth:      $$($(1)_B)/synth.v
+$(1)-floorplan:  $$($(1)_B)/1_floorplan.odb
+$(1)-pins:       $$($(1)_B)/2_pins.odb
+$(1)-pdn:        $$($(1)_B)/3_pdn.odb
+$(1)-scan_swap:  $$($(1)_B)/4_scan_swap.odb
+$(1)-global_place: $$($(1)_B)/5_place.odb
+$(1)-scan_stitch: $$($(1)_B)/6_stitch.odb
+$(1)-timing:     $$(foreach mode,flow $(MODES),$$($(1)_B)/timing_$$(mode).done)
+$(1)-check:      $$($(1)_B)/check.done $$($(1)_B)/placed.def
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pins $(1)-pdn $(1)-scan_swap $(1)-global_place $(1)-scan_stitch \
+        $(1)-timing $(1)-check
+endef
+$(foreach level,lane quad,$(eval $(call level_rules,$(level))))
+
+# The stitched database also gives its DEF, which the open tools and the
+# sign-off's early run read as the placed level
+$(BUILD)/%/6_stitch.def: $(BUILD)/%/6_stitch.odb ;
+$(BUILD)/%/placed.def: $(BUILD)/%/6_stitch.def
+	cp $< $@
+
+# Lane views for the quad, one corner in each session
+$(BUILD)/lane/views.hash: HASHED = $(BUILD)/lane/6_stitch.odb flow/views.tcl $(lane_LAYOUT)
+$(BUILD)/lane/views/snt_lane_%.lib: $(BUILD)/lane/views.hash
+	$(lane_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/lane/views_$*.log
+$(BUILD)/lane/views/snt_lane.lef: $(BUILD)/lane/views/snt_lane_SS.lib ;
+lane-views: $(foreach corner,$(CORNERS),$(BUILD)/lane/views/snt_lane_$(corner).lib)
+.PHONY: lane-views
+
+# Whole levels
+lane-place: lane-timing lane-check lane-views
+quad-place: quad-timing quad-check
+
+# CI: the lane through placement, failing on the flow's own checks
+ci-place: lane-timing lane-check
+
+# Pictures of a placed level
+picture-%: $(BUILD)/%/placed.def
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$($*_MACRO_LEFS)" DEF=$< PNG=$(BUILD)/$*/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+.SECONDARY:
+.DELETE_ON_ERROR:

@@ -1,0 +1,247 @@
+Floorplan and clocking
+======================
+
+The quad is built in two levels. The lane partition ``snt_lane`` is laid out once and placed four times in
+the top ``snt_quad``, which stacks the four lanes from north to south with a band of SRAMs and top logic
+facing each pair of lane north edges. Every size below is derived by the floorplan stage from the netlist it
+is given, so the figures here are those of the current RTL and move with it. You build a level through
+placement with ``make lane-place`` or ``make quad-place``, and ``tools/README.rst`` lists the stages.
+
+Lane
+----
+
+Outline
+~~~~~~~
+
+The lane core is 2:1 wide and sized for 58% utilization once the clock tree is built. The floorplan stage
+sums the synthesized cells, adds what scan costs (every plain flop becomes its scan twin, SDFHx1 at
+0.3645 um2 in place of DFFHQNx1 at 0.2916 um2), adds 10% for the clock tree and timing repair, and divides by
+the utilization. The core is then rounded up to whole sites (0.054 um) and to an even number of rows
+(0.27 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cells
+     - 26,494 cells, 6,846 flops, 3,889 um2
+   * - scan flops over plain flops
+     - 496 um2
+   * - planned cell area, with 10% for the tree and repair
+     - (3,889 + 496) x 1.10 = 4,824 um2
+   * - core at 58%
+     - 8,317 um2, built as 129.006 x 64.800 um (2,389 sites, 240 rows)
+   * - die, 1.08 um margin on each side
+     - 131.166 x 66.960 um
+
+Before the tree the placed utilization lies near 58 / 1.10 = 52.7%. The floorplan check accepts 49.7% to
+58% at placement.
+
+Regions
+~~~~~~~
+
+The logic is grouped into regions that follow the data flow. Only registers keep their RTL names after
+synthesis, so the registers named below seed each region, and the logic within twelve cells of a seed
+through nets of up to 16 pins joins the nearest seed. Regions are inclusive: other cells may also be
+placed in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - share of the core (x, y)
+     - registers
+   * - ``side_a``
+     - west third, 0 to 0.34 by 0 to 0.80
+     - ``u_rx_side_a``, ``u_rclk_mux_a``, ``u_reset_sync_a``, ``u_sync_rate_a``
+   * - ``side_b``
+     - east third, 0.66 to 1 by 0 to 0.80
+     - the same for side B
+   * - ``control``
+     - north strip, 0 to 1 by 0.80 to 1
+     - ``u_event_queue_a``, ``u_event_queue_b``, the control and status registers, the timestamp capture
+
+The core_clk units (buffer read sides, ``tx_out``, ``oob_detect``, ``sn_timers``, ``coef_mirror``) and the
+buffer storage are free and settle in the middle, between the side that writes a buffer and the edge that
+transmits its words.
+
+Pins
+~~~~
+
+``flow/lane.pins`` gives the order. Side A sits on the west edge and side B on the east edge, both on M4,
+and the top connection on the north edge on M5. Side A to B runs across the south half (``a_rx_word`` low on
+the west edge, ``b_tx_word`` low on the east edge) and B to A across the north half. Each recovered clock
+enters near the middle of its edge, next to its mux. The north edge carries, from west to east, the test
+pins and scan inputs, the A events, ``lane_status``, ``core_rst_n``, ``core_clk``, ``rate_22g``,
+``timestamp``, ``lane_ctrl``, the B events and the scan outputs. ``core_clk`` lands at x = 59.4 um.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+   * - M1, M2
+     - rails on every row, 0.018 um
+   * - M5
+     - straps 0.12 um wide, pairs every 2.16 um
+   * - M6
+     - straps 0.288 um wide, pairs every 4.32 um, the block's supply pins
+   * - taps
+     - ``TAPCELL_ASAP7_75t_R`` every 25 um in each row, and at both row ends
+
+The lane routes signals on M2 to M6 and ends its grid on M6, which the quad joins from M7.
+
+Scan
+~~~~
+
+Every functional flop becomes its scan twin after the floorplan. Flops with an asynchronous clear have no
+twin and stay out, and so do the reset synchronizers (``*reset_sync_stage*``) and the clock muxes' enable
+and handshake flops (``*clkmux_*``). After global placement the flops are lined up by clock tree from west to
+east (side A, core_clk, side B), each tree in bands of 2.7 um run east and west by turns, and the line is cut
+into four chains of equal length. A chain that passes from one tree to the next has a ``DLLx1`` lockup latch
+there, clocked by the tree it leaves. No chain ends on the first stage of a synchronizer. ``scan_en`` gets a
+buffer tree from the placement repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - trees
+   * - 0
+     - 1,702
+     - side A
+   * - 1
+     - 1,702
+     - side A, core_clk
+   * - 2
+     - 1,702
+     - core_clk, side B
+   * - 3
+     - 1,700
+     - side B
+
+Quad
+----
+
+Stack
+~~~~~
+
+The lanes span the full width between two edge channels of about 5 um, which hold the port buffers. Lanes 0
+and 2 are mirrored about the x axis (MX), so that every lane's north edge faces a band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot, north to south
+     - height (um)
+     - contents
+   * - ``u_lane0``
+     - 66.96
+     - lane, MX
+   * - ``band01``
+     - 45.36
+     - SRAMs of lanes 0 and 1, their arbiter slices and lane registers, the AXI slave, the bridge, the timestamp
+   * - ``u_lane1``
+     - 66.96
+     - lane, R0
+   * - centre channel
+     - 10.80
+     - clock root and repeaters
+   * - ``u_lane2``
+     - 66.96
+     - lane, MX
+   * - ``band23``
+     - 45.36
+     - SRAMs of lanes 2 and 3, their arbiter slices and lane registers
+   * - ``u_lane3``
+     - 66.96
+     - lane, R0
+
+The core is 131.166 + 2 x 5.022 = 141.210 um wide and 4 x 66.96 + 2 x 45.36 + 10.80 = 369.360 um tall, and
+the die with its 1.08 um margins is 143.370 x 371.520 um. The edge channels are 93 sites (5.022 um) each, and
+the centre channel is 40 rows (10.80 um), within the 12 um that a plain channel may take.
+
+A band must hold its four SRAMs, each with a 1.08 um halo all round and 4.32 um of room west of its pins,
+and half the top's logic at 55% density. With the top's 1,596 um2 of cells, scan and allowance (2,029 um2)
+that needs 42.1 um, so the SRAM height sets the band: 42.0 um plus two halos plus four rows, 45.24 um,
+rounded to 168 rows (45.36 um).
+
+SRAMs
+~~~~~
+
+The eight ``fakeram_256x64`` macros (16.72 x 42.0 um) are found by their master, numbered by the log that
+each serves, and spread evenly over each band, all R0 with their pins on the west edge, flush with the core's east edge. Each has 18.58 um to its
+west, of which the 4.32 um next to the halo is a soft blockage that keeps logic out during placement and
+leaves room for the hold buffers that come later. Each SRAM has 75 inputs, and five buffers an input take
+27.3 um2. The floorplan check measures the free area there (about 170 um2 at placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - SRAMs from west to east
+     - x of their west edges (um)
+   * - ``band01``
+     - ``u_log0``, ``u_log2``, ``u_log1``, ``u_log3``
+     - 19.656, 54.972, 90.288, 125.550
+   * - ``band23``
+     - ``u_log4``, ``u_log6``, ``u_log5``, ``u_log7``
+     - the same
+
+The A-direction logs of a band sit west of the B-direction logs, under the lanes' A and B event pins.
+
+Regions
+~~~~~~~
+
+``centre`` holds the clock root, ``band01`` the AXI slave, bridge, quad registers, timestamp and the slices of
+lanes 0 and 1, and ``band23`` the slices of lanes 2 and 3. Each region spans its slot across the core.
+
+Pins
+~~~~
+
+``flow/quad.pins`` places each lane's PHY pins on the west (side A) and east (side B) edges within that
+lane's own height, in the order of the lane's pins, so that each port buffer faces the lane pin it drives.
+The order flips for the mirrored lanes. The AXI ports and the scan pins of lanes 0 and 1 are beside
+``band01``, the scan pins of lanes 2 and 3 beside ``band23``, and the PLL clocks, ``rate_sel``, the resets,
+the test pins, the top's own scan pins and ``cfg_clk_out`` beside the centre channel.
+
+Power grid
+~~~~~~~~~~
+
+The quad repeats the lane's rails and M5 and M6 straps over its own cells and adds M7 straps 0.544 um wide,
+in pairs every 10.8 um, across the whole die. The M7 straps join each lane's M6 straps through via arrays
+with a cut pitch of 0.34 by 0.08 um, because the default arrays break the V6 spacing rule. The M5 straps
+cross the SRAMs and join their M4 supply pins. The grid leaves each lane's area to the lane below M7. The
+quad routes signals on M2 to M7.
+
+Clocking plan
+-------------
+
+The core mux sits in the centre channel. Its output runs north and south to a tap at the middle of each
+band, and each tap feeds the two lane ``core_clk`` pins beside it, the band's registers and its SRAM clock
+pins. Because every lane is placed at the same x, the four lane clock pins share one x, and the tap lies
+22.68 um (half a band) from each of its two pins. The path from the mux to every lane pin is then 66.96 +
+22.68 = 89.64 um of trunk and the same short branch, so the four pins are equally far from the mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget at SS
+     - lane
+     - quad
+   * - core_clk insertion
+     - 300 ps from the lane pin
+     - 295 ps from the mux to the lane pins, within 20 ps of each other
+   * - core_clk skew
+     - 50 ps
+     - top sinks balanced to the lanes' mean, 100 ps across the quad
+
+Inside the lane each recovered-clock mux sits near its west or east pins, and its tree covers that side's
+region. The cfg_clk divider stays on an unbalanced branch at the root, and it is kept out of the scan chains
+as a clock generator. The clock trees themselves are built after placement, and clock wires are estimated at
+M5 values until then.

@@ -1,0 +1,3 @@
+# Lane macro grids
+
+# The lane holds no macros.

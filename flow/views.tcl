@@ -1,0 +1,48 @@
+# Block views of the placed level
+
+source flow/common.tcl
+set corner $::env(VIEW_CORNER)
+set views  $build/views
+file mkdir $views
+read_corner $corner
+read_db $build/6_stitch.odb
+
+# Write the constraints again without the driving cells
+# A driving cell on the clock port would be counted into every arc of the
+# model. The project's own sourced files are taken in, others stay sourced.
+proc sdc_text {path} {
+  set text [read [set channel [open $path]]]
+  close $channel
+  set lines {}
+  foreach line [split [string map {"\\\n" " "} $text] "\n"] {
+    if {[regexp {^\s*source\s+(\S+)} $line -> file] && [file pathtype $file] eq "relative"} {
+      lappend lines [sdc_text $file]
+    } elseif {![regexp {^\s*set_driving_cell\M} $line]} {
+      lappend lines $line
+    }
+  }
+  return [join $lines "\n"]
+}
+set stripped $views/abstract.sdc
+set channel [open $stripped w]
+puts $channel [sdc_text $::env(FLOW_SDC)]
+close $channel
+read_constraints $stripped
+estimate_parasitics -placement
+
+# Write the timing model of this corner
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+puts "views: wrote $views/${top}_$corner.lib"
+
+# Write the abstract once, from the slow corner's session
+# The quad mirrors every other lane, so the abstract allows both flips.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  set channel [open $views/$top.lef]
+  set text [read $channel]
+  close $channel
+  set channel [open $views/$top.lef w]
+  puts -nonewline $channel [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+  close $channel
+  puts "views: wrote $views/$top.lef"
+}
