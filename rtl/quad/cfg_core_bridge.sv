@@ -43,6 +43,7 @@ module cfg_core_bridge (
   logic        response_update;
   logic        core_request_valid;
   logic        core_request_blocked;
+  logic [1:0]  cfg_edges_seen;
   logic        core_request_write;
   logic [13:0] core_request_address;
   logic [31:0] core_request_data;
@@ -77,13 +78,25 @@ module cfg_core_bridge (
     end
   end
 
+  // Count the first cfg_clk edges after the divider starts
+  // cfg_clk is stopped during the cfg reset, so the slave's registers are cleared only at the first of these
+  // edges, and what the first capture below sees is their power-up state. The request valid is therefore not
+  // captured at that edge.
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      cfg_edges_seen <= 2'd0;
+    end else if (cfg_phase && cfg_edges_seen != 2'd2) begin
+      cfg_edges_seen <= cfg_edges_seen + 2'd1;
+    end
+  end
+
   // Capture the request from cfg_clk
   // Multicycle: u_axi_slave launches cfg_request_* on a rising cfg_clk edge, and these registers capture them
   // only at the end of a cfg_phase cycle, two core periods later (slow to fast: setup 2, hold 1, at the end).
   always_ff @(posedge core_clk) begin
     if (!divider_rst_n) begin
       core_request_valid <= 1'b0;
-    end else if (cfg_phase) begin
+    end else if (cfg_phase && cfg_edges_seen != 2'd0) begin
       core_request_valid <= cfg_request_valid;
     end
   end
@@ -95,7 +108,7 @@ module cfg_core_bridge (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !divider_rst_n) begin
       core_request_blocked <= 1'b1;
-    end else if (cfg_phase && !cfg_request_open) begin
+    end else if (cfg_phase && !cfg_request_open && cfg_edges_seen == 2'd2) begin
       core_request_blocked <= 1'b0;
     end
   end
