@@ -31,16 +31,21 @@ module rx_front
   end
 
   // Shift the 39-bit window. Offset 19 passes the input word unchanged, and offset s
-  // starts the aligned word 19 - s bits back, in the word before. The zeros above the
-  // window only give offsets past 19 a defined value.
+  // starts the aligned word 19 - s bits back, in the word before. The shifter selects
+  // with a one-hot copy of the offset, because a binary offset fanning out to the whole
+  // window left no time for the tags behind it.
   logic [38:0] window;
-  logic [50:0] window_padded;
-  logic [4:0]  bit_offset;
+  logic [19:0] offset_select;
   logic [19:0] shifted;
 
   assign window = {input_word, previous_word};
-  assign window_padded = {12'b0, window};
-  assign shifted = window_padded[{1'b0, bit_offset} +: 20];
+
+  always_comb begin
+    shifted = '0;
+    for (int offset = 0; offset < 20; offset++) begin
+      shifted = shifted | ({20{offset_select[offset]}} & window[offset +: 20]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     word <= shifted;
@@ -82,7 +87,7 @@ module rx_front
   logic [19:0] idle_expect;
   logic        idle_match;
 
-  assign slip_wrap = slip & (bit_offset == 5'(LAST_OFFSET));
+  assign slip_wrap = slip & offset_select[LAST_OFFSET];
 
   always_comb begin
     if (slip_wrap) begin
@@ -104,11 +109,13 @@ module rx_front
     end
   end
 
-  // load the idle codeword slice for the next word
-  always_ff @(posedge clk) begin
+  // Look up the idle codeword slice of the word being aligned. The lookup runs beside
+  // the shifter, so a slip never reaches the match through the phase.
+  always_comb begin
+    idle_expect = '0;
     for (int index = 0; index < CODEWORD_WORDS; index++) begin
-      if (phase_after == 4'(index)) begin
-        idle_expect <= IDLE_CODEWORD[20 * index +: 20];
+      if (next_phase == 4'(index)) begin
+        idle_expect = IDLE_CODEWORD[20 * index +: 20];
       end
     end
   end
@@ -148,8 +155,7 @@ module rx_front
   logic [4:0]  comma_start;
   logic        comma_at_offset;
   logic        comma_at_candidate;
-  logic [4:0]  candidate;
-  logic [31:0] hits_padded;
+  logic [19:0] candidate_select;
 
   always_comb begin
     comma_start = '0;
@@ -161,9 +167,8 @@ module rx_front
   end
 
   assign comma_seen = |comma_hits;
-  assign hits_padded = {12'b0, comma_hits};
-  assign comma_at_offset = hits_padded[bit_offset];
-  assign comma_at_candidate = hits_padded[candidate];
+  assign comma_at_offset = |(comma_hits & offset_select);
+  assign comma_at_candidate = |(comma_hits & candidate_select);
 
   // Gain and lose lock. A rate change drops it, and the tags wait until the rate
   // register agrees again.
@@ -181,8 +186,6 @@ module rx_front
       align_lock <= 1'b0;
       hit_count <= '0;
       miss_count <= '0;
-      candidate <= '0;
-      bit_offset <= 5'(LAST_OFFSET);
     end else begin
       rate_last <= rate_22g;
       if (rate_22g != rate_last) begin
@@ -211,9 +214,6 @@ module rx_front
             miss_count <= miss_count + 2'd1;
           end
         end
-        if (slip) begin
-          bit_offset <= slip_wrap ? '0 : bit_offset + 5'd1;
-        end
       end else begin
 
         // align on commas in a row
@@ -221,13 +221,11 @@ module rx_front
           if (comma_at_candidate) begin
             if (hit_count == 5'(ALIGN_COMMAS - 1)) begin
               align_lock <= 1'b1;
-              bit_offset <= candidate;
               hit_count <= '0;
             end else begin
               hit_count <= hit_count + 5'd1;
             end
           end else if (comma_seen) begin
-            candidate <= comma_start;
             hit_count <= 5'd1;
           end
         end else if (comma_at_offset) begin
@@ -241,6 +239,51 @@ module rx_front
           end
         end
       end
+    end
+  end
+
+  // Update the offset and the candidate in binary, and register one-hot copies of
+  // their next values for the shifter and the comma tests. The slip and lock
+  // conditions then drive five flops each, and the copies load every cycle.
+  logic [4:0] bit_offset;
+  logic [4:0] offset_next;
+  logic [4:0] candidate;
+  logic [4:0] candidate_next;
+  logic       comma_lock;
+  logic       candidate_step;
+
+  assign comma_lock = ~align_lock & comma_at_candidate & (hit_count == 5'(ALIGN_COMMAS - 1));
+  assign candidate_step = ~align_lock & ~comma_at_candidate & comma_seen;
+
+  always_comb begin
+    offset_next = bit_offset;
+    candidate_next = candidate;
+    if (!rst_n) begin
+      offset_next = 5'(LAST_OFFSET);
+      candidate_next = '0;
+    end else if (rate_22g && rate_last) begin
+
+      // step to the next offset on a slip, 19 wrapping to 0
+      if (slip) begin
+        offset_next = slip_wrap ? '0 : bit_offset + 5'd1;
+      end
+    end else if (!rate_22g && !rate_last) begin
+      if (comma_lock) begin
+        offset_next = candidate;
+      end
+      if (candidate_step) begin
+        candidate_next = comma_start;
+      end
+    end
+  end
+
+  // Load every cycle, taking the reset through the next values above
+  always_ff @(posedge clk) begin
+    bit_offset <= offset_next;
+    candidate <= candidate_next;
+    for (int offset = 0; offset < 20; offset++) begin
+      offset_select[offset] <= (offset_next == 5'(offset));
+      candidate_select[offset] <= (candidate_next == 5'(offset));
     end
   end
 
