@@ -60,7 +60,9 @@ module fec_chien
 
   // Position j has locator X = a^(29-j), and the search evaluates lambda(1/X) and the
   // Forney numerator omega0 * X + omega1. Word k holds positions 2k (even lane) and
-  // 2k+1 (odd lane), so each step multiplies 1/X by a^2.
+  // 2k+1 (odd lane), so each step multiplies 1/X by a^2 and X by a^-2. The numerator
+  // N = omega0 X + omega1 steps as N' = a^-2 N + (a^-2 + 1) omega1, so each lane steps
+  // its numerator in place and only the offset is held.
   localparam symbol_t START1_EVEN = gf10_alpha_power(-29);
   localparam symbol_t START1_ODD = gf10_alpha_power(-28);
   localparam symbol_t START2_EVEN = gf10_alpha_power(-58);
@@ -70,46 +72,90 @@ module fec_chien
   localparam symbol_t STEP1 = gf10_alpha_power(2);
   localparam symbol_t STEP2 = gf10_alpha_power(4);
   localparam symbol_t STEP_OMEGA = gf10_alpha_power(-2);
+  localparam symbol_t OFFSET_OMEGA = STEP_OMEGA ^ symbol_t'(1);
 
   symbol_t lambda0_held;
-  symbol_t omega1_held;
+  symbol_t first_term1_even;
+  symbol_t first_term1_odd;
+  symbol_t first_term2_even;
+  symbol_t first_term2_odd;
   symbol_t term1_even;
   symbol_t term1_odd;
   symbol_t term2_even;
   symbol_t term2_odd;
-  symbol_t term_omega_even;
-  symbol_t term_omega_odd;
+  symbol_t numerator_offset;
+  symbol_t numerator_even;
+  symbol_t numerator_odd;
+  symbol_t lambda0_next;
+  symbol_t term1_even_next;
+  symbol_t term1_odd_next;
+  symbol_t term2_even_next;
+  symbol_t term2_odd_next;
 
+  // Form the terms of word 0 from lambda1 and lambda2, which arrive a cycle ahead of
+  // start, so that the root test below sees no multiply on start.
   always_ff @(posedge clk) begin
+    first_term1_even <= gf10_multiply(lambda1, START1_EVEN);
+    first_term1_odd <= gf10_multiply(lambda1, START1_ODD);
+    first_term2_even <= gf10_multiply(lambda2, START2_EVEN);
+    first_term2_odd <= gf10_multiply(lambda2, START2_ODD);
+  end
+
+  // load the terms on start and step them while running
+  always_comb begin
+    lambda0_next = lambda0_held;
+    term1_even_next = term1_even;
+    term1_odd_next = term1_odd;
+    term2_even_next = term2_even;
+    term2_odd_next = term2_odd;
     if (start) begin
-      lambda0_held <= lambda0;
-      omega1_held <= omega1;
-      term1_even <= gf10_multiply(lambda1, START1_EVEN);
-      term1_odd <= gf10_multiply(lambda1, START1_ODD);
-      term2_even <= gf10_multiply(lambda2, START2_EVEN);
-      term2_odd <= gf10_multiply(lambda2, START2_ODD);
-      term_omega_even <= gf10_multiply(omega0, START_OMEGA_EVEN);
-      term_omega_odd <= gf10_multiply(omega0, START_OMEGA_ODD);
+      lambda0_next = lambda0;
+      term1_even_next = first_term1_even;
+      term1_odd_next = first_term1_odd;
+      term2_even_next = first_term2_even;
+      term2_odd_next = first_term2_odd;
     end else if (running) begin
-      term1_even <= gf10_multiply(term1_even, STEP1);
-      term1_odd <= gf10_multiply(term1_odd, STEP1);
-      term2_even <= gf10_multiply(term2_even, STEP2);
-      term2_odd <= gf10_multiply(term2_odd, STEP2);
-      term_omega_even <= gf10_multiply(term_omega_even, STEP_OMEGA);
-      term_omega_odd <= gf10_multiply(term_omega_odd, STEP_OMEGA);
+      term1_even_next = gf10_multiply(term1_even, STEP1);
+      term1_odd_next = gf10_multiply(term1_odd, STEP1);
+      term2_even_next = gf10_multiply(term2_even, STEP2);
+      term2_odd_next = gf10_multiply(term2_odd, STEP2);
     end
   end
 
-  // evaluate both lanes
-  logic    root_even;
-  logic    root_odd;
-  symbol_t numerator_even;
-  symbol_t numerator_odd;
+  always_ff @(posedge clk) begin
+    lambda0_held <= lambda0_next;
+    term1_even <= term1_even_next;
+    term1_odd <= term1_odd_next;
+    term2_even <= term2_even_next;
+    term2_odd <= term2_odd_next;
+  end
 
-  assign root_even = running & ((lambda0_held ^ term1_even ^ term2_even) == '0);
-  assign root_odd = running & ((lambda0_held ^ term1_odd ^ term2_odd) == '0);
-  assign numerator_even = term_omega_even ^ omega1_held;
-  assign numerator_odd = term_omega_odd ^ omega1_held;
+  // load the numerators on start and step them while running
+  always_ff @(posedge clk) begin
+    if (start) begin
+      numerator_offset <= gf10_multiply(omega1, OFFSET_OMEGA);
+      numerator_even <= gf10_multiply(omega0, START_OMEGA_EVEN) ^ omega1;
+      numerator_odd <= gf10_multiply(omega0, START_OMEGA_ODD) ^ omega1;
+    end else if (running) begin
+      numerator_even <= gf10_multiply(numerator_even, STEP_OMEGA) ^ numerator_offset;
+      numerator_odd <= gf10_multiply(numerator_odd, STEP_OMEGA) ^ numerator_offset;
+    end
+  end
+
+  // Test both lanes for a root from the next terms, one cycle ahead of the word that
+  // the test belongs to, so the root capture below starts from registers.
+  logic zero_even;
+  logic zero_odd;
+  logic root_even;
+  logic root_odd;
+
+  always_ff @(posedge clk) begin
+    zero_even <= ((lambda0_next ^ term1_even_next ^ term2_even_next) == '0);
+    zero_odd <= ((lambda0_next ^ term1_odd_next ^ term2_odd_next) == '0);
+  end
+
+  assign root_even = running & zero_even;
+  assign root_odd = running & zero_odd;
 
   // Keep the first two roots in position order. A count of 3 stands for three or more.
   logic [1:0] root_count;

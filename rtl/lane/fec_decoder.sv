@@ -16,12 +16,12 @@ module fec_decoder
   output logic        cw_failed
 );
 
-  // A word driven on in_word in cycle n leaves on out_word in cycle n + 37. Counted
-  // from the input register (cycle 0), the syndromes are ready in cycle 15, the
-  // locator in 17 and its inverse derivative in 26, the search runs over cycles 19 to
-  // 33, the error values are registered for cycle 35 and word 0 leaves the output
-  // register in cycle 36.
-  localparam int LATENCY = 37;
+  // A word driven on in_word in cycle n leaves on out_word in cycle n + 38. Counted
+  // from the input register (cycle 0), the syndromes are ready in cycle 15 and copied
+  // for cycle 16, the locator is ready in 18 and its inverse derivative in 27, the
+  // search runs over cycles 20 to 34, the error values are registered for cycle 36
+  // and word 0 leaves the output register in cycle 37.
+  localparam int LATENCY = 38;
   localparam int DELAY_DEPTH = LATENCY - 2;
   localparam int LAST_WORD = 14;
 
@@ -58,13 +58,32 @@ module fec_decoder
     .syndromes      (syndromes)
   );
 
+  // Copy the syndromes twice, away from the accumulator that also feeds the Horner
+  // step, and share the copies out so that each bit drives one multiplier below.
+  logic                 copy_valid;
+  logic [1:0][3:0][9:0] syndrome_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_valid <= 1'b0;
+    end else begin
+      copy_valid <= syndrome_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    syndrome_copy <= {syndromes, syndromes};
+  end
+
   // Solve the key equation directly (Peterson, t = 2) without division. The locator
   // S1^2 + S0 S2 + (S1 S2 + S0 S3) x + (S1 S3 + S2^2) x^2 is the true one scaled by the
-  // determinant, which the search and the Forney quotient both ignore.
+  // determinant, which the search and the Forney quotient both ignore. The two products
+  // of cofactor1 are registered apart and added in the locator stage.
   logic    peterson_valid;
   logic    peterson_clean;
   symbol_t peterson_determinant;
-  symbol_t peterson_cofactor1;
+  symbol_t peterson_cofactor1_left;
+  symbol_t peterson_cofactor1_right;
   symbol_t peterson_cofactor2;
   symbol_t peterson_syndrome0;
   symbol_t peterson_syndrome1;
@@ -73,32 +92,37 @@ module fec_decoder
     if (rst) begin
       peterson_valid <= 1'b0;
     end else begin
-      peterson_valid <= syndrome_valid;
+      peterson_valid <= copy_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    peterson_clean <= (syndromes == '0);
-    peterson_determinant <= gf10_frobenius(syndromes[1], 1) ^ gf10_multiply(syndromes[0], syndromes[2]);
-    peterson_cofactor1 <= gf10_multiply(syndromes[1], syndromes[2]) ^ gf10_multiply(syndromes[0], syndromes[3]);
-    peterson_cofactor2 <= gf10_multiply(syndromes[1], syndromes[3]) ^ gf10_frobenius(syndromes[2], 1);
-    peterson_syndrome0 <= syndromes[0];
-    peterson_syndrome1 <= syndromes[1];
+    peterson_clean <= (syndrome_copy[0] == '0);
+    peterson_determinant <= gf10_frobenius(syndrome_copy[0][1], 1) ^ gf10_multiply(syndrome_copy[0][0], syndrome_copy[0][2]);
+    peterson_cofactor1_left <= gf10_multiply(syndrome_copy[1][1], syndrome_copy[1][2]);
+    peterson_cofactor1_right <= gf10_multiply(syndrome_copy[1][0], syndrome_copy[0][3]);
+    peterson_cofactor2 <= gf10_multiply(syndrome_copy[0][1], syndrome_copy[1][3]) ^ gf10_frobenius(syndrome_copy[1][2], 1);
+    peterson_syndrome0 <= syndrome_copy[0][0];
+    peterson_syndrome1 <= syndrome_copy[0][1];
   end
 
   // A zero determinant leaves one error at most, with locator S0 + S1 x. That holds only
-  // if S0 is not zero and S0 S3 equals S1 S2, which is a zero cofactor1.
-  logic    determinant_zero;
-  logic    locator_valid;
-  logic    locator_clean;
-  logic    locator_two_errors;
-  logic    locator_unsolvable;
-  symbol_t lambda0;
-  symbol_t lambda1;
-  symbol_t lambda2;
-  symbol_t locator_syndrome0;
-  symbol_t locator_syndrome1;
+  // if S0 is not zero and S0 S3 equals S1 S2, which is a zero cofactor1. S0, lambda0
+  // and lambda1 are registered twice, to split their loads between the multiplies of
+  // the next stage.
+  symbol_t         peterson_cofactor1;
+  logic            determinant_zero;
+  logic            locator_valid;
+  logic            locator_clean;
+  logic            locator_two_errors;
+  logic            locator_unsolvable;
+  logic [1:0][9:0] lambda0;
+  logic [1:0][9:0] lambda1;
+  symbol_t         lambda2;
+  logic [1:0][9:0] locator_syndrome0;
+  symbol_t         locator_syndrome1;
 
+  assign peterson_cofactor1 = peterson_cofactor1_left ^ peterson_cofactor1_right;
   assign determinant_zero = (peterson_determinant == '0);
 
   always_ff @(posedge clk) begin
@@ -113,22 +137,23 @@ module fec_decoder
     locator_clean <= peterson_clean;
     locator_two_errors <= ~determinant_zero;
     locator_unsolvable <= determinant_zero & ((peterson_cofactor1 != '0) | (peterson_syndrome0 == '0));
-    lambda0 <= determinant_zero ? peterson_syndrome0 : peterson_determinant;
-    lambda1 <= determinant_zero ? peterson_syndrome1 : peterson_cofactor1;
+    lambda0 <= {2{determinant_zero ? peterson_syndrome0 : peterson_determinant}};
+    lambda1 <= {2{determinant_zero ? peterson_syndrome1 : peterson_cofactor1}};
     lambda2 <= determinant_zero ? '0 : peterson_cofactor2;
-    locator_syndrome0 <= peterson_syndrome0;
+    locator_syndrome0 <= {2{peterson_syndrome0}};
     locator_syndrome1 <= peterson_syndrome1;
   end
 
-  // form the error evaluator, omega = S lambda mod x^2
+  // Form the error evaluator, omega = S lambda mod x^2, with the two products of omega1
+  // registered apart.
   logic    evaluator_valid;
   logic    evaluator_clean;
   logic    evaluator_two_errors;
   logic    evaluator_unsolvable;
   symbol_t evaluator_lambda0;
-  symbol_t evaluator_lambda1;
-  symbol_t evaluator_lambda2;
   symbol_t omega0;
+  symbol_t omega1_left;
+  symbol_t omega1_right;
   symbol_t omega1;
 
   always_ff @(posedge clk) begin
@@ -143,17 +168,20 @@ module fec_decoder
     evaluator_clean <= locator_clean;
     evaluator_two_errors <= locator_two_errors;
     evaluator_unsolvable <= locator_unsolvable;
-    evaluator_lambda0 <= lambda0;
-    evaluator_lambda1 <= lambda1;
-    evaluator_lambda2 <= lambda2;
-    omega0 <= gf10_multiply(locator_syndrome0, lambda0);
-    omega1 <= gf10_multiply(locator_syndrome1, lambda0) ^ gf10_multiply(locator_syndrome0, lambda1);
+    evaluator_lambda0 <= lambda0[0];
+    omega0 <= gf10_multiply(locator_syndrome0[0], lambda0[0]);
+    omega1_left <= gf10_multiply(locator_syndrome1, lambda0[1]);
+    omega1_right <= gf10_multiply(locator_syndrome0[1], lambda1[0]);
   end
+
+  // add the two products of omega1 where the search loads them
+  assign omega1 = omega1_left ^ omega1_right;
 
   // Invert lambda1, the formal derivative, as lambda1^1022: x^3, x^15, x^255 and x^511
   // by four multiplies, then a squaring. Each power of 2 (a fixed XOR network) gets a
   // cycle of its own ahead of its multiply. The result is held for the whole search
-  // because the error values need it only once the search ends.
+  // because the error values need it only once the search ends. It is held twice, one
+  // copy beside each Forney multiply.
   logic [7:0]      inverse_step_valid;
   logic [6:0][9:0] inverse_base;
   symbol_t         square1;
@@ -166,7 +194,7 @@ module fec_decoder
   symbol_t         power255;
   symbol_t         power510;
   symbol_t         power511;
-  symbol_t         lambda1_inverse;
+  logic [1:0][9:0] lambda1_inverse;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,8 +205,8 @@ module fec_decoder
   end
 
   always_ff @(posedge clk) begin
-    inverse_base <= {inverse_base[5:0], lambda1};
-    square1 <= gf10_frobenius(lambda1, 1);
+    inverse_base <= {inverse_base[5:0], lambda1[1]};
+    square1 <= gf10_frobenius(lambda1[1], 1);
     power3 <= gf10_multiply(square1, inverse_base[0]);
     power12 <= gf10_frobenius(power3, 2);
     power3_copy <= power3;
@@ -192,7 +220,7 @@ module fec_decoder
 
   always_ff @(posedge clk) begin
     if (inverse_step_valid[7]) begin
-      lambda1_inverse <= gf10_frobenius(power511, 1);
+      lambda1_inverse <= {2{gf10_frobenius(power511, 1)}};
     end
   end
 
@@ -212,8 +240,8 @@ module fec_decoder
     .rst               (rst),
     .start             (evaluator_valid),
     .lambda0           (evaluator_lambda0),
-    .lambda1           (evaluator_lambda1),
-    .lambda2           (evaluator_lambda2),
+    .lambda1           (lambda1[1]),
+    .lambda2           (lambda2),
     .omega0            (omega0),
     .omega1            (omega1),
     .clean             (evaluator_clean),
@@ -268,8 +296,8 @@ module fec_decoder
       fix_second <= located & search_two_errors;
       fix_first_position <= first_position;
       fix_second_position <= second_position;
-      fix_first_value <= gf10_multiply(first_numerator, lambda1_inverse);
-      fix_second_value <= gf10_multiply(second_numerator, lambda1_inverse);
+      fix_first_value <= gf10_multiply(first_numerator, lambda1_inverse[0]);
+      fix_second_value <= gf10_multiply(second_numerator, lambda1_inverse[1]);
     end
   end
 

@@ -2,7 +2,7 @@
 
 module fec_decoder_tb;
 
-  localparam int LATENCY = 37;
+  localparam int LATENCY = 38;
   localparam int CODEWORDS = 6000;
   localparam int MAX_CYCLES = 160000;
   localparam int RESET_CYCLES = 3;
