@@ -23,12 +23,8 @@ module cfg_core_bridge (
   output logic             access_side,
   output logic [31:0]      access_data,
   output logic [3:0]       access_strobe,
-  input  logic             quad_read_done,
-  input  logic [31:0]      quad_read_data,
-  input  logic [3:0]       lane_read_done,
-  input  logic [3:0][31:0] lane_read_data,
-  input  logic [3:0]       log_read_done,
-  input  logic [3:0][63:0] log_read_data
+  input  logic [1:0]       band_read_done,
+  input  logic [1:0][63:0] band_read_data
 );
 
   typedef enum logic [1:0] {
@@ -40,7 +36,10 @@ module cfg_core_bridge (
 
   state_t      state;
   logic        cfg_phase;
+  logic [1:0]  capture_phase;
   logic        response_update;
+  logic [3:0]  response_load;
+  logic [1:0]  result_clear;
   logic        core_request_valid;
   logic        core_request_blocked;
   logic [1:0]  cfg_edges_seen;
@@ -69,12 +68,15 @@ module cfg_core_bridge (
   );
 
   // Mark the core cycle that ends on a rising cfg_clk edge
-  // Reset with the divider, so that it is 1 in the first cycle after the divider starts.
+  // Reset with the divider, so that it is 1 in the first cycle after the divider starts. Two copies mark the
+  // same cycles for the wide request captures, so that cfg_phase itself drives only the control logic.
   always_ff @(posedge core_clk) begin
     if (!divider_rst_n) begin
       cfg_phase <= 1'b1;
+      capture_phase <= '1;
     end else begin
       cfg_phase <= ~cfg_phase;
+      capture_phase <= ~capture_phase;
     end
   end
 
@@ -114,11 +116,16 @@ module cfg_core_bridge (
   end
 
   always_ff @(posedge core_clk) begin
-    if (cfg_phase) begin
+    if (capture_phase[0]) begin
       core_request_write <= cfg_request_write;
       core_request_address <= cfg_request_address;
-      core_request_data <= cfg_request_data;
       core_request_strobe <= cfg_request_strobe;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture_phase[1]) begin
+      core_request_data <= cfg_request_data;
     end
   end
 
@@ -197,23 +204,45 @@ module cfg_core_bridge (
     end
   end
 
-  // Gather the unit results
+  // Gather the band results
   // Only the addressed unit answers, and the others hold their data at zero.
-  always_comb begin
-    result_done = quad_read_done | (|lane_read_done) | (|log_read_done);
-    result_data = {32'd0, quad_read_data};
-    for (int unit = 0; unit < 4; unit++) begin
-      result_data = result_data | {32'd0, lane_read_data[unit]} | log_read_data[unit];
-    end
-  end
+  assign result_done = |band_read_done;
+  assign result_data = band_read_data[0] | band_read_data[1];
 
   always_ff @(posedge core_clk) begin
     if (state == IDLE) begin
       core_result_error <= 1'b1;
-      core_result_data <= '0;
     end else if (state == ACCESS && result_done && !core_request_blocked && core_rst_n) begin
       core_result_error <= 1'b0;
-      core_result_data <= result_data;
+    end
+  end
+
+  // Collect the data of each access
+  // The bands bring zero in every cycle but that of the answer, so the data does not wait for the done and
+  // error terms that come from the far band, and a result with an error is never used. The clear follows
+  // the idle state a cycle late, from a register for each half. No answer comes in the first cycle of an
+  // access, so the clear is still in time.
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      result_clear <= '1;
+    end else begin
+      result_clear <= {2{state == IDLE}};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (result_clear[0]) begin
+      core_result_data[31:0] <= '0;
+    end else begin
+      core_result_data[31:0] <= core_result_data[31:0] | result_data[31:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (result_clear[1]) begin
+      core_result_data[63:32] <= '0;
+    end else begin
+      core_result_data[63:32] <= core_result_data[63:32] | result_data[63:32];
     end
   end
 
@@ -222,8 +251,10 @@ module cfg_core_bridge (
   always_ff @(posedge core_clk) begin
     if (!divider_rst_n) begin
       response_update <= 1'b0;
+      response_load <= '0;
     end else begin
       response_update <= !cfg_phase && (state == RESULT || (state == HOLD && !core_request_valid));
+      response_load <= {4{!cfg_phase && state == RESULT}};
     end
   end
 
@@ -239,10 +270,20 @@ module cfg_core_bridge (
     end
   end
 
+  // Load the response with registers of its own, equal to response_update in state RESULT
+  // The state leaves RESULT only on response_update, which is never set in two cycles in a row. Each quarter
+  // of the data has its own copy of the load, to bound its fan-out.
   always_ff @(posedge core_clk) begin
-    if (response_update && state == RESULT) begin
+    if (response_load[0]) begin
       core_response_error <= core_result_error | core_request_blocked | ~core_rst_n;
-      core_response_data <= core_result_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (response_load[quarter]) begin
+        core_response_data[quarter * 16 +: 16] <= core_result_data[quarter * 16 +: 16];
+      end
     end
   end
 

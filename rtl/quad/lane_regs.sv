@@ -5,8 +5,11 @@ module lane_regs (
   input  logic         access_select,
   input  logic         access_write,
   input  logic [3:0]   access_index,
+  // The registers are 24 bits wide at most
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  access_data,
   input  logic [3:0]   access_strobe,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         read_done,
   output logic [31:0]  read_data,
   output logic [140:0] lane_ctrl,
@@ -47,42 +50,85 @@ module lane_regs (
   logic [15:0]  oob_idle_max;
   logic [127:0] status;
   logic [31:0]  read_value;
-  logic [23:0]  write_value;
+  logic [7:0]   reset_load;
+  logic         control_load;
+  logic [2:0]   rcdt_load;
+  logic [2:0]   sntt_load;
+  logic [2:0]   snlt_load;
+  logic [1:0]   oob_idle_min_load;
+  logic [1:0]   oob_idle_t1_load;
+  logic [1:0]   oob_idle_t2_load;
+  logic [1:0]   oob_idle_max_load;
 
-  // Merge the written bytes into the addressed register's value
-  always_comb begin
+  // Tell whether the access writes one byte of one register
+  function automatic logic writes_byte(input logic [3:0] index, input logic [1:0] byte_index);
+    return access_select && access_write && access_index == index && access_strobe[byte_index];
+  endfunction
+
+  // Register the loads of the next cycle
+  // A reset loads every control register with its reset value, and a write loads its bytes of one register a
+  // cycle later, while the access data is still held. Each byte's enable and each register's choice between
+  // reset value and data then come straight from a register, and neither the reset nor the decode fans out
+  // on the way.
+  always_ff @(posedge clk) begin
+    reset_load <= {8{!rst_n}};
+    control_load <= !rst_n || writes_byte(INDEX_LANE_CTRL, 2'd0);
     for (int byte_index = 0; byte_index < 3; byte_index++) begin
-      if (access_strobe[byte_index]) begin
-        write_value[byte_index * 8 +: 8] = access_data[byte_index * 8 +: 8];
-      end else begin
-        write_value[byte_index * 8 +: 8] = read_value[byte_index * 8 +: 8];
-      end
+      rcdt_load[byte_index] <= !rst_n || writes_byte(INDEX_RCDT_LIMIT, 2'(byte_index));
+      sntt_load[byte_index] <= !rst_n || writes_byte(INDEX_SNTT_LIMIT, 2'(byte_index));
+      snlt_load[byte_index] <= !rst_n || writes_byte(INDEX_SNLT_LIMIT, 2'(byte_index));
+    end
+    for (int byte_index = 0; byte_index < 2; byte_index++) begin
+      oob_idle_min_load[byte_index] <= !rst_n || writes_byte(INDEX_OOB_IDLE_MIN, 2'(byte_index));
+      oob_idle_t1_load[byte_index] <= !rst_n || writes_byte(INDEX_OOB_IDLE_T1, 2'(byte_index));
+      oob_idle_t2_load[byte_index] <= !rst_n || writes_byte(INDEX_OOB_IDLE_T2, 2'(byte_index));
+      oob_idle_max_load[byte_index] <= !rst_n || writes_byte(INDEX_OOB_IDLE_MAX, 2'(byte_index));
     end
   end
 
-  // Write the control registers
+  // Load the control registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      control <= RESET_CONTROL;
-      rcdt_limit <= RESET_RCDT_LIMIT;
-      sntt_limit <= RESET_SNTT_LIMIT;
-      snlt_limit <= RESET_SNLT_LIMIT;
-      oob_idle_min <= RESET_OOB_IDLE_MIN;
-      oob_idle_t1 <= RESET_OOB_IDLE_T1;
-      oob_idle_t2 <= RESET_OOB_IDLE_T2;
-      oob_idle_max <= RESET_OOB_IDLE_MAX;
-    end else if (access_select && access_write) begin
-      case (access_index)
-        INDEX_LANE_CTRL: control <= write_value[4:0];
-        INDEX_RCDT_LIMIT: rcdt_limit <= write_value[23:0];
-        INDEX_SNTT_LIMIT: sntt_limit <= write_value[23:0];
-        INDEX_SNLT_LIMIT: snlt_limit <= write_value[23:0];
-        INDEX_OOB_IDLE_MIN: oob_idle_min <= write_value[15:0];
-        INDEX_OOB_IDLE_T1: oob_idle_t1 <= write_value[15:0];
-        INDEX_OOB_IDLE_T2: oob_idle_t2 <= write_value[15:0];
-        INDEX_OOB_IDLE_MAX: oob_idle_max <= write_value[15:0];
-        default: ;
-      endcase
+    if (control_load) begin
+      control <= reset_load[INDEX_LANE_CTRL[2:0]] ? RESET_CONTROL : access_data[4:0];
+    end
+    for (int byte_index = 0; byte_index < 3; byte_index++) begin
+      if (rcdt_load[byte_index]) begin
+        rcdt_limit[byte_index * 8 +: 8] <= reset_load[INDEX_RCDT_LIMIT[2:0]]
+                                           ? RESET_RCDT_LIMIT[byte_index * 8 +: 8]
+                                           : access_data[byte_index * 8 +: 8];
+      end
+      if (sntt_load[byte_index]) begin
+        sntt_limit[byte_index * 8 +: 8] <= reset_load[INDEX_SNTT_LIMIT[2:0]]
+                                           ? RESET_SNTT_LIMIT[byte_index * 8 +: 8]
+                                           : access_data[byte_index * 8 +: 8];
+      end
+      if (snlt_load[byte_index]) begin
+        snlt_limit[byte_index * 8 +: 8] <= reset_load[INDEX_SNLT_LIMIT[2:0]]
+                                           ? RESET_SNLT_LIMIT[byte_index * 8 +: 8]
+                                           : access_data[byte_index * 8 +: 8];
+      end
+    end
+    for (int byte_index = 0; byte_index < 2; byte_index++) begin
+      if (oob_idle_min_load[byte_index]) begin
+        oob_idle_min[byte_index * 8 +: 8] <= reset_load[INDEX_OOB_IDLE_MIN[2:0]]
+                                             ? RESET_OOB_IDLE_MIN[byte_index * 8 +: 8]
+                                             : access_data[byte_index * 8 +: 8];
+      end
+      if (oob_idle_t1_load[byte_index]) begin
+        oob_idle_t1[byte_index * 8 +: 8] <= reset_load[INDEX_OOB_IDLE_T1[2:0]]
+                                            ? RESET_OOB_IDLE_T1[byte_index * 8 +: 8]
+                                            : access_data[byte_index * 8 +: 8];
+      end
+      if (oob_idle_t2_load[byte_index]) begin
+        oob_idle_t2[byte_index * 8 +: 8] <= reset_load[INDEX_OOB_IDLE_T2[2:0]]
+                                            ? RESET_OOB_IDLE_T2[byte_index * 8 +: 8]
+                                            : access_data[byte_index * 8 +: 8];
+      end
+      if (oob_idle_max_load[byte_index]) begin
+        oob_idle_max[byte_index * 8 +: 8] <= reset_load[INDEX_OOB_IDLE_MAX[2:0]]
+                                             ? RESET_OOB_IDLE_MAX[byte_index * 8 +: 8]
+                                             : access_data[byte_index * 8 +: 8];
+      end
     end
   end
 

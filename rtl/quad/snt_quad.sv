@@ -96,6 +96,12 @@ module snt_quad (
   logic                divider_rst_n;
   logic [31:0]         time_count;
   logic [3:0][31:0]    lane_timestamp;
+  // Each time base serves the two lanes of its own band
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][31:0]    band01_timestamp;
+  logic [31:0]         band23_count;
+  logic [3:0][31:0]    band23_timestamp;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][140:0]   lane_ctrl;
   logic [3:0][127:0]   lane_status;
   logic [3:0]          evt_a_valid;
@@ -127,14 +133,51 @@ module snt_quad (
   logic [7:0]          access_index;
   logic                access_entry;
   logic                access_side;
+  // The registers take data bits 23:0 and strobes 2:0 alone
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]         access_data;
   logic [3:0]          access_strobe;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                quad_read_done;
   logic [31:0]         quad_read_data;
   logic [3:0]          lane_read_done;
   logic [3:0][31:0]    lane_read_data;
   logic [3:0]          log_read_done;
   logic [3:0][63:0]    log_read_data;
+  logic                bridge_core_rst_n;
+  logic                band01_rst_n;
+  logic                band01_bridge_rst_n;
+  logic                band01_quad_rst_n;
+  logic                band01_timestamp_rst_n;
+  logic                band01_access_rst_n;
+  logic [1:0]          band01_lane_rst_n;
+  logic [1:0]          band01_arbiter_rst_n;
+  logic                band23_rst_n;
+  logic                band23_access_rst_n;
+  logic                band23_timestamp_rst_n;
+  logic [1:0]          band23_lane_rst_n;
+  logic [1:0]          band23_arbiter_rst_n;
+  logic                band01_quad_select;
+  logic [1:0]          band01_lane_select;
+  logic [1:0]          band01_log_select;
+  logic                band01_write;
+  logic [7:0]          band01_index;
+  logic                band01_entry;
+  logic                band01_side;
+  logic [23:0]         band01_data;
+  logic [2:0]          band01_strobe;
+  logic                band01_read_done;
+  logic [63:0]         band01_read_data;
+  logic [1:0]          band23_lane_select;
+  logic [1:0]          band23_log_select;
+  logic                band23_write;
+  logic [7:0]          band23_index;
+  logic                band23_entry;
+  logic                band23_side;
+  logic [23:0]         band23_data;
+  logic [2:0]          band23_strobe;
+  logic                band23_read_done;
+  logic [63:0]         band23_read_data;
 
   // Make the clocks and resets
   clock_root u_clock_root (
@@ -152,6 +195,35 @@ module snt_quad (
     .cfg_rst_sync_n  (cfg_rst_sync_n),
     .divider_rst_n   (divider_rst_n)
   );
+
+  // Spread the core reset through registers
+  // The synchronizer in the centre channel drives one register per band, and each band register drives one
+  // register per unit, so that every reset net stays within one band or one unit.
+  always_ff @(posedge core_clk) begin
+    band01_rst_n <= core_rst_sync_n;
+    band23_rst_n <= core_rst_sync_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    band01_bridge_rst_n <= band01_rst_n;
+    band01_quad_rst_n <= band01_rst_n;
+    band01_timestamp_rst_n <= band01_rst_n;
+    band01_access_rst_n <= band01_rst_n;
+    band01_lane_rst_n <= {2{band01_rst_n}};
+    band01_arbiter_rst_n <= {2{band01_rst_n}};
+  end
+
+  always_ff @(posedge core_clk) begin
+    band23_access_rst_n <= band23_rst_n;
+    band23_timestamp_rst_n <= band23_rst_n;
+    band23_lane_rst_n <= {2{band23_rst_n}};
+    band23_arbiter_rst_n <= {2{band23_rst_n}};
+  end
+
+  // Assert the bridge's core reset at once and release it with the units
+  // The bridge must see the reset before it can publish a response that the reset overtakes, and must not
+  // start an access while a unit is still in reset.
+  assign bridge_core_rst_n = core_rst_sync_n & band01_bridge_rst_n;
 
   // Forward cfg_clk to the fabric
   assign cfg_clk_out = cfg_clk;
@@ -331,7 +403,7 @@ module snt_quad (
   cfg_core_bridge u_cfg_core_bridge (
     .cfg_clk             (cfg_clk),
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_sync_n),
+    .core_rst_n          (bridge_core_rst_n),
     .divider_rst_n       (divider_rst_n),
     .cfg_request_open    (cfg_request_open),
     .cfg_request_valid   (cfg_request_valid),
@@ -352,25 +424,92 @@ module snt_quad (
     .access_side         (access_side),
     .access_data         (access_data),
     .access_strobe       (access_strobe),
-    .quad_read_done      (quad_read_done),
-    .quad_read_data      (quad_read_data),
-    .lane_read_done      (lane_read_done),
-    .lane_read_data      (lane_read_data),
-    .log_read_done       (log_read_done),
-    .log_read_data       (log_read_data)
+    .band_read_done      ({band23_read_done, band01_read_done}),
+    .band_read_data      ({band23_read_data, band01_read_data})
   );
+
+  // Register the access toward band01
+  // Each band has its own copy, placed beside the units that it drives.
+  always_ff @(posedge core_clk) begin
+    if (!band01_access_rst_n) begin
+      band01_quad_select <= 1'b0;
+      band01_lane_select <= '0;
+      band01_log_select <= '0;
+    end else begin
+      band01_quad_select <= access_quad;
+      band01_lane_select <= access_lane[1:0];
+      band01_log_select <= access_log[1:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    band01_write <= access_write;
+    band01_index <= access_index;
+    band01_entry <= access_entry;
+    band01_side <= access_side;
+    band01_data <= access_data[23:0];
+    band01_strobe <= access_strobe[2:0];
+  end
+
+  // Return the band01 results
+  // Only the addressed unit answers, and the others hold their data at zero.
+  always_ff @(posedge core_clk) begin
+    if (!band01_access_rst_n) begin
+      band01_read_done <= 1'b0;
+    end else begin
+      band01_read_done <= quad_read_done | (|lane_read_done[1:0]) | (|log_read_done[1:0]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    band01_read_data <= {32'd0, quad_read_data | lane_read_data[0] | lane_read_data[1]}
+                        | log_read_data[0] | log_read_data[1];
+  end
+
+  // Register the access toward band23
+  always_ff @(posedge core_clk) begin
+    if (!band23_access_rst_n) begin
+      band23_lane_select <= '0;
+      band23_log_select <= '0;
+    end else begin
+      band23_lane_select <= access_lane[3:2];
+      band23_log_select <= access_log[3:2];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    band23_write <= access_write;
+    band23_index <= access_index;
+    band23_entry <= access_entry;
+    band23_side <= access_side;
+    band23_data <= access_data[23:0];
+    band23_strobe <= access_strobe[2:0];
+  end
+
+  // Return the band23 results
+  always_ff @(posedge core_clk) begin
+    if (!band23_access_rst_n) begin
+      band23_read_done <= 1'b0;
+    end else begin
+      band23_read_done <= (|lane_read_done[3:2]) | (|log_read_done[3:2]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    band23_read_data <= {32'd0, lane_read_data[2] | lane_read_data[3]} | log_read_data[2] | log_read_data[3];
+  end
 
   // Keep the quad registers and the time base
   quad_regs u_quad_regs (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (band01_quad_rst_n),
     .rate_22g      (rate_22g),
     .timestamp     (time_count),
-    .access_select (access_quad),
-    .access_write  (access_write),
-    .access_index  (access_index[1:0]),
-    .access_data   (access_data[7:0]),
-    .access_strobe (access_strobe[0]),
+    .access_select (band01_quad_select),
+    .access_write  (band01_write),
+    .access_index  (band01_index[1:0]),
+    .access_data   (band01_data[7:0]),
+    .access_strobe (band01_strobe[0]),
     .log_enable    (log_enable),
     .read_done     (quad_read_done),
     .read_data     (quad_read_data)
@@ -378,21 +517,34 @@ module snt_quad (
 
   timestamp u_timestamp (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (band01_timestamp_rst_n),
     .rate_22g       (rate_22g),
     .count          (time_count),
-    .lane_timestamp (lane_timestamp)
+    .lane_timestamp (band01_timestamp)
   );
+
+  // Repeat the time base in band23
+  // Both counters leave reset in the same cycle and add the same ticks, so they always agree, and lanes 2
+  // and 3 take their timestamps from a register in their own band.
+  timestamp u_timestamp23 (
+    .clk            (core_clk),
+    .rst_n          (band23_timestamp_rst_n),
+    .rate_22g       (rate_22g),
+    .count          (band23_count),
+    .lane_timestamp (band23_timestamp)
+  );
+
+  assign lane_timestamp = {band23_timestamp[3:2], band01_timestamp[1:0]};
 
   // Keep lane 0's registers, events and logs
   lane_regs u_lane_regs0 (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .access_select (access_lane[0]),
-    .access_write  (access_write),
-    .access_index  (access_index[3:0]),
-    .access_data   (access_data),
-    .access_strobe (access_strobe),
+    .rst_n         (band01_lane_rst_n[0]),
+    .access_select (band01_lane_select[0]),
+    .access_write  (band01_write),
+    .access_index  (band01_index[3:0]),
+    .access_data   ({8'd0, band01_data}),
+    .access_strobe ({1'b0, band01_strobe}),
     .read_done     (lane_read_done[0]),
     .read_data     (lane_read_data[0]),
     .lane_ctrl     (lane_ctrl[0]),
@@ -401,7 +553,7 @@ module snt_quad (
 
   event_arbiter u_event_arbiter0 (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (band01_arbiter_rst_n[0]),
     .log_enable        (log_enable[1:0]),
     .evt_a_valid       (evt_a_valid[0]),
     .evt_a_ready       (evt_a_ready[0]),
@@ -419,10 +571,10 @@ module snt_quad (
     .sram_b_address    (sram_address[1]),
     .sram_b_write_data (sram_write_data[1]),
     .sram_b_read_data  (sram_read_data[1]),
-    .access_select     (access_log[0]),
-    .access_entry      (access_entry),
-    .access_side       (access_side),
-    .access_index      (access_index),
+    .access_select     (band01_log_select[0]),
+    .access_entry      (band01_entry),
+    .access_side       (band01_side),
+    .access_index      (band01_index),
     .read_done         (log_read_done[0]),
     .read_data         (log_read_data[0])
   );
@@ -448,12 +600,12 @@ module snt_quad (
   // Keep lane 1's registers, events and logs
   lane_regs u_lane_regs1 (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .access_select (access_lane[1]),
-    .access_write  (access_write),
-    .access_index  (access_index[3:0]),
-    .access_data   (access_data),
-    .access_strobe (access_strobe),
+    .rst_n         (band01_lane_rst_n[1]),
+    .access_select (band01_lane_select[1]),
+    .access_write  (band01_write),
+    .access_index  (band01_index[3:0]),
+    .access_data   ({8'd0, band01_data}),
+    .access_strobe ({1'b0, band01_strobe}),
     .read_done     (lane_read_done[1]),
     .read_data     (lane_read_data[1]),
     .lane_ctrl     (lane_ctrl[1]),
@@ -462,7 +614,7 @@ module snt_quad (
 
   event_arbiter u_event_arbiter1 (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (band01_arbiter_rst_n[1]),
     .log_enable        (log_enable[3:2]),
     .evt_a_valid       (evt_a_valid[1]),
     .evt_a_ready       (evt_a_ready[1]),
@@ -480,10 +632,10 @@ module snt_quad (
     .sram_b_address    (sram_address[3]),
     .sram_b_write_data (sram_write_data[3]),
     .sram_b_read_data  (sram_read_data[3]),
-    .access_select     (access_log[1]),
-    .access_entry      (access_entry),
-    .access_side       (access_side),
-    .access_index      (access_index),
+    .access_select     (band01_log_select[1]),
+    .access_entry      (band01_entry),
+    .access_side       (band01_side),
+    .access_index      (band01_index),
     .read_done         (log_read_done[1]),
     .read_data         (log_read_data[1])
   );
@@ -509,12 +661,12 @@ module snt_quad (
   // Keep lane 2's registers, events and logs
   lane_regs u_lane_regs2 (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .access_select (access_lane[2]),
-    .access_write  (access_write),
-    .access_index  (access_index[3:0]),
-    .access_data   (access_data),
-    .access_strobe (access_strobe),
+    .rst_n         (band23_lane_rst_n[0]),
+    .access_select (band23_lane_select[0]),
+    .access_write  (band23_write),
+    .access_index  (band23_index[3:0]),
+    .access_data   ({8'd0, band23_data}),
+    .access_strobe ({1'b0, band23_strobe}),
     .read_done     (lane_read_done[2]),
     .read_data     (lane_read_data[2]),
     .lane_ctrl     (lane_ctrl[2]),
@@ -523,7 +675,7 @@ module snt_quad (
 
   event_arbiter u_event_arbiter2 (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (band23_arbiter_rst_n[0]),
     .log_enable        (log_enable[5:4]),
     .evt_a_valid       (evt_a_valid[2]),
     .evt_a_ready       (evt_a_ready[2]),
@@ -541,10 +693,10 @@ module snt_quad (
     .sram_b_address    (sram_address[5]),
     .sram_b_write_data (sram_write_data[5]),
     .sram_b_read_data  (sram_read_data[5]),
-    .access_select     (access_log[2]),
-    .access_entry      (access_entry),
-    .access_side       (access_side),
-    .access_index      (access_index),
+    .access_select     (band23_log_select[0]),
+    .access_entry      (band23_entry),
+    .access_side       (band23_side),
+    .access_index      (band23_index),
     .read_done         (log_read_done[2]),
     .read_data         (log_read_data[2])
   );
@@ -570,12 +722,12 @@ module snt_quad (
   // Keep lane 3's registers, events and logs
   lane_regs u_lane_regs3 (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .access_select (access_lane[3]),
-    .access_write  (access_write),
-    .access_index  (access_index[3:0]),
-    .access_data   (access_data),
-    .access_strobe (access_strobe),
+    .rst_n         (band23_lane_rst_n[1]),
+    .access_select (band23_lane_select[1]),
+    .access_write  (band23_write),
+    .access_index  (band23_index[3:0]),
+    .access_data   ({8'd0, band23_data}),
+    .access_strobe ({1'b0, band23_strobe}),
     .read_done     (lane_read_done[3]),
     .read_data     (lane_read_data[3]),
     .lane_ctrl     (lane_ctrl[3]),
@@ -584,7 +736,7 @@ module snt_quad (
 
   event_arbiter u_event_arbiter3 (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (band23_arbiter_rst_n[1]),
     .log_enable        (log_enable[7:6]),
     .evt_a_valid       (evt_a_valid[3]),
     .evt_a_ready       (evt_a_ready[3]),
@@ -602,10 +754,10 @@ module snt_quad (
     .sram_b_address    (sram_address[7]),
     .sram_b_write_data (sram_write_data[7]),
     .sram_b_read_data  (sram_read_data[7]),
-    .access_select     (access_log[3]),
-    .access_entry      (access_entry),
-    .access_side       (access_side),
-    .access_index      (access_index),
+    .access_select     (band23_log_select[1]),
+    .access_entry      (band23_entry),
+    .access_side       (band23_side),
+    .access_index      (band23_index),
     .read_done         (log_read_done[3]),
     .read_data         (log_read_data[3])
   );

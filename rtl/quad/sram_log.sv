@@ -13,7 +13,6 @@ module sram_log (
   logic [7:0]  ram_address;
   logic [63:0] ram_write_data;
   logic [63:0] ram_read_data;
-  logic        read_returning;
 
   // Register the macro inputs
   // No reset here: the enable follows the caller's reset-cleared enable within one cycle.
@@ -33,12 +32,11 @@ module sram_log (
     .rd_out  (ram_read_data)
   );
 
-  // Capture read data only after a read
+  // Register the macro output every cycle
+  // It is valid only in the cycle after a read, which is the only cycle in which the arbiter takes it. An
+  // enable here would have to reach all 64 bits in that cycle.
   always_ff @(posedge clk) begin
-    read_returning <= ram_enable & ~ram_write;
-    if (read_returning) begin
-      read_data <= ram_read_data;
-    end
+    read_data <= ram_read_data;
   end
 
 endmodule
