@@ -157,6 +157,26 @@ quad-place: quad-timing quad-check
 # CI: the lane through placement, failing on the flow's own checks
 ci-place: lane-timing lane-check
 
+# Sign-off checks that need no layout, each run in a folder of its own
+SIGNOFF_FAST ?= lock,design,bench
+signoff-fast-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FAST) --out $(BUILD)/signoff/$*-fast
+
+# Constraints and taps before routing: the lane on its placed DEF, the quad on its netlist
+signoff-early-lane: $(BUILD)/lane/placed.def
+	signoff run signoff/lane.toml --early $< --out $(BUILD)/signoff/lane-early
+signoff-early-quad: $(BUILD)/quad/synth.v
+	signoff run signoff/quad.toml --early $< --out $(BUILD)/signoff/quad-early
+
+# The test command of the README and of CI
+ci:
+	$(MAKE) signoff-fast-lane signoff-fast-quad
+	$(MAKE) ci-place
+	$(MAKE) eqcheck-lane
+	$(MAKE) signoff-early-lane signoff-early-quad
+	@echo "ci: every step passed"
+.PHONY: ci signoff-early-lane signoff-early-quad
+
 # Pictures of a placed level
 picture-%: $(BUILD)/%/placed.def
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$($*_MACRO_LEFS)" DEF=$< PNG=$(BUILD)/$*/placed.png \

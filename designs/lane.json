@@ -1,0 +1,110 @@
+{
+  "top": "snt_lane",
+  "files": [
+    "rtl/lane/gf10_pkg.sv",
+    "rtl/lane/line_pkg.sv",
+    "rtl/common/clock_and.sv",
+    "rtl/common/clock_buf.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/clock_or.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/common/sync_bit_clear.sv",
+    "rtl/lane/coef_mirror.sv",
+    "rtl/lane/decoder_8b10b.sv",
+    "rtl/lane/elastic_buffer.sv",
+    "rtl/lane/event_queue.sv",
+    "rtl/lane/fec_chien.sv",
+    "rtl/lane/fec_counters.sv",
+    "rtl/lane/fec_decoder.sv",
+    "rtl/lane/fec_syndrome.sv",
+    "rtl/lane/gearbox.sv",
+    "rtl/lane/oob_detect.sv",
+    "rtl/lane/rclk_mux.sv",
+    "rtl/lane/rx_front.sv",
+    "rtl/lane/rx_side.sv",
+    "rtl/lane/sn_timers.sv",
+    "rtl/lane/snt_lane.sv",
+    "rtl/lane/status_sync.sv",
+    "rtl/lane/train_detect.sv",
+    "rtl/lane/tx_out.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "a_rclk",
+      "period_ns": 0.888889,
+      "target_ns": 0.8867
+    },
+    {
+      "port": "b_rclk",
+      "period_ns": 0.888889,
+      "target_ns": 0.8867
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "snt_quad_tb",
+    "files": [
+      "rtl/lane/gf10_pkg.sv",
+      "rtl/lane/line_pkg.sv",
+      "rtl/common/clock_and.sv",
+      "rtl/common/clock_buf.sv",
+      "rtl/common/clock_gate.sv",
+      "rtl/common/clock_mux.sv",
+      "rtl/common/clock_or.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sync_bit.sv",
+      "rtl/common/sync_bit_clear.sv",
+      "rtl/quad/axi_slave.sv",
+      "rtl/quad/cfg_core_bridge.sv",
+      "rtl/quad/clock_root.sv",
+      "rtl/quad/core_clock_mux.sv",
+      "rtl/quad/event_arbiter.sv",
+      "rtl/quad/lane_regs.sv",
+      "rtl/quad/quad_regs.sv",
+      "rtl/quad/snt_quad.sv",
+      "rtl/quad/sram_log.sv",
+      "rtl/quad/timestamp.sv",
+      "model/snt_code_pkg.sv",
+      "model/snt_model_pkg.sv",
+      "tb/snt_stim_pkg.sv",
+      "tb/snt_quad_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload22"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/snt_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/lane.tcl",
+    "sdc": [
+      "constraints/lane/func22.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_words_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by readers who had no part in it
+and who worked concrete cases through it. A second reading of the plan added cases R1 and R2. Each row gives
+the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench
+runs are named by their plusarg (``+test=NAME``) in ``tb/snt_quad_tb.sv``. A row whose cover is not built
+yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At 22.5G, deleting one 40-bit dword from the raw stream leaves a 260-bit codeword and moves every later
+       block boundary, so the far receiver loses block lock at each deletion.
+     - critical
+     - Compensation per rate: a deletable dword (2 words) at 12G, a whole idle codeword (15 words) at 22.5G,
+       marked by the block lock. The 22.5G occupancy window is 4 to 21 words, so the latency bound is missed
+       there. That conflict is stated in the specification and listed as a miss with its measured figure.
+     - ``workload22`` (framing at every transmit port, ``FIGURE latency22_max_cycles``)
+   * - 2
+     - With SSC the recovered clock can run 2,400 ppm fast. Periods at nominal less 100 ppm hide failing
+       paths, and one deletable dword per 2,048 overflows the buffer.
+     - major
+     - Recovered-clock periods of 0.8867 ns and 1.6626 ns. Compensation sized for 2,500 ppm, with the
+       link partner's deletable density (one per 416 dwords, one idle codeword per 400 codewords) stated as
+       a condition.
+     - ``workload22``, ``workload12`` (centre-spread SSC plus 100 ppm); sign-off timing
+   * - 3
+     - Holding the read side's synchronized count at 4 to 8 means 6 to 11 stored words, so a word takes 16
+       cycles against 14.
+     - major
+     - Occupancy means stored words. The read side holds its own level 2 below, at 2 to 5 at 12G.
+     - ``workload12`` (every word's latency against 6 cycles plus the stored occupancy)
+   * - 4
+     - An ICG holds its output high while its clock is high, so a recovered clock that stops high sticks the
+       mux output high, and a restart can make a short pulse. With no recovered clock at power-up the
+       enable flop is unknown.
+     - major
+     - A force-low gate after the recovered leg's ICG, driven by reset, ``test_mode`` and a watchdog.
+       Enable flops clear asynchronously and stay out of scan chains. Legs are selected by gates after the
+       ICGs.
+     - ``cdr_clock``; unit bench ``tb/unit/clocks_tb.sv``; the netlist switch simulation is not built yet
+   * - 5
+     - A side reset alone sets the Gray write pointer from 9 to 0 in one step, so the read side sees a wrong
+       level and sends stale words, and a status toggle may be lost.
+     - major
+     - The side reset acts on both ends of that side's buffer and on its status receivers. The read side
+       holds ``tx_idle`` and restarts six words behind the write pointer.
+     - ``resets`` (each side reset in mid-traffic, data and coefficients after it)
+   * - 6
+     - Copying registers on each ``cfg_phase`` changes lane settings at a cfg reset, copying on writes makes
+       reads wrong after it, a core reset loses an accepted read, and a divider with no reset stays unknown.
+     - major
+     - Control registers only on core_clk, read through the bridge. A cfg reset clears only the AXI slave and
+       the bridge handshakes. Core accesses return SLVERR during a core reset, also one in flight. The
+       divider is cleared by the cfg reset, released synchronously to core_clk.
+     - ``resets`` (each reset alone with an access in flight and one right after it)
+   * - 7
+     - A balanced divider delays cfg_clk to about 840 ps against 420, and a divider at the root that also makes
+       ``cfg_phase`` clocks core registers 400 ps early.
+     - major
+     - Only the divider sits on its own root branch, with a written exception. ``cfg_phase`` is a core_clk
+       toggle flop beside the bridge on the balanced tree.
+     - clock insertion and skew scripts (not built yet)
+   * - 8
+     - If a lane takes 75 to 80 ps of core_clk skew, the top has 20 ps left for four lane pins, eight SRAMs and
+       two bands 140 um apart.
+     - major
+     - The lane keeps core_clk within 300 ps of its pin and 50 ps of skew. The top brings the four lane pins
+       within 20 ps of each other and 295 ps of the mux, and balances its own sinks to the lanes' mean.
+     - clock insertion and skew scripts (not built yet)
+   * - 9
+     - Software reads the low word of a log entry, the log wraps, and the high word belongs to an event 256
+       entries later.
+     - minor
+     - The low-word read captures all 64 bits and the high word is served from that capture.
+     - ``axi_logs`` (a wrap between the two reads)
+   * - 10
+     - Band23 held only four SRAMs (15% used), and a 130 um quad left 2 um beside each lane for about 400
+       port buffers.
+     - minor
+     - Each lane's registers sit in its own band, and the west and east edges keep channels of about 5 um.
+       The quad is about 140 by 360 um.
+     - ``scripts/check_floorplan.tcl`` (band use and channel widths)
+   * - 11
+     - A PLL period of 0.8889 ns is 0.011 ps longer than 1/1.125 GHz.
+     - minor
+     - The limits use 0.88889, 1.66667, 1.77778 and 3.33334 ns.
+     - sign-off ``sdc`` check
+   * - R1
+     - A recovered clock stops high with ``cdr_lock`` at 1. The watchdog forces the leg low, then
+       ``cdr_lock`` falls and ends the force while the ICG still holds its enable, so the mux sticks high. If
+       edges return instead, the watchdog opens the gate at a random phase and can pass a 50 ps pulse.
+     - major
+     - The watchdog withdraws the recovered enable, and the force is held, whatever ``cdr_lock`` does, until a
+       flop on the recovered clock has captured the cleared enable after a full low phase. The recovered
+       clock is selected again only through a new handover, and the same rule holds after reset.
+     - unit bench ``tb/unit/clocks_tb.sv`` (stops high and low, with ``cdr_lock`` kept and dropped);
+       ``cdr_clock``
+   * - R2
+     - With the transmit words timed from the core mux, 889 - 27 - 400 ps leaves 462 ps for up to 595 ps of
+       clock insertion, so the transmit ports fail once the trees are built.
+     - major
+     - Transmit and receive budgets count from the mean clock arrival at the port registers, and the PHY
+       takes its transmit clock from a core_clk tree point matched to the lane's transmit registers, as the
+       integration notes say.
+     - sign-off ``clocks`` and ``slack`` on the port paths after the tree (not run yet)

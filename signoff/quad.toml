@@ -1,0 +1,25 @@
+# Quad top
+include = ["signoff/quad.limits.toml", "signoff/quad.constraints.toml"]
+design = "design.json"
+
+[files]
+synth = "build/quad/synth.v"
+def = "build/quad/final.def"
+gds = "build/quad/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Lane partition, hardened once and placed four times
+[[macro]]
+name = "snt_lane"
+lef = "build/lane/snt_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/snt_lane_slow.lib", typical = "build/lane/snt_lane_typical.lib", fast = "build/lane/snt_lane_fast.lib" }
+
+# Scan is stitched in layout; the RTL keeps the ports
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
