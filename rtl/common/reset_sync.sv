@@ -18,6 +18,12 @@ module reset_sync (
   end
 
   // Bypass in test mode so that the tester controls every reset
-  assign rst_n_out = test_mode ? rst_n_in : reset_sync_stage[1];
+  // The bypass is a cell instance, so synthesis cannot merge the raw reset into the logic that it feeds.
+  clock_mux u_test_bypass (
+    .clk_0   (reset_sync_stage[1]),
+    .clk_1   (rst_n_in),
+    .select  (test_mode),
+    .clk_out (rst_n_out)
+  );
 
 endmodule
