@@ -109,8 +109,10 @@ $$($(1)_B)/6_stitch.odb: $$($(1)_B)/6_stitch.hash
 	$$($(1)_ENV) $$(LAYOUT_RUN) flow/scan_stitch.tcl 2>&1 | tee $$($(1)_B)/6_stitch.log
 
 # Timing at placement in each functional mode, and the flow's own constraints
+# Static pattern rules name each hash file outright, so make looks for its
+# inputs itself and never takes it for an intermediate of a chain.
 $$($(1)_B)/timing_%.hash: HASHED = $$($(1)_B)/6_stitch.odb flow/timing.tcl $$($(1)_LAYOUT)
-$$($(1)_B)/timing_%.done: $$($(1)_B)/timing_%.hash
+$$(foreach mode,flow $(MODES),$$($(1)_B)/timing_$$(mode).done): $$($(1)_B)/timing_%.done: $$($(1)_B)/timing_%.hash
 	$$($(1)_ENV) TIMING_MODE=$$* TIMING_SDC=constraints/$(1)/$$*.sdc \
 	  $$(LAYOUT_RUN) flow/timing.tcl 2>&1 | tee $$($(1)_B)/timing_$$*.log
 	@touch $$@
@@ -144,7 +146,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/6_stitch.def
 
 # Lane views for the quad, one corner in each session
 $(BUILD)/lane/views.hash: HASHED = $(BUILD)/lane/6_stitch.odb flow/views.tcl $(lane_LAYOUT)
-$(BUILD)/lane/views/snt_lane_%.lib: $(BUILD)/lane/views.hash
+$(foreach corner,$(CORNERS),$(BUILD)/lane/views/snt_lane_$(corner).lib): $(BUILD)/lane/views/snt_lane_%.lib: $(BUILD)/lane/views.hash
 	$(lane_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/lane/views_$*.log
 $(BUILD)/lane/views/snt_lane.lef: $(BUILD)/lane/views/snt_lane_SS.lib ;
 lane-views: $(foreach corner,$(CORNERS),$(BUILD)/lane/views/snt_lane_$(corner).lib)

@@ -25,26 +25,27 @@ the utilization. The core is then rounded up to whole sites (0.054 um) and to an
    * - quantity
      - value
    * - synthesized cells
-     - 26,494 cells, 6,846 flops, 3,889 um2
+     - 27,480 cells, 7,256 flops, 4,066 um2
    * - scan flops over plain flops
-     - 496 um2
+     - 526 um2
    * - planned cell area, with 10% for the tree and repair
-     - (3,889 + 496) x 1.10 = 4,824 um2
+     - (4,066 + 526) x 1.10 = 5,052 um2
    * - core at 58%
-     - 8,317 um2, built as 129.006 x 64.800 um (2,389 sites, 240 rows)
+     - 8,710 um2, built as 132.030 x 66.420 um (2,445 sites, 246 rows)
    * - die, 1.08 um margin on each side
-     - 131.166 x 66.960 um
+     - 134.190 x 68.580 um
 
-Before the tree the placed utilization lies near 58 / 1.10 = 52.7%. The floorplan check accepts 49.7% to
-58% at placement.
+The cells and scan flops alone fill 52.4% of the core. Placement repair takes most of the allowance, and the
+placed lane stands at about 56%, which leaves some 2% for the clock tree. The floorplan check accepts 49.7%
+to 58% at placement.
 
 Regions
 ~~~~~~~
 
 The logic is grouped into regions that follow the data flow. Only registers keep their RTL names after
 synthesis, so the registers named below seed each region, and the logic within twelve cells of a seed
-through nets of up to 16 pins joins the nearest seed. Regions are inclusive: other cells may also be
-placed in them.
+through nets of up to 16 pins joins the nearest seed. A region holds its members inside its box, and
+legalization keeps every other cell out of it.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ and the top connection on the north edge on M5. Side A to B runs across the sout
 the west edge, ``b_tx_word`` low on the east edge) and B to A across the north half. Each recovered clock
 enters near the middle of its edge, next to its mux. The north edge carries, from west to east, the test
 pins and scan inputs, the A events, ``lane_status``, ``core_rst_n``, ``core_clk``, ``rate_22g``,
-``timestamp``, ``lane_ctrl``, the B events and the scan outputs. ``core_clk`` lands at x = 59.4 um.
+``timestamp``, ``lane_ctrl``, the B events and the scan outputs. ``core_clk`` lands at x = 60.72 um.
 
 Power grid
 ~~~~~~~~~~
@@ -100,11 +101,14 @@ Scan
 
 Every functional flop becomes its scan twin after the floorplan. Flops with an asynchronous clear have no
 twin and stay out, and so do the reset synchronizers (``*reset_sync_stage*``) and the clock muxes' enable
-and handshake flops (``*clkmux_*``). After global placement the flops are lined up by clock tree from west to
-east (side A, core_clk, side B), each tree in bands of 2.7 um run east and west by turns, and the line is cut
-into four chains of equal length. A chain that passes from one tree to the next has a ``DLLx1`` lockup latch
-there, clocked by the tree it leaves. No chain ends on the first stage of a synchronizer. ``scan_en`` gets a
-buffer tree from the placement repair.
+and handshake flops (``*clkmux_*``). After global placement the flops of each clock tree are ordered in bands
+of 2.7 um from north to south, run east and west by turns. The receive trees are lined up from west to east
+(side A, then side B) and cut into four equal lengths, and the core_clk tree is cut into four more. Each
+chain takes one length of each and ends on core_clk, the clock against which ``scan_out`` is timed, so no
+functional mode sees a path from a receive clock at a scan output. A chain that passes from one tree to the
+next has a ``DLLx1`` lockup latch there, clocked by the tree it leaves. No chain ends on the first stage of a
+synchronizer. ``scan_en`` gets a buffer tree from the placement repair. The floorplan check walks every
+chain and fails one that breaks, misses a lockup latch, or ends on another tree.
 
 .. list-table::
    :header-rows: 1
@@ -113,17 +117,17 @@ buffer tree from the placement repair.
      - flops
      - trees
    * - 0
-     - 1,702
-     - side A
+     - 1,804
+     - side A, core_clk
    * - 1
-     - 1,702
+     - 1,804
      - side A, core_clk
    * - 2
-     - 1,702
-     - core_clk, side B
+     - 1,804
+     - side B, core_clk
    * - 3
-     - 1,700
-     - side B
+     - 1,804
+     - side B, core_clk
 
 Quad
 ----
@@ -141,44 +145,44 @@ and 2 are mirrored about the x axis (MX), so that every lane's north edge faces 
      - height (um)
      - contents
    * - ``u_lane0``
-     - 66.96
+     - 68.58
      - lane, MX
    * - ``band01``
      - 45.36
      - SRAMs of lanes 0 and 1, their arbiter slices and lane registers, the AXI slave, the bridge, the timestamp
    * - ``u_lane1``
-     - 66.96
+     - 68.58
      - lane, R0
    * - centre channel
      - 10.80
      - clock root and repeaters
    * - ``u_lane2``
-     - 66.96
+     - 68.58
      - lane, MX
    * - ``band23``
      - 45.36
-     - SRAMs of lanes 2 and 3, their arbiter slices and lane registers
+     - SRAMs of lanes 2 and 3, their arbiter slices and lane registers, the second time base
    * - ``u_lane3``
-     - 66.96
+     - 68.58
      - lane, R0
 
-The core is 131.166 + 2 x 5.022 = 141.210 um wide and 4 x 66.96 + 2 x 45.36 + 10.80 = 369.360 um tall, and
-the die with its 1.08 um margins is 143.370 x 371.520 um. The edge channels are 93 sites (5.022 um) each, and
+The core is 134.190 + 2 x 5.022 = 144.234 um wide and 4 x 68.58 + 2 x 45.36 + 10.80 = 375.840 um tall, and
+the die with its 1.08 um margins is 146.394 x 378.000 um. The edge channels are 93 sites (5.022 um) each, and
 the centre channel is 40 rows (10.80 um), within the 12 um that a plain channel may take.
 
 A band must hold its four SRAMs, each with a 1.08 um halo all round and 4.32 um of room west of its pins,
-and half the top's logic at 55% density. With the top's 1,596 um2 of cells, scan and allowance (2,029 um2)
-that needs 42.1 um, so the SRAM height sets the band: 42.0 um plus two halos plus four rows, 45.24 um,
+and half the top's logic at 55% density. With the top's 1,644 um2 of cells, scan and allowance (2,113 um2)
+that needs 41.7 um, so the SRAM height sets the band: 42.0 um plus two halos plus four rows, 45.24 um,
 rounded to 168 rows (45.36 um).
 
 SRAMs
 ~~~~~
 
 The eight ``fakeram_256x64`` macros (16.72 x 42.0 um) are found by their master, numbered by the log that
-each serves, and spread evenly over each band, all R0 with their pins on the west edge, flush with the core's east edge. Each has 18.58 um to its
+each serves, and spread evenly over each band, all R0 with their pins on the west edge, flush with the core's east edge. Each has 19.34 um to its
 west, of which the 4.32 um next to the halo is a soft blockage that keeps logic out during placement and
 leaves room for the hold buffers that come later. Each SRAM has 75 inputs, and five buffers an input take
-27.3 um2. The floorplan check measures the free area there (about 170 um2 at placement).
+27.3 um2. The floorplan check measures the free area there (130 to 150 um2 at placement).
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +192,7 @@ leaves room for the hold buffers that come later. Each SRAM has 75 inputs, and f
      - x of their west edges (um)
    * - ``band01``
      - ``u_log0``, ``u_log2``, ``u_log1``, ``u_log3``
-     - 19.656, 54.972, 90.288, 125.550
+     - 20.412, 56.484, 92.556, 128.574
    * - ``band23``
      - ``u_log4``, ``u_log6``, ``u_log5``, ``u_log7``
      - the same
@@ -199,7 +203,10 @@ Regions
 ~~~~~~~
 
 ``centre`` holds the clock root, ``band01`` the AXI slave, bridge, quad registers, timestamp and the slices of
-lanes 0 and 1, and ``band23`` the slices of lanes 2 and 3. Each region spans its slot across the core.
+lanes 0 and 1, and ``band23`` the slices of lanes 2 and 3 and the second time base (``u_timestamp23``). The
+registers that carry the accesses, read data and resets into each band (``band01_*``, ``band23_*``) belong
+to its region. Each region spans its slot across the core, and the centre region also takes the repeaters
+between the bands (see Placement and repair).
 
 Pins
 ~~~~
@@ -225,8 +232,8 @@ Clocking plan
 The core mux sits in the centre channel. Its output runs north and south to a tap at the middle of each
 band, and each tap feeds the two lane ``core_clk`` pins beside it, the band's registers and its SRAM clock
 pins. Because every lane is placed at the same x, the four lane clock pins share one x, and the tap lies
-22.68 um (half a band) from each of its two pins. The path from the mux to every lane pin is then 66.96 +
-22.68 = 89.64 um of trunk and the same short branch, so the four pins are equally far from the mux.
+22.68 um (half a band) from each of its two pins. The path from the mux to every lane pin is then 68.58 +
+22.68 = 91.26 um of trunk and the same short branch, so the four pins are equally far from the mux.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +252,67 @@ Inside the lane each recovered-clock mux sits near its west or east pins, and it
 region. The cfg_clk divider stays on an unbalanced branch at the root, and it is kept out of the scan chains
 as a clock generator. The clock trees themselves are built after placement, and clock wires are estimated at
 M5 values until then.
+
+Placement and repair
+--------------------
+
+Both levels are placed in the same way, from the flow constraints (``constraints/LEVEL/flow.sdc``). The
+placer runs timing-driven, and its buffers are then taken out again, because it puts them in no region and
+they would end up far from the logic they drive. Repair then buffers the placed logic, first for the limits
+of slew, load and fanout and then for setup. After the scan chains are stitched, the placement is legalized,
+improved for timing and wire length, repaired for setup once more and legalized again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair setting
+     - lane
+     - quad
+   * - largest slew
+     - 150 ps
+     - 100 ps
+   * - largest fanout
+     - 20
+     - 20
+   * - margin on the slew and load limits
+     - 10%
+     - 10%
+   * - setup margin
+     - 0 ps
+     - 10 ps
+
+The library allows 320 ps of slew. The quad's 100 ps keeps long wires between the bands and lanes on strong
+buffers. In the lane the same limit took about 6% more cell area, for which its core has no room.
+
+A cell that repair adds, or a gate that it rebuilds, belongs to no region, and legalization would keep it out
+of every region's box (in the quad only the edge channels are left). Before each legalization such a cell
+therefore joins a region when most of the cells it connects, seen through buffers and inverters, lie in
+regions, and it takes the region whose box is nearest to where repair put it. A rebuilt gate joins only if
+every cell it connects lies in a region, so the lane's free core_clk units stay free. The repeaters between
+the two bands land in the centre channel in this way.
+
+Repair works on the functional setup paths. It leaves out the setup of paths from ``scan_en``, of the shift
+paths through the scan flops' ``SI`` pins, and of paths through the test leg of each reset synchronizer's
+bypass (``u_test_bypass``). In scan test one slow clock runs and the resets are held, and the functional
+modes hold ``test_mode`` and ``scan_en`` low, so none of these paths has a functional setup to meet. They
+keep their hold checks. The timing report reads each mode's constraints as they are.
+
+``make LEVEL-timing`` writes ``build/LEVEL/timing_MODE.rpt`` for the flow constraints and for each functional
+mode. Its table gives each path group's worst and total negative slack over all paths and over the
+functional paths, which leave out the paths that start or end at a scan port or a lockup latch.
+
+Lane views
+----------
+
+``make lane-views`` writes the lane's abstract (``build/lane/views/snt_lane.lef``) and its timing model at
+each corner (``snt_lane_SS.lib``, ``snt_lane_TT.lib``, ``snt_lane_FF.lib``) from the placed lane, each corner
+in a session of its own. The abstract allows both flips, because the quad mirrors lanes 0 and 2.
+
+The model is written from the flow constraints without their ``set_driving_cell`` lines, with ``test_mode``
+and ``scan_en`` held low and the shift checks dropped, as in the functional modes. With ``test_mode`` free,
+``core_rst_n`` also runs through the reset synchronizer's test bypass into every synchronous reset, and the
+model turns that path into a setup arc of nearly a period (880 ps against ``a_rclk``), which fails every path
+from the quad's ``core_rst_n`` into a lane. Held low, ``core_rst_n`` reaches only the reset synchronizers, with
+arcs of about 100 ps. The functional modes' own files are not used, because they also create a core_clk
+clock on each receive mux, and the model would then relate the receive words to core_clk as well.
+

@@ -57,6 +57,27 @@ proc load_stage {stage} {
   read_db $::build/$stage.odb
   read_constraints $::env(FLOW_SDC)
   set_routing_layers -signal $::min_route_layer-$::max_route_layer
+
+  # Leave the setup of scan_en and of the shift paths to the shift mode
+  # Shift runs every tree on one slow scan clock, so scan_en and a chain that
+  # passes from one tree to the next have no setup to meet at the functional
+  # clocks. Placement and repair would otherwise chase these paths across
+  # clocks that never meet. Hold stays checked.
+  set_false_path -setup -from [get_ports $::scan_enable]
+  set shift_pins [get_pins -quiet */SI]
+  if {[llength $shift_pins]} {
+    set_false_path -setup -through $shift_pins
+  }
+
+  # Leave the setup through the reset synchronizers' test bypass to scan test
+  # With test_mode free a reset also runs around its synchronizer, and the
+  # path behind it hides the real path to the same end from repair. The
+  # functional modes hold test_mode low, and scan test holds the resets.
+  set bypass_pins [get_pins -quiet $::reset_bypass_pins]
+  if {[llength $bypass_pins]} {
+    set_false_path -setup -through $bypass_pins
+  }
+
   puts "layout: loaded $stage"
 }
 
@@ -65,4 +86,110 @@ proc save_stage {stage} {
   write_db $::build/$stage.odb
   write_def $::build/$stage.def
   puts "layout: saved $stage"
+}
+
+# Hold the repairs to tighter limits than the library's
+# The library allows 320 ps of slew, which lets placement drive long wires
+# from the smallest buffers. These limits bind layout only.
+proc set_repair_limits {} {
+  set_max_transition $::max_slew [current_design]
+  set_max_fanout $::max_fanout [current_design]
+}
+
+# Find the cells at the far ends of a net, looking through buffers and inverters
+proc net_ends {net direction} {
+  set ends {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set output [$iterm isOutputSignal]
+      if {($direction eq "in") != $output} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB\d)} [[$inst getMaster] getName]]} {
+        set pin [expr {$output ? "A" : "Y"}]
+        set next [[$inst findITerm $pin] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } else {
+        lappend ends $inst
+      }
+    }
+  }
+  return $ends
+}
+
+# Give the cells that repair and placement add a region
+# New buffers and rebuilt gates belong to no region, and legalization keeps
+# them out of every region's box, which in the quad leaves only the edge
+# channels. A cell outside the regions joins one when most of the cells it
+# connects, seen through buffers and inverters, lie in regions (for a gate,
+# all of them), and it takes the region whose box lies nearest to where
+# repair put it, so that repeaters between the bands go to the centre
+# channel. Blocks and fixed cells do not count.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+
+    # Count the cells it connects inside and outside the regions
+    set inside 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+        continue
+      }
+      foreach other [net_ends $net [expr {[$iterm isOutputSignal] ? "out" : "in"}]] {
+        if {[$other isFixed] || [[$other getMaster] isBlock]} {
+          continue
+        }
+        if {[$other getRegion] eq "NULL"} {
+          incr outside
+        } else {
+          incr inside
+        }
+      }
+    }
+    set buffer [regexp {^(BUF|INV|HB\d)} [$master getName]]
+    if {$inside <= $outside || (!$buffer && $outside)} {
+      continue
+    }
+
+    # Join the nearest region and move into its box
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach entry $boxes {
+      lassign $entry region x0 y0 x1 y1
+      set inner_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+      set inner_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+      set distance [expr {abs($inner_x - $x) + abs($inner_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $region $inner_x $inner_y]
+      }
+    }
+    lassign $best distance region x y
+    $region addInst $inst
+    $inst setLocation $x $y
+    incr joined
+  }
+  puts "layout: $joined new cells joined a region"
 }

@@ -51,16 +51,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Line the trees up from west to east, each in its own serpentine
-# The chains are cut from this line in equal lengths, so each chain stays
-# within one or two neighbouring trees.
+# Line the other trees up from west to east, each in its own serpentine
+# Every chain ends on the tree of the level's own clock, against which the
+# scan outputs are timed, so no functional mode sees a path from another
+# clock there. The line of the other trees and the serpentine of the end
+# tree are each cut into equal lengths, and each chain takes one of both.
+if {![dict exists $trees $scan_end_tree]} {
+  error "scan: no scan flop on the tree of $scan_end_tree"
+}
 set centres {}
 dict for {root flops} $trees {
   set sum 0
   foreach flop $flops {
     incr sum [lindex [$flop getLocation] 0]
   }
-  lappend centres [list $root [expr {$sum / [llength $flops]}]]
+  if {$root ne $scan_end_tree} {
+    lappend centres [list $root [expr {$sum / [llength $flops]}]]
+  }
   puts "scan: tree $root has [llength $flops] flops"
 }
 set line {}
@@ -71,10 +78,17 @@ foreach centre [lsort -integer -index 1 $centres] {
     set tree_of($flop) $root
   }
 }
+set ends [serpentine [dict get $trees $scan_end_tree]]
+foreach flop $ends {
+  set tree_of($flop) $scan_end_tree
+}
 set length [expr {int(ceil(double([llength $line]) / $scan_chains))}]
+set end_length [expr {int(ceil(double([llength $ends]) / $scan_chains))}]
 set chains {}
-for {set start 0} {$start < [llength $line]} {incr start $length} {
-  lappend chains [lrange $line $start [expr {$start + $length - 1}]]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  lappend chains [concat \
+    [lrange $line [expr {$index * $length}] [expr {($index + 1) * $length - 1}]] \
+    [lrange $ends [expr {$index * $end_length}] [expr {($index + 1) * $end_length - 1}]]]
 }
 
 # Give a pin a net, making one where it has none
@@ -150,9 +164,25 @@ puts "scan: $latches lockup latches"
 global_connect
 
 # Buffer the scan enable and the other wide nets
-repair_design
+set_repair_limits
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+join_regions
+detailed_placement
+
+# Improve the legal placement, which lost slack in legalization
+estimate_parasitics -placement
+report_worst_slack -max
+improve_placement
+
+# Repair setup again on the legal placement
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin $setup_margin
+join_regions
 detailed_placement
 check_placement
+report_design_area
 
 # Report the timing at placement
 estimate_parasitics -placement

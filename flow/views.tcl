@@ -26,6 +26,16 @@ proc sdc_text {path} {
 set stripped $views/abstract.sdc
 set channel [open $stripped w]
 puts $channel [sdc_text $::env(FLOW_SDC)]
+
+# Hold the test pins at their functional values and drop the shift checks
+# With test_mode free, core_rst_n also runs through the reset synchronizer's
+# test bypass into every synchronous reset, and the model turns that path into
+# a setup arc of nearly a period against each clock. The flow's constraints
+# are kept otherwise, because a functional mode's second clock on each
+# receive mux would relate the receive words to core_clk as well.
+puts $channel "set_case_analysis 0 \[get_ports test_mode\]"
+puts $channel "set_case_analysis 0 \[get_ports $scan_enable\]"
+puts $channel "set_disable_timing -from CLK -to SI \[get_lib_cells */SDF*\]"
 close $channel
 read_constraints $stripped
 estimate_parasitics -placement

@@ -366,6 +366,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   if {$last ne "" && [string match $scan_first_stage [plain_name $last]]} {
     lappend faults "ends on the first stage [plain_name $last]"
   }
+  if {$last ne "" && $last_tree ne $scan_end_tree} {
+    lappend faults "ends on the tree of $last_tree"
+  }
   incr on_chains $flops
   result [expr {[llength $faults] == 0 && $flops > 0}] "scan chain $bit" "$flops flops {[lrange $faults 0 2]}"
 }

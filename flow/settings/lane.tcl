@@ -51,13 +51,28 @@ set max_route_layer   M6
 # Flops with an asynchronous clear have no scan twin. The name patterns
 # catch reset synchronizers and clock mux enable flops that synthesis
 # might build otherwise.
+# Every chain ends on the tree that scan_end_tree names, the tree of the
+# clock against which the scan outputs are timed. reset_bypass_pins names the
+# test leg of each reset synchronizer's bypass.
 set scan_chains       4
 set scan_exclude      {*reset_sync_stage* *clkmux_*}
 set scan_first_stage  {*sync_stage\[0\]*}
 set scan_port_in      scan_in
 set scan_port_out     scan_out
 set scan_enable       scan_en
+set scan_end_tree     core_clk
+set reset_bypass_pins {*.u_test_bypass.u_mux/B1}
 set scan_first_bit    0
 
 # Placement
 set place_density     0.64
+
+# Repair
+# Slew is held to 150 ps (ps here, margins in percent of each limit), below
+# the library's 320 ps. The quad holds 100 ps, which in the lane took about
+# 6% more cell area, for which its core has no room.
+set max_slew          150
+set max_fanout        20
+set slew_margin       10
+set cap_margin        10
+set setup_margin      0

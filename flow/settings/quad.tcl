@@ -34,8 +34,8 @@ set macro_row_halo    [list $sram_halo $sram_halo]
 # Placement regions by register name
 set regions {
   centre   {u_clock_root.*}
-  band01   {u_axi_slave.* u_cfg_core_bridge.* u_quad_regs.* u_timestamp.* u_lane_regs0.* u_lane_regs1.* u_event_arbiter0.* u_event_arbiter1.* u_log0.* u_log1.* u_log2.* u_log3.*}
-  band23   {u_lane_regs2.* u_lane_regs3.* u_event_arbiter2.* u_event_arbiter3.* u_log4.* u_log5.* u_log6.* u_log7.*}
+  band01   {band01_* u_axi_slave.* u_cfg_core_bridge.* u_quad_regs.* u_timestamp.* u_lane_regs0.* u_lane_regs1.* u_event_arbiter0.* u_event_arbiter1.* u_log0.* u_log1.* u_log2.* u_log3.*}
+  band23   {band23_* u_timestamp23.* u_lane_regs2.* u_lane_regs3.* u_event_arbiter2.* u_event_arbiter3.* u_log4.* u_log5.* u_log6.* u_log7.*}
 }
 set region_depth      8
 set region_fanout     16
@@ -60,13 +60,28 @@ set max_route_layer   M7
 # Scan
 # The cfg_clk divider is a clock generator and stays out of the chains with
 # the reset synchronizers and the core mux's enable flops.
+# Every chain ends on the tree that scan_end_tree names, the tree of the
+# clock against which the scan outputs are timed. reset_bypass_pins names the
+# test leg of each reset synchronizer's bypass.
 set scan_chains       4
 set scan_exclude      {*reset_sync_stage* *clkmux_* *cfg_divider*}
 set scan_first_stage  {*sync_stage\[0\]*}
 set scan_port_in      scan_in
 set scan_port_out     scan_out
 set scan_enable       scan_en
+set scan_end_tree     u_clock_root.u_core_test_mux.u_mux/Y
+set reset_bypass_pins {*.u_test_bypass.u_mux/B1}
 set scan_first_bit    16
 
 # Placement
 set place_density     0.60
+
+# Repair
+# Slew is held to 100 ps (ps here, margins in percent of each limit), below
+# the library's 320 ps, so that the wires between the bands and lanes get
+# strong buffers.
+set max_slew          100
+set max_fanout        20
+set slew_margin       10
+set cap_margin        10
+set setup_margin      10
