@@ -150,7 +150,8 @@ set_false_path -hold -to $first_stages
 # edge, so each path has two core periods. The capture clock is the faster one, so the setup check
 # moves two core edges at the end and the hold check moves back one, to the launch edge
 # ("set_multicycle_path on setup and hold", sections 2.3 and 3.2; "Personal understanding of
-# multicycle constraints", sections 1 and 3, on the enable that a multicycle needs).
+# multicycle constraints", sections 1 and 3, on the enable that a multicycle needs). The assertion
+# cfg_phase_aligned in the bridge checks that pairing on every core edge of every bench run.
 set requests [get_cells u_axi_slave.cfg_request_*]
 set request_captures [get_cells u_cfg_core_bridge.core_request_*]
 set_multicycle_path 2 -setup -end -from $requests -to $request_captures
@@ -162,7 +163,8 @@ set_multicycle_path 1 -hold -end -from $requests -to $request_captures
 # cfg_clk edge, two core periods later. The launch clock is the faster one, so the setup check
 # moves two core edges at the start and the hold check moves back one, to the capture edge
 # ("set_multicycle_path on setup and hold", section 3.3; "Personal understanding of multicycle
-# constraints", section 2; "Timing constraints for bus synchronizer circuits", option 2).
+# constraints", section 2; "Timing constraints for bus synchronizer circuits", option 2). The same
+# assertion covers these registers' enable.
 set responses [get_cells u_cfg_core_bridge.core_response_*]
 set_multicycle_path 2 -setup -start -from $responses -to [get_clocks cfg_clk]
 set_multicycle_path 1 -hold -start -from $responses -to [get_clocks cfg_clk]

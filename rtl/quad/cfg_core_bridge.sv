@@ -287,4 +287,10 @@ module cfg_core_bridge (
     end
   end
 
+  // Check the related 2:1 pairing behind the multicycle constraints
+  // Every cfg_clk to core_clk path is given two core periods, which holds only while cfg_phase marks the core
+  // cycle that ends on a rising cfg_clk edge. cfg_clk, as sampled before each core edge, is then low exactly
+  // when cfg_phase is 1.
+  cfg_phase_aligned: assert property (@(posedge core_clk) disable iff (!divider_rst_n) cfg_phase == !cfg_clk);
+
 endmodule
