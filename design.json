@@ -122,7 +122,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload22"
+      "+test=workload22",
+      "+test=workload12",
+      "+test=ratestep",
+      "+test=cdr",
+      "+test=oob",
+      "+test=train",
+      "+test=fec",
+      "+test=resets",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

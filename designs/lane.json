@@ -85,7 +85,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload22"
+      "+test=workload22",
+      "+test=workload12",
+      "+test=ratestep",
+      "+test=cdr",
+      "+test=oob",
+      "+test=train",
+      "+test=fec",
+      "+test=resets",
+      "+test=regs"
     ],
     "instance": "dut.u_lane0"
   },
