@@ -280,6 +280,14 @@ dropped and counted, and so is a pending event that a newer one of the same sour
 registers ``lane_ctrl``, ``rate_22g`` and ``timestamp`` at its input. The top feeds each lane's timestamp
 through one register of its own, so an event's timestamp trails the top's counter by two cycles. ``EVQ_DEPTH`` is 8.
 
+The requirements plan a depth of 8, accept 4 to 16, and ask for the depth that brings four lanes and the top
+nearest 119,000 placed cells. Placed at 8, the quad held 135,895 cells (four lanes of 30,338 and 14,543 in
+the top). At 4 a trial placement gave 28,504 cells a lane and 15,330 in the top, 129,346 in all, so 4 comes
+nearer. The depth stays at 8 for now, because that trial's quad missed setup by 351 ps on the access path
+from the bridge to band23, which crosses two lanes and the centre channel, while the placement at 8 met it
+with 124 ps to spare. The path's margin depends on where repair puts the repeaters between the bands; the
+depth is to move to 4 once that path has a margin that does not depend on the placement.
+
 Top
 ---
 
