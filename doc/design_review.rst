@@ -46,14 +46,14 @@ yet says so.
      - A force-low gate after the recovered leg's ICG, driven by reset, ``test_mode`` and a watchdog.
        Enable flops clear asynchronously and stay out of scan chains. Legs are selected by gates after the
        ICGs.
-     - ``cdr_clock``; unit bench ``tb/unit/clocks_tb.sv``; the netlist switch simulation is not built yet
+     - ``cdr``; unit bench ``tb/unit/clocks_tb.sv``; ``make switch-sim`` (synthesized netlists so far); ``make xprop-sim``
    * - 5
      - A side reset alone sets the Gray write pointer from 9 to 0 in one step, so the read side sees a wrong
        level and sends stale words, and a status toggle may be lost.
      - major
      - The side reset acts on both ends of that side's buffer and on its status receivers. The read side
        holds ``tx_idle`` and restarts six words behind the write pointer.
-     - ``resets`` (each side reset in mid-traffic, data and coefficients after it)
+     - ``resets`` (each side reset in mid-traffic, data and coefficients after it); this run is a listed miss
    * - 6
      - Copying registers on each ``cfg_phase`` changes lane settings at a cfg reset, copying on writes makes
        reads wrong after it, a core reset loses an accepted read, and a divider with no reset stays unknown.
@@ -61,7 +61,7 @@ yet says so.
      - Control registers only on core_clk, read through the bridge. A cfg reset clears only the AXI slave and
        the bridge handshakes. Core accesses return SLVERR during a core reset, also one in flight. The
        divider is cleared by the cfg reset, released synchronously to core_clk.
-     - ``resets`` (each reset alone with an access in flight and one right after it)
+     - ``resets`` (each reset alone with an access in flight and one right after it); this run is a listed miss
    * - 7
      - A balanced divider delays cfg_clk to about 840 ps against 420, and a divider at the root that also makes
        ``cfg_phase`` clocks core registers 400 ps early.
@@ -81,7 +81,7 @@ yet says so.
        entries later.
      - minor
      - The low-word read captures all 64 bits and the high word is served from that capture.
-     - ``axi_logs`` (a wrap between the two reads)
+     - ``regs`` (a wrap between the two reads)
    * - 10
      - Band23 held only four SRAMs (15% used), and a 130 um quad left 2 um beside each lane for about 400
        port buffers.
@@ -102,8 +102,8 @@ yet says so.
      - The watchdog withdraws the recovered enable, and the force is held, whatever ``cdr_lock`` does, until a
        flop on the recovered clock has captured the cleared enable after a full low phase. The recovered
        clock is selected again only through a new handover, and the same rule holds after reset.
-     - unit bench ``tb/unit/clocks_tb.sv`` (stops high and low, with ``cdr_lock`` kept and dropped);
-       ``cdr_clock``
+     - unit bench ``tb/unit/clocks_tb.sv`` and ``make switch-sim`` (stops high and low, with ``cdr_lock``
+       kept and dropped); ``cdr``
    * - R2
      - With the transmit words timed from the core mux, 889 - 27 - 400 ps leaves 462 ps for up to 595 ps of
        clock insertion, so the transmit ports fail once the trees are built.

@@ -101,5 +101,7 @@ record beside this table.
      - :doc:`003-quad-placement`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
-6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3, whose RTL is that of this
-README's figures.
+6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
+9139320, whose RTL differs only by an assertion, with identical figures. A trial with ``EVQ_DEPTH`` at 4 on
+that commit placed 28,504 cells a lane and 15,330 in the top, and its quad missed setup in func22 by 351 ps on
+``u_cfg_core_bridge.core_request_data[8]`` to ``band23_data[8]``, so the depth went back to 8.

@@ -13,3 +13,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# The bench runs the lane where it stands in the quad, whose logs use this SRAM
+[[macro]]
+name = "fakeram_256x64"

@@ -13,12 +13,22 @@ the SRAMs and the clock root.
 ## Status
 
 The design is **not signed off**. Both levels are placed at full size on their floorplans, with scan chains
-stitched, and meet setup at placement in func22 and func12 (ideal clocks). The clock trees, routing, GDS and
-the full sign-off runs are not done yet, so no `signoff run` without `--only` or `--early` has been made.
-Open items are listed in `signoff/pending` and below.
+stitched, and meet setup at placement in func22 and func12 with ideal clocks. Clock trees, routing, GDS and
+the full sign-off runs are not done, so no `signoff run` without `--only` or `--early` has been made. What is
+open stands in `signoff/pending`:
 
-Figures come from commit b61a4d3's RTL and flow (runs 6 and 7 in `runs/runs.rst`), the bench figures from
-the sign-off command's bench check on commit BENCH_COMMIT.
+- Two of the nine bench runs fail (`ratestep`, `resets`); the other seven pass.
+- At 22.5G a word takes up to 26 cycles against the 14 of the latency target, because only a whole idle
+  codeword keeps the far receiver's framing (see the specification).
+- `EVQ_DEPTH` stays at 8, although 4 comes nearer the planned cell count (see the specification).
+- The mutant check has not been run on the full bench; with only the 22.5G workload run it caught 12 of 30
+  and 7 of 20 (bars 85% and 70%). It joins CI once the bench passes.
+- Not built yet: clock trees, routing and GDS, the flat timing, skew, insertion and IR-drop scripts, and the
+  scan shift simulation.
+
+Layout figures come from `make lane-place quad-place` (runs 6 and 7 in `runs/runs.rst`, made on commit
+b61a4d3 and repeated on 9139320 with identical figures); bench figures from `signoff run signoff/quad.toml
+--only bench` on commit 5f599a1, whose RTL is the same.
 
 ## Targets and measured figures
 
@@ -28,16 +38,19 @@ the sign-off command's bench check on commit BENCH_COMMIT.
 | core_clk, 12G | 1.66667 ns | lane +410.1 ps, quad +489.2 ps | runs 6, 7 |
 | recovered clocks, 22.5G | 0.8867 ns | lane +128.7 ps | run 6 |
 | cfg_clk, 22.5G | 1.77778 ns | +246.9 ps | run 7 |
-| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 (22.5G and 12G, SSC +-2,300 ppm plus 100 ppm) | bench |
+| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | bench |
 | latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | bench |
-| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 26 cycles: a listed miss, see the specification | bench |
-| lane utilization | 58%, 2:1 wide | 56.2% at placement, 129.0 x 64.8 um core | run 6 |
+| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 26 cycles: a listed miss | bench |
+| lane utilization | 58%, 2:1 wide | 56.2% at placement, core 129.0 x 64.8 um | run 6 |
 | top channels | 12 um at most | centre 10.8 um, edges 5.0 um | run 7 |
 | SLVT share | 35% at most | lane 0.5%, top 3.3% | runs 6, 7 |
-| layers | lane M1 to M6, top M1 to M7 | as set; not routed yet | runs 6, 7 |
-| placed cells | about 119,000 | 135,895 (4 x 30,338 + 14,543), EVQ_DEPTH 8 | runs 6, 7 |
-| switch simulation | no mux pulse under 400 ps over 1,000 switches and rate steps | shortest 443.3 ps (lane), 444.4 ps (quad), synthesized netlists | `make switch-sim` |
-| skew, insertion, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not measured: no clock tree or routing yet | |
+| layers | lane M1 to M6, top M1 to M7 | grids as set; not routed yet | runs 6, 7 |
+| placed cells | about 119,000 | 135,895 (4 x 30,338 + 14,543, taps not counted), EVQ_DEPTH 8 | runs 6, 7 |
+| mux pulses | none under 400 ps over 1,000 switches and 1,000 rate steps | shortest 443.3 ps (lane), 444.4 ps (quad), synthesized netlists | `make switch-sim` |
+| control outputs after reset | never unknown | none unknown: RTL, lane and quad netlists | `make xprop-sim` |
+| equivalence | placed lane equal to its RTL | EQUIVALENT | `make eqcheck-lane` |
+| constraints | every mode of both levels | early run: lock, sdc, constrained, exceptions and taps pass | `make signoff-early-lane signoff-early-quad` |
+| skew, insertion, IR drop, DRC, LVS, hold | see `signoff/*.limits.toml` | not measured: no clock tree or routing yet | |
 
 ## Layout of the repository
 
