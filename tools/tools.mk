@@ -18,7 +18,7 @@ EQUIV_WALL  := 900
 EQ_DIR = $(realpath $(BUILD))/lane/eq
 EQ_CLOCKS := core_clk, a_rclk, b_rclk
 
-eqcheck-lane: $(BUILD)/lane/6_stitch.odb $(BUILD)/lane/synth.v
+equiv-lane: $(BUILD)/lane/6_stitch.odb $(BUILD)/lane/synth.v
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@echo "equivalence: reference from the RTL"
 	$(SYNTH) ref --top snt_lane $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out \
