@@ -48,13 +48,13 @@ $(shell mkdir -p $$(readlink -m $(BUILD))/lane $$(readlink -m $(BUILD))/quad)
 help:
 	@echo "make lane-place | quad-place   synthesis through placement and its timing report"
 	@echo "make ci-place                  the lane through placement, with the floorplan checks"
-	@echo "make eqcheck-lane              the lane's placed netlist against its RTL"
+	@echo "make equiv-lane                the lane's placed netlist against its RTL"
 	@echo "make LEVEL-STAGE               one stage and what it needs: synth floorplan pins pdn"
 	@echo "                               scan_swap global_place scan_stitch timing check"
 	@echo "make lane-views                the lane's abstract and timing models for the quad"
 	@echo "make picture-LEVEL             a picture of the placed level"
 
-.PHONY: help FORCE lane-place quad-place ci-place eqcheck-lane
+.PHONY: help FORCE lane-place quad-place ci-place equiv-lane
 FORCE:
 
 # Inputs of a stage, hashed by content
@@ -174,7 +174,7 @@ signoff-early-quad: $(BUILD)/quad/synth.v
 ci:
 	$(MAKE) signoff-fast-lane signoff-fast-quad
 	$(MAKE) ci-place
-	$(MAKE) eqcheck-lane
+	$(MAKE) equiv-lane
 	$(MAKE) signoff-early-lane signoff-early-quad
 	@echo "ci: every step passed"
 .PHONY: ci signoff-early-lane signoff-early-quad

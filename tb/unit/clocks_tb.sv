@@ -341,7 +341,7 @@ module clocks_tb;
     end
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   task automatic wait_ns(real delay_ns);
     #(delay_ns);
   endtask

@@ -230,7 +230,7 @@ module elastic_buffer_tb;
     end
   end
 
-  // Run helpers, which change inputs on falling edges only
+  // Run tasks, which change inputs on falling edges only
   task automatic core_cycles(int count);
     repeat (count) @(negedge clk);
   endtask

@@ -269,7 +269,7 @@ module lane_switch_tb;
     end
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   task automatic set_rclk_rate(int side, bit rate_22);
     rclk_half_ps[side] = (rate_22 ? PERIOD22_PS : PERIOD12_PS) / 2.0 * random_ps(0.9975, 1.0025);
   endtask

@@ -17,7 +17,9 @@ stitched, and meet setup at placement in func22 and func12 with ideal clocks. Cl
 the full sign-off runs are not done, so no `signoff run` without `--only` or `--early` has been made. What is
 open stands in `signoff/pending`:
 
-- Two of the nine bench runs fail (`ratestep`, `resets`); the other seven pass.
+- One of the nine bench runs fails (`resets`): it flags a short `cfg_clk_out` pulse right after `core_rst_n`
+  rises, where the specification keeps the core mux on pll22_clk. The other eight pass in a fresh clone.
+  `ratestep` failed in builds of the working copy before its last changes and is to be watched.
 - At 22.5G a word takes up to 26 cycles against the 14 of the latency target, because only a whole idle
   codeword keeps the far receiver's framing (see the specification).
 - `EVQ_DEPTH` stays at 8, although 4 comes nearer the planned cell count (see the specification).
@@ -48,7 +50,7 @@ b61a4d3 and repeated on 9139320 with identical figures); bench figures from `sig
 | placed cells | about 119,000 | 135,895 (4 x 30,338 + 14,543, taps not counted), EVQ_DEPTH 8 | runs 6, 7 |
 | mux pulses | none under 400 ps over 1,000 switches and 1,000 rate steps | shortest 443.3 ps (lane), 444.4 ps (quad), synthesized netlists | `make switch-sim` |
 | control outputs after reset | never unknown | none unknown: RTL, lane and quad netlists | `make xprop-sim` |
-| equivalence | placed lane equal to its RTL | EQUIVALENT | `make eqcheck-lane` |
+| equivalence | placed lane equal to its RTL | EQUIVALENT | `make equiv-lane` |
 | constraints | every mode of both levels | early run: lock, sdc, constrained, exceptions and taps pass | `make signoff-early-lane signoff-early-quad` |
 | skew, insertion, IR drop, DRC, LVS, hold | see `signoff/*.limits.toml` | not measured: no clock tree or routing yet | |
 
