@@ -69,6 +69,7 @@ for run in "${runs[@]}"; do
   last=$(sed -e '/^- .*Verilog \$finish/,$d' -e '/^- S i m u l a t i o n/,$d' "$log" | tail -n 1)
   printf '%-28s %6.1f s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$last"
   if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    grep -m 1 "BENCH FAIL" "$log" | sed 's/^/    first: /' || true
     status=1
   fi
 done

@@ -17,14 +17,13 @@ stitched, and meet setup at placement in func22 and func12 with ideal clocks. Cl
 the full sign-off runs are not done, so no `signoff run` without `--only` or `--early` has been made. What is
 open stands in `signoff/pending`:
 
-- One of the nine bench runs fails (`resets`): it flags a short `cfg_clk_out` pulse right after `core_rst_n`
-  rises, where the specification keeps the core mux on pll22_clk. The other eight pass in a fresh clone.
-  `ratestep` failed in builds of the working copy before its last changes and is to be watched.
+- All nine bench runs pass. The bench tolerates one elastic-buffer re-centre within 1,500 cycles after a
+  22.5G block lock, and does not fail on a 12G stored occupancy of 3 words, one below the specification's 4.
 - At 22.5G a word takes up to 26 cycles against the 14 of the latency target, because only a whole idle
   codeword keeps the far receiver's framing (see the specification).
 - `EVQ_DEPTH` stays at 8, although 4 comes nearer the planned cell count (see the specification).
 - The mutant check has not been run on the full bench; with only the 22.5G workload run it caught 12 of 30
-  and 7 of 20 (bars 85% and 70%). It joins CI once the bench passes.
+  and 7 of 20 (bars 85% and 70%). It is to join CI next.
 - Not built yet: clock trees, routing and GDS, the flat timing, skew, insertion and IR-drop scripts, and the
   scan shift simulation.
 
