@@ -38,6 +38,9 @@ lane_MACRO_LEFS :=
 quad_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/lane/views/snt_lane.lef
 $(foreach corner,$(CORNERS),$(eval lane_MACRO_LIBS_$(corner) :=))
 $(foreach corner,$(CORNERS),$(eval quad_MACRO_LIBS_$(corner) := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/lane/views/snt_lane_$(corner).lib))
+# Blocks streamed into a level's GDS, as name and file
+lane_BLOCK_GDS :=
+quad_BLOCK_GDS := snt_lane $(BUILD)/lane/final.gds
 
 include tools/tools.mk
 include tools/netsim.mk
@@ -73,9 +76,11 @@ $(1)_B        := $(BUILD)/$(1)
 $(1)_SDC      := constraints/$(1)/flow.sdc
 $(1)_LAYOUT   := flow/common.tcl flow/settings/$(1).tcl $$(sort $$(wildcard constraints/$(1)/*.sdc)) \
                  $$($(1)_MACRO_LEFS) $$(foreach corner,SS,$$($(1)_MACRO_LIBS_$$(corner)))
+$(1)_BACK     := flow/settings/$(1)_route.tcl $$(foreach corner,FF,$$($(1)_MACRO_LIBS_$$(corner)))
 $(1)_ENV      := LEVEL=$(1) BUILD_DIR=$$($(1)_B) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
                  NETLIST=$$($(1)_B)/synth.v FLOW_SDC=$$($(1)_SDC) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
-                 $$(foreach corner,$(CORNERS),MACRO_LIBS_$$(corner)="$$($(1)_MACRO_LIBS_$$(corner))")
+                 $$(foreach corner,$(CORNERS),MACRO_LIBS_$$(corner)="$$($(1)_MACRO_LIBS_$$(corner))") \
+                 BLOCK_GDS="$$($(1)_BLOCK_GDS)"
 
 # Synthesis
 $$($(1)_B)/synth.hash: HASHED = tools/synth.tcl $$($(1)_RTL) $$($(1)_SDC) $$(sort $$(wildcard constraints/$(1)/*.sdc))
@@ -95,6 +100,11 @@ $$($(1)_B)/4_scan_swap.hash: HASHED = $$($(1)_B)/3_pdn.odb flow/scan_swap.tcl $$
 $$($(1)_B)/5_place.hash:     HASHED = $$($(1)_B)/4_scan_swap.odb flow/place.tcl $$($(1)_LAYOUT)
 $$($(1)_B)/6_stitch.hash:    HASHED = $$($(1)_B)/5_place.odb flow/scan_stitch.tcl $$($(1)_LAYOUT)
 
+$$($(1)_B)/7_cts.hash:       HASHED = $$($(1)_B)/6_stitch.odb flow/cts.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
+$$($(1)_B)/8_grt.hash:       HASHED = $$($(1)_B)/7_cts.odb flow/global_route.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
+$$($(1)_B)/9_route.hash:     HASHED = $$($(1)_B)/8_grt.odb flow/detail_route.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
+$$($(1)_B)/final.hash:       HASHED = $$($(1)_B)/9_route.odb flow/final.tcl $$(filter %.gds,$$($(1)_BLOCK_GDS)) $$($(1)_LAYOUT)
+
 $$($(1)_B)/1_floorplan.odb: $$($(1)_B)/1_floorplan.hash
 	$$($(1)_ENV) $$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $$($(1)_B)/1_floorplan.log
 $$($(1)_B)/2_pins.odb: $$($(1)_B)/2_pins.hash
@@ -107,6 +117,15 @@ $$($(1)_B)/5_place.odb: $$($(1)_B)/5_place.hash
 	$$($(1)_ENV) $$(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $$($(1)_B)/5_place.log
 $$($(1)_B)/6_stitch.odb: $$($(1)_B)/6_stitch.hash
 	$$($(1)_ENV) $$(LAYOUT_RUN) flow/scan_stitch.tcl 2>&1 | tee $$($(1)_B)/6_stitch.log
+$$($(1)_B)/7_cts.odb: $$($(1)_B)/7_cts.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $$($(1)_B)/7_cts.log
+$$($(1)_B)/8_grt.odb: $$($(1)_B)/8_grt.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/global_route.tcl 2>&1 | tee $$($(1)_B)/8_grt.log
+$$($(1)_B)/9_route.odb: $$($(1)_B)/9_route.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/detail_route.tcl 2>&1 | tee $$($(1)_B)/9_route.log
+$$($(1)_B)/final.gds: $$($(1)_B)/final.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $$($(1)_B)/final.log
+$$($(1)_B)/final.def $$($(1)_B)/final.v $$($(1)_B)/final.spef: $$($(1)_B)/final.gds ;
 
 # Timing at placement in each functional mode, and the flow's own constraints
 # Static pattern rules name each hash file outright, so make looks for its
@@ -131,10 +150,14 @@ $(1)-pdn:        $$($(1)_B)/3_pdn.odb
 $(1)-scan_swap:  $$($(1)_B)/4_scan_swap.odb
 $(1)-global_place: $$($(1)_B)/5_place.odb
 $(1)-scan_stitch: $$($(1)_B)/6_stitch.odb
+$(1)-cts:        $$($(1)_B)/7_cts.odb
+$(1)-global_route: $$($(1)_B)/8_grt.odb
+$(1)-detail_route: $$($(1)_B)/9_route.odb
+$(1)-final:      $$($(1)_B)/final.gds
 $(1)-timing:     $$(foreach mode,flow $(MODES),$$($(1)_B)/timing_$$(mode).done)
 $(1)-check:      $$($(1)_B)/check.done $$($(1)_B)/placed.def
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pins $(1)-pdn $(1)-scan_swap $(1)-global_place $(1)-scan_stitch \
-        $(1)-timing $(1)-check
+        $(1)-cts $(1)-global_route $(1)-detail_route $(1)-final $(1)-timing $(1)-check
 endef
 $(foreach level,lane quad,$(eval $(call level_rules,$(level))))
 
@@ -145,7 +168,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/6_stitch.def
 	cp $< $@
 
 # Lane views for the quad, one corner in each session
-$(BUILD)/lane/views.hash: HASHED = $(BUILD)/lane/6_stitch.odb flow/views.tcl $(lane_LAYOUT)
+$(BUILD)/lane/views.hash: HASHED = $(BUILD)/lane/9_route.odb flow/views.tcl $(lane_LAYOUT)
 $(foreach corner,$(CORNERS),$(BUILD)/lane/views/snt_lane_$(corner).lib): $(BUILD)/lane/views/snt_lane_%.lib: $(BUILD)/lane/views.hash
 	$(lane_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/lane/views_$*.log
 $(BUILD)/lane/views/snt_lane.lef: $(BUILD)/lane/views/snt_lane_SS.lib ;

@@ -6,6 +6,7 @@ set platform $::env(PLATFORM_DIR)
 
 set_thread_count $::env(THREADS)
 source flow/settings/$level.tcl
+source flow/settings/${level}_route.tcl
 
 # Read the technology, the cells and the macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -16,17 +17,32 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Read the timing views of one corner
+# Read the timing views of one corner, or of several
+# With several corners each library is read for its own corner, so that
+# repair and reports see setup at the slow corner and hold at the fast one.
 proc read_corner {corner} {
+  read_corners [list $corner]
+}
+proc read_corners {corners} {
   set lib_dir $::platform/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-    }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib $::env(MACRO_LIBS_$corner) {
-    read_liberty $lib
+  foreach corner $corners {
+    set libs {}
+    foreach vt {RVT LVT SLVT} {
+      lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+      foreach group {AO INVBUF OA SIMPLE} {
+        lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+      }
+    }
+    foreach lib [concat $libs $::env(MACRO_LIBS_$corner)] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 
   # Keep repair away from flops with no scan twin and from the thinnest cells
@@ -49,36 +65,22 @@ proc read_constraints {sdc} {
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
   uplevel #0 source flow/settings/$::level.tcl
+  uplevel #0 source flow/settings/${::level}_route.tcl
 }
 
 # Load the database of an earlier stage
-proc load_stage {stage} {
-  read_corner SS
+# The stages up to placement repair at the slow corner alone; the clock
+# tree and the stages after it load the fast corner too, for hold.
+proc load_stage {stage {corners SS}} {
+  read_corners $corners
   read_db $::build/$stage.odb
   read_constraints $::env(FLOW_SDC)
   set_routing_layers -signal $::min_route_layer-$::max_route_layer
-
-  # Leave the setup of scan_en and of the shift paths to the shift mode
-  # Shift runs every tree on one slow scan clock, so scan_en and a chain that
-  # passes from one tree to the next have no setup to meet at the functional
-  # clocks. Placement and repair would otherwise chase these paths across
-  # clocks that never meet. Hold stays checked.
-  set_false_path -setup -from [get_ports $::scan_enable]
-  set shift_pins [get_pins -quiet */SI]
-  if {[llength $shift_pins]} {
-    set_false_path -setup -through $shift_pins
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_routing_layers -clock $::clock_route_layers
+    set_propagated_clock [all_clocks]
   }
-
-  # Leave the setup through the reset synchronizers' test bypass to scan test
-  # With test_mode free a reset also runs around its synchronizer, and the
-  # path behind it hides the real path to the same end from repair. The
-  # functional modes hold test_mode low, and scan test holds the resets.
-  set bypass_pins [get_pins -quiet $::reset_bypass_pins]
-  if {[llength $bypass_pins]} {
-    set_false_path -setup -through $bypass_pins
-  }
-
-  puts "layout: loaded $stage"
+  puts "layout: loaded $stage at [join $corners {, }]"
 }
 
 # Save the stage's database and DEF

@@ -1,11 +1,11 @@
-# Block views of the placed level
+# Block views of the routed level
 
 source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 set views  $build/views
 file mkdir $views
 read_corner $corner
-read_db $build/6_stitch.odb
+read_db $build/9_route.odb
 
 # Write the constraints again without the driving cells
 # A driving cell on the clock port would be counted into every arc of the
@@ -37,8 +37,10 @@ puts $channel "set_case_analysis 0 \[get_ports test_mode\]"
 puts $channel "set_case_analysis 0 \[get_ports $scan_enable\]"
 puts $channel "set_disable_timing -from CLK -to SI \[get_lib_cells */SDF*\]"
 close $channel
+set ::clock_tree_built 1
 read_constraints $stripped
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # Write the timing model of this corner
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib

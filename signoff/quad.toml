@@ -13,9 +13,9 @@ name = "fakeram_256x64"
 # Lane partition, hardened once and placed four times
 [[macro]]
 name = "snt_lane"
-lef = "build/lane/snt_lane.lef"
+lef = "build/lane/views/snt_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/snt_lane_slow.lib", typical = "build/lane/snt_lane_typical.lib", fast = "build/lane/snt_lane_fast.lib" }
+lib = { slow = "build/lane/views/snt_lane_SS.lib", typical = "build/lane/views/snt_lane_TT.lib", fast = "build/lane/views/snt_lane_FF.lib" }
 
 # Scan is stitched in layout; the RTL keeps the ports
 [[inserted]]

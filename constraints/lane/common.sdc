@@ -10,16 +10,18 @@ create_clock -name rclk_b -period $rclk_period [get_ports b_rclk]
 # locks and the recovered clock after that. A clock is created on the mux output for each leg, so
 # that the receive logic is timed at both and its crossings into core_clk stay crossings.
 # Two generated clocks on one pin stop the tree builder, so the core_clk leg waits for the built
-# tree where the flow reads this file.
+# tree where the flow reads this file. Both legs are combinational: traced only through the
+# mux's gates, the late source latency does not run through the enable registers behind them,
+# which would add a clock-to-output delay and a data path to every leg's latency.
 foreach side {a b} {
   set mux_out [get_pins u_rclk_mux_$side.u_test_mux.u_mux/Y]
   # Create the recovered leg on the mux output
   create_generated_clock -name rclk_${side}_mux -source [get_ports ${side}_rclk] -master_clock rclk_$side \
-    -divide_by 1 $mux_out
+    -combinational $mux_out
   if {$leg_clocks} {
     # Create the core_clk leg on the same mux output
     create_generated_clock -name core_clk_rx$side -source [get_ports core_clk] -master_clock core_clk \
-      -divide_by 1 -add $mux_out
+      -combinational -add $mux_out
     # Keep the two legs of the mux apart, because the mux passes one of them at a time
     set_clock_groups -physically_exclusive -group rclk_${side}_mux -group core_clk_rx$side
   }
@@ -50,6 +52,9 @@ if {$test_pins_held} {
   # Cut the side reset bits from the recovered legs. With test_mode free they also pass the reset
   # synchronizers' test bypass, which acts only in scan test, where a single clock runs.
   set_false_path -from [get_cells {ctrl[0]* ctrl[1]*}] -to [get_clocks {rclk_a_mux rclk_b_mux}]
+  if {$leg_clocks} {
+    set_false_path -from [get_cells {ctrl[0]* ctrl[1]*}] -to [get_clocks {core_clk_rxa core_clk_rxb}]
+  }
 }
 
 # Port drivers

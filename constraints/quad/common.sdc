@@ -6,9 +6,11 @@ create_clock -name pll12_clk -period 1666.667 [get_ports pll12_clk]
 
 # Core clock
 # The glitch-free core mux passes the PLL of this mode, so core_clk is created on the mux output
-# with that PLL as its master. The other PLL stops there.
+# with that PLL as its master. The other PLL stops there. The clock is combinational, so that its
+# late source latency is traced through the mux's gates alone and not through the enable registers
+# behind them.
 set core_root [get_pins u_clock_root.u_core_mux.u_leg_or.u_or/Y]
-create_generated_clock -name core_clk -source [get_ports $core_pll] -master_clock $core_pll -divide_by 1 $core_root
+create_generated_clock -name core_clk -source [get_ports $core_pll] -master_clock $core_pll -combinational $core_root
 
 # Configuration clock
 # The tree builder fails on a clock that starts at a register output, so cfg_clk is created on

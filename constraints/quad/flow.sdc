@@ -13,3 +13,23 @@ set rclk_margin 26.67
 set test_pins_held 0
 
 source constraints/quad/common.sdc
+
+# Leave the setup of scan_en and of the shift paths to the shift mode
+# Shift runs every tree on one slow scan clock, so scan_en and a chain that passes from one tree to
+# the next have no setup to meet at the functional clocks. Placement and repair would otherwise chase
+# these paths across clocks that never meet. Hold stays checked. The scan flops' SI pins exist only
+# once the flops are swapped, so the second line acts from the scan swap on.
+set_false_path -setup -from [get_ports scan_en]
+set shift_pins [get_pins -quiet */SI]
+if {[llength $shift_pins]} {
+  set_false_path -setup -through $shift_pins
+}
+
+# Leave the setup through the reset synchronizers' test bypass to scan test
+# With test_mode free a reset also runs around its synchronizer, and the path behind it hides the
+# real path to the same end from repair. The functional modes hold test_mode low, and scan test
+# holds the resets.
+set bypass_pins [get_pins -quiet {*.u_test_bypass.u_mux/B1}]
+if {[llength $bypass_pins]} {
+  set_false_path -setup -through $bypass_pins
+}

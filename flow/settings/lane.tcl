@@ -52,8 +52,7 @@ set max_route_layer   M6
 # catch reset synchronizers and clock mux enable flops that synthesis
 # might build otherwise.
 # Every chain ends on the tree that scan_end_tree names, the tree of the
-# clock against which the scan outputs are timed. reset_bypass_pins names the
-# test leg of each reset synchronizer's bypass.
+# clock against which the scan outputs are timed.
 set scan_chains       4
 set scan_exclude      {*reset_sync_stage* *clkmux_*}
 set scan_first_stage  {*sync_stage\[0\]*}
@@ -61,7 +60,6 @@ set scan_port_in      scan_in
 set scan_port_out     scan_out
 set scan_enable       scan_en
 set scan_end_tree     core_clk
-set reset_bypass_pins {*.u_test_bypass.u_mux/B1}
 set scan_first_bit    0
 
 # Placement

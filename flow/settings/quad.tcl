@@ -61,8 +61,7 @@ set max_route_layer   M7
 # The cfg_clk divider is a clock generator and stays out of the chains with
 # the reset synchronizers and the core mux's enable flops.
 # Every chain ends on the tree that scan_end_tree names, the tree of the
-# clock against which the scan outputs are timed. reset_bypass_pins names the
-# test leg of each reset synchronizer's bypass.
+# clock against which the scan outputs are timed.
 set scan_chains       4
 set scan_exclude      {*reset_sync_stage* *clkmux_* *cfg_divider*}
 set scan_first_stage  {*sync_stage\[0\]*}
@@ -70,7 +69,6 @@ set scan_port_in      scan_in
 set scan_port_out     scan_out
 set scan_enable       scan_en
 set scan_end_tree     u_clock_root.u_core_test_mux.u_mux/Y
-set reset_bypass_pins {*.u_test_bypass.u_mux/B1}
 set scan_first_bit    16
 
 # Placement

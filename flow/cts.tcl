@@ -1,0 +1,47 @@
+# Clock tree stage
+
+source flow/common.tcl
+load_stage 6_stitch {SS FF}
+
+# Build the trees
+# Clock nets above the leaves go on M4 and up, whose resistance the estimates use
+# (M5, read_constraints). Skew is bounded for each clock, and the slew at
+# the register pins is held under the typical corner's 60 ps with room for
+# the slow corner. The leaf nets get a double-spacing rule after the tree.
+set_routing_layers -clock $clock_route_layers
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+  -max_slew $cts_max_slew -apply_ndr $cts_ndr
+report_clock_latency -digits 1
+
+# Read the constraints again, now that the tree is built
+# Port budgets count from the mean clock arrival at the registers, which
+# only the built tree gives, and the flow creates the second leg of each
+# receive mux only now (two generated clocks on one pin stop the tree
+# builder).
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold at the fast corner with a margin
+# The margin covers the few picoseconds that a block loses to hold in flat
+# timing at the top.
+set_repair_limits
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+check_placement
+report_design_area
+
+# Report the timing behind the tree
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 7_cts

@@ -1,0 +1,22 @@
+# Lane clock tree and routing settings
+# The stages from the clock tree on read these, and only they depend on them.
+
+# Clock trees
+# Targets from the plan: core_clk within 300 ps of its pin and 50 ps of skew,
+# each recovered clock within 350 ps of its pin and 80 ps. The tree is built
+# from the low-threshold buffers, which the flops share.
+set clock_route_layers M4-M6
+set cts_root_buffer   BUFx12f_ASAP7_75t_L
+set cts_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew      40
+set cts_max_slew      50
+set cts_ndr           root_only
+set hold_margin       10
+
+# Routing
+# A quarter of each layer's tracks is kept back from global routing.
+# Routed repair aims a little above zero, for sign-off's own extraction.
+set grt_adjustment      0.25
+set routed_setup_margin 5
+set routed_hold_margin  5
+set filler_cells        {DECAP* FILLER*}
