@@ -15,11 +15,12 @@ set core_width  [expr {$lane_width + 2 * $edge_width}]
 
 # Size each band to hold its SRAMs and half the top's logic
 # An SRAM takes its own area, a halo all round and the room for hold
-# buffers west of its pins.
+# buffers west of its pins. The band is at least tall enough to leave the
+# routing rows above and below the SRAMs.
 set sram_footprint [expr {($sram_width + $sram_pin_room + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
 set srams_per_band [llength [lindex $sram_bands 1]]
 set band_height [expr {($planned_area / (2 * $band_utilization) + $srams_per_band * $sram_footprint) / $core_width}]
-set band_height [expr {max($band_height, $sram_height + 2 * $sram_halo + 4 * $row_height)}]
+set band_height [expr {max($band_height, $sram_height + 2 * $sram_halo + 2 * $band_route_room)}]
 set band_rows   [expr {int(ceil($band_height / $row_height))}]
 set band_height [expr {$band_rows * $row_height}]
 set centre_rows [expr {int(round($centre_channel / $row_height))}]

@@ -37,7 +37,14 @@ puts $channel "set_case_analysis 0 \[get_ports test_mode\]"
 puts $channel "set_case_analysis 0 \[get_ports $scan_enable\]"
 puts $channel "set_disable_timing -from CLK -to SI \[get_lib_cells */SDF*\]"
 close $channel
-set ::clock_tree_built 1
+
+# Leave the receive muxes' core_clk legs out of the view
+# Behind the tree the flow's constraints add a core_clk leg to each receive
+# mux, which would give the receive word pins setup and hold arcs against
+# core_clk. The PHY launches these words on the recovered clock alone, and
+# the core leg runs only while the CDR is unlocked, when the words are not
+# used. The lane's own sign-off times the core leg inside the lane.
+set ::clock_tree_built 0
 read_constraints $stripped
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

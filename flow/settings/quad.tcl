@@ -13,6 +13,10 @@ set centre_channel    10.8
 set die_margin        1.08
 set tree_allowance    0.10
 set band_utilization  0.55
+# The SRAMs block M1 to M4, so wires that cross a band from east to west
+# pass their columns on M6 alone, or in the rows above and below them.
+# These rows are kept at this height on each side.
+set band_route_room   12.96
 
 # SRAMs in each band from west to east by log number, all R0 with their
 # pins on the west edge. Log 2N + side serves lane N, and the A-direction
