@@ -56,6 +56,8 @@ help:
 	@echo "                               scan_swap global_place scan_stitch timing check"
 	@echo "make lane-views                the lane's abstract and timing models for the quad"
 	@echo "make picture-LEVEL             a picture of the placed level"
+	@echo "make LEVEL-final               a level through clock tree, routing and GDS"
+	@echo "make signoff                   every level to GDS, its sign-off and the project's checks"
 
 .PHONY: help FORCE lane-place quad-place ci-place equiv-lane
 FORCE:
@@ -202,9 +204,30 @@ ci:
 	@echo "ci: every step passed"
 .PHONY: ci signoff-early-lane signoff-early-quad
 
-# Pictures of a placed level
+# Full sign-off of each level, from the routed layouts
+# SIGNOFF_JOBS bounds the sign-off's parallel tools; the ASAP7 runs need
+# about 36 GB at 90,000 cells with four.
+SIGNOFF_JOBS ?= 4
+signoff-lane: lane-final lane-views
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane
+signoff-quad: quad-final
+	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/quad
+
+# Every level to GDS, its sign-off, and the project's own checks and netlist simulations
+signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-quad
+	$(MAKE) check-lane check-quad flat-timing
+	$(MAKE) switch-sim xprop-sim scan-sim NETSIM_STAGE=final
+	@echo "signoff: every level signed off and checked"
+.PHONY: signoff signoff-lane signoff-quad
+
+# Pictures of a placed and of a routed level
 picture-%: $(BUILD)/%/placed.def
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$($*_MACRO_LEFS)" DEF=$< PNG=$(BUILD)/$*/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+routed-picture-%: $(BUILD)/%/final.def
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$($*_MACRO_LEFS)" DEF=$< PNG=$(BUILD)/$*/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
 .SECONDARY:

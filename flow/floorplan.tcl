@@ -36,8 +36,10 @@ puts [format "floorplan: cells %.1f um2, scan adds %.1f um2, planned %.1f um2" $
 # Size and place the outline of the level
 source flow/outline_$level.tcl
 
-# Make the tracks and the tap cells
-source $platform/openRoad/make_tracks.tcl
+# Make the tracks, unless the outline made them to place its blocks, and the tap cells
+if {![info exists tracks_made]} {
+  source $platform/openRoad/make_tracks.tcl
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [lindex $macro_row_halo 0] -halo_width_y [lindex $macro_row_halo 1]
 

@@ -36,7 +36,13 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 
+# Make the tracks, which the block placement below follows
+source $platform/openRoad/make_tracks.tcl
+set tracks_made 1
+
 # Stack the lanes and bands from north to south
+# The placer moves each block by up to a track pitch, so that its pins lie
+# on the routing tracks; the router finds no access to pins between tracks.
 set slot_heights [list $lane_height $band_height $lane_height $centre_height $lane_height $band_height $lane_height]
 set slot_names   {u_lane0 band01 u_lane1 centre u_lane2 band23 u_lane3}
 set top_edge [expr {$die_margin + $core_height}]
@@ -48,7 +54,7 @@ foreach name $slot_names height $slot_heights {
 set lane_x [expr {$die_margin + $edge_width}]
 foreach {name orientation} $lane_stack {
   set bottom [lindex [dict get $slots $name] 0]
-  place_macro -macro_name $name -location [list $lane_x $bottom] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $lane_x $bottom] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -76,8 +82,12 @@ foreach {band logs} $sram_bands {
   foreach log $logs {
     set name [dict get $srams $log]
     set sram_x [expr {$core_left + round((($index + 1) * $gap + $index * $sram_width) / $site_width) * $site_width}]
-    place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation R0 -exact
-    [$block findInst $name] setPlacementStatus FIRM
+    place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation R0
+    set sram [$block findInst $name]
+    $sram setPlacementStatus FIRM
+    lassign [$sram getLocation] sram_x sram_y
+    set sram_x [expr {$sram_x / double($dbu)}]
+    set sram_y [expr {$sram_y / double($dbu)}]
 
     # Keep the pin room free of logic, for the hold buffers that come later
     # The rows stop at the halo around the SRAM, and the room lies beyond it.

@@ -2,10 +2,14 @@
 include = ["signoff/lane.limits.toml", "signoff/lane.constraints.toml"]
 design = "designs/lane.json"
 
+# Where the layout lies; a run on a copy of the build folder names it with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/lane/synth.v"
-def = "build/lane/final.def"
-gds = "build/lane/final.gds"
+synth = "$build/lane/synth.v"
+def = "$build/lane/final.def"
+gds = "$build/lane/final.gds"
 
 # Scan is stitched in layout; the RTL keeps the ports
 [[inserted]]
