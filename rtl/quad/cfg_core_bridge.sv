@@ -290,7 +290,20 @@ module cfg_core_bridge (
   // Check the related 2:1 pairing behind the multicycle constraints
   // Every cfg_clk to core_clk path is given two core periods, which holds only while cfg_phase marks the core
   // cycle that ends on a rising cfg_clk edge. cfg_clk, as sampled before each core edge, is then low exactly
-  // when cfg_phase is 1.
-  cfg_phase_aligned: assert property (@(posedge core_clk) disable iff (!divider_rst_n) cfg_phase == !cfg_clk);
+  // when cfg_phase is 1. The check waits until it has seen the divider's reset, because before that the
+  // registers hold whatever state they started in.
+`ifndef SYNTHESIS
+  logic divider_reset_seen;
+
+  initial divider_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      divider_reset_seen <= 1'b1;
+    end
+  end
+
+  cfg_phase_aligned: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen) cfg_phase == !cfg_clk);
+`endif
 
 endmodule
