@@ -136,7 +136,9 @@ Stack
 ~~~~~
 
 The lanes span the full width between two edge channels of about 5 um, which hold the port buffers. Lanes 0
-and 2 are mirrored about the x axis (MX), so that every lane's north edge faces a band.
+and 2 are mirrored about the x axis (MX), so that every lane's north edge faces a band. Each block is placed
+on the routing tracks (the lanes at x = 6.144 um, a few nanometres from the channel's edge), because the
+router reaches no block pin that lies between tracks.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +150,7 @@ and 2 are mirrored about the x axis (MX), so that every lane's north edge faces 
      - 68.58
      - lane, MX
    * - ``band01``
-     - 45.36
+     - 70.20
      - SRAMs of lanes 0 and 1, their arbiter slices and lane registers, the AXI slave, the bridge, the timestamp
    * - ``u_lane1``
      - 68.58
@@ -160,20 +162,23 @@ and 2 are mirrored about the x axis (MX), so that every lane's north edge faces 
      - 68.58
      - lane, MX
    * - ``band23``
-     - 45.36
+     - 70.20
      - SRAMs of lanes 2 and 3, their arbiter slices and lane registers, the second time base
    * - ``u_lane3``
      - 68.58
      - lane, R0
 
-The core is 134.190 + 2 x 5.022 = 144.234 um wide and 4 x 68.58 + 2 x 45.36 + 10.80 = 375.840 um tall, and
-the die with its 1.08 um margins is 146.394 x 378.000 um. The edge channels are 93 sites (5.022 um) each, and
+The core is 134.028 + 2 x 5.022 = 144.072 um wide and 4 x 68.58 + 2 x 70.20 + 10.80 = 425.520 um tall, and
+the die with its 1.08 um margins is 146.232 x 427.680 um. The edge channels are 93 sites (5.022 um) each, and
 the centre channel is 40 rows (10.80 um), within the 12 um that a plain channel may take.
 
 A band must hold its four SRAMs, each with a 1.08 um halo all round and 4.32 um of room west of its pins,
-and half the top's logic at 55% density. With the top's 1,644 um2 of cells, scan and allowance (2,113 um2)
-that needs 41.7 um, so the SRAM height sets the band: 42.0 um plus two halos plus four rows, 45.24 um,
-rounded to 168 rows (45.36 um).
+and half the top's logic at 55% density. With the top's 1,654 um2 of cells, scan and allowance (2,124 um2)
+that needs 41.7 um, so the SRAMs set the band. They block M1 to M4, so a wire that crosses a band from east
+to west passes each SRAM column on M6 or in the rows above and below it. A band keeps 12.96 um (48 rows) of
+such rows on each side: 42.0 um plus two halos plus 2 x 12.96 um is 70.08 um, rounded to 260 rows
+(70.20 um). With 45.36 um bands and four rows, the first global route of the quad overflowed by about 50,000
+tracks, all of them horizontal and in the bands.
 
 SRAMs
 ~~~~~
@@ -192,7 +197,7 @@ leaves room for the hold buffers that come later. Each SRAM has 75 inputs, and f
      - x of their west edges (um)
    * - ``band01``
      - ``u_log0``, ``u_log2``, ``u_log1``, ``u_log3``
-     - 20.412, 56.484, 92.556, 128.574
+     - 20.358, 56.376, 92.394, 128.412
    * - ``band23``
      - ``u_log4``, ``u_log6``, ``u_log5``, ``u_log7``
      - the same
@@ -232,8 +237,8 @@ Clocking plan
 The core mux sits in the centre channel. Its output runs north and south to a tap at the middle of each
 band, and each tap feeds the two lane ``core_clk`` pins beside it, the band's registers and its SRAM clock
 pins. Because every lane is placed at the same x, the four lane clock pins share one x, and the tap lies
-22.68 um (half a band) from each of its two pins. The path from the mux to every lane pin is then 68.58 +
-22.68 = 91.26 um of trunk and the same short branch, so the four pins are equally far from the mux.
+35.10 um (half a band) from each of its two pins. The path from the mux to every lane pin is then 68.58 +
+35.10 = 103.68 um of trunk and the same short branch, so the four pins are equally far from the mux.
 
 .. list-table::
    :header-rows: 1

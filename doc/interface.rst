@@ -320,7 +320,7 @@ clears the register and which reset makes an access to it fail.
      - ``QUAD_STATUS``
      - RO
      - core
-     - 0
+     - ``rate_sel``
      - bit 0 ``rate_22g``
    * - 0x0008
      - ``TIMESTAMP``
@@ -434,6 +434,13 @@ clears the register and which reset makes an access to it fail.
 Log L belongs to lane ``L / 2``, side A for even L and side B for odd L. The reset values of the limits are
 the SAS times in ticks: 750,000, 163,840 and 153,600 OOB intervals of 6 ticks.
 
+The reset values are the same for either value of ``rate_sel``, except that of ``QUAD_STATUS``. The core_clk
+domain resets on pll22_clk, and with ``rate_sel`` at 0 the core mux switches to pll12_clk before the first
+core-domain access can complete, so the first read of ``QUAD_STATUS`` returns the value that ``rate_sel`` had
+at reset. ``TIMESTAMP`` is 0 when the core reset is released and counts from then, so its first read returns
+the ticks since the release. The bits of ``STATUS_A`` and ``STATUS_B`` that follow a pin (``cdr_lock`` and
+``rx_idle``) follow it during reset too.
+
 .. list-table:: ``STATUS_A`` and ``STATUS_B``
    :header-rows: 1
 
@@ -456,7 +463,9 @@ the SAS times in ticks: 750,000, 163,840 and 153,600 OOB intervals of 6 ticks.
    * - 19:12
      - coefficient request R last detected on this side
    * - 26:20
-     - events dropped because the queue was full, saturating at 127
+     - events dropped, saturating at 127: raised while the queue was full, or replaced while pending by a
+       newer event of the same source. Events discarded because ``events_x_en`` is 0 are not counted, nor
+       are those that were pending when the bit was cleared.
    * - 31:27
      - elastic buffer level as the read side sees it
 

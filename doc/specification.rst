@@ -95,6 +95,24 @@ combined by an OR gate after the ICGs, and a plain test mux after that selects c
   the force then acts at once and can cut the pulse in progress, while that side's domain is entering its
   own reset, which clears whatever the short pulse left.
 
+A handover takes the times below, in core cycles from the change of ``cdr_lock`` at the lane pin, with the
+recovered clock within 2,500 ppm of core_clk and ``a_rx_idle`` at 0. ``on_rclk`` is the lane's own signal, and
+the side's ``STATUS`` register shows it two core cycles later. During either handover the receive clock has no
+rising edge for at most 5 periods of the slower of the two clocks.
+
+.. list-table:: Handover times (core cycles)
+   :header-rows: 1
+
+   * - output
+     - after ``cdr_lock`` rises
+     - after ``cdr_lock`` falls
+   * - ``on_rclk``
+     - rises after 8 to 11
+     - falls after 2 to 3
+   * - ``b_tx_word``
+     - starts passing words after 19 to 28
+     - stops passing words after 5 to 6
+
 Every switch of a side's mux re-centres that side's elastic buffer (see below).
 
 Resets
@@ -212,14 +230,24 @@ design keeps the framing.
 If the level leaves 1 to 27 (units too rare), or the seen write pointer steps by more than two words, the
 read side re-centres.
 
+Because units are marked only while the lock holds, the read side cannot compensate after the lock is gained
+until the first unit written after it reaches the head, and the level drifts until then. The buffer may
+re-centre once in that time. When the link partner meets the densities above, that time ends within 420
+core cycles (12G) or 450 core cycles (22.5G) of the receiver gaining the lock, and the buffer does not
+re-centre again while the lock holds.
+
 Re-centring: after a reset of either end or a switch of the writing side's clock mux, the read side holds
 ``b_tx_idle`` at 1 and ``b_tx_word`` at 0 until the write side is out of reset and writing, then restarts
 three words behind the synchronized write pointer (six to seven words stored at the first read), once the
 seen write pointer has moved by single steps for six cycles. It ignores the pointer synchronizer while either
 end is in reset. ``b_tx_word`` is 0 whenever ``b_tx_idle`` is 1.
 
-``b_tx_idle`` is 1 while side A is not passed: side A's mux does not pass the recovered clock, side A is in
-reset, the buffer is re-centring, or ``a_rx_idle`` (synchronized to core_clk) is 1.
+``b_tx_idle`` is 1 while side A is in reset or ``a_rx_idle`` (synchronized to core_clk) is 1, and it follows
+a change of ``a_rx_idle`` 3 to 4 core cycles later. While side A's mux passes the recovered clock, it is also
+1 while the buffer is re-centring. While the mux passes core_clk (``on_rclk`` at 0), no words are passed, but
+OOB signals must still reach the far side, because the CDR is usually not locked during OOB. ``b_tx_idle``
+then follows ``a_rx_idle`` as above, and while it is 0 ``b_tx_word`` carries a 1.5 Gb/s square wave:
+alternating runs of 8 ones and 8 zeros at 12G, and of 15 at 22.5G.
 
 Monitor path
 ------------
@@ -240,24 +268,31 @@ patterns with the same R and no pattern with another R between them. A pattern w
 ignored. When a detected R differs from the side's current request, the current request becomes R, and an
 event of code 5 is raised.
 
+At 12G the current request changes 5 recovered-clock cycles after the input register receives the last bit
+of the fourth TRAIN_Tx dword. At 22.5G it changes 35 cycles after the input register receives the last bit of
+the codeword whose block 0 holds the fourth pattern, or 41 cycles after it when block 1 holds the pattern.
+
 ``status_sync`` carries the receive domain's status (``align_lock``, the current request, the FEC counts)
 into core_clk as a toggle-qualified word: the source holds the word and flips a toggle, and the destination
 takes the word when the synchronized toggle changes and returns an acknowledge toggle. A change reaches the
 core side within 16 core cycles. The word bus is bounded by a maximum delay of one core period.
 
 ``coef_mirror`` drives ``b_tx_coef`` with side A's current request while ``mirror_en`` is 1, and with 0
-otherwise.
+otherwise. ``b_tx_coef`` changes one core cycle after the request reaches the core side.
 
 OOB detector
 ~~~~~~~~~~~~
 
-``oob_detect`` runs on core_clk from ``a_rx_idle``, synchronized. It measures each burst (``rx_idle`` low)
-and each idle gap in ticks. A burst is valid from 450 to 1440 ticks (50 to 160 ns). A gap after a valid burst
-is classified: shorter than ``oob_idle_min`` is invalid, up to ``oob_idle_t1`` is COMWAKE, up to
-``oob_idle_t2`` COMINIT, up to ``oob_idle_max`` COMSAS, and longer ends the signal. Four gaps of one class in
-a row, each between valid bursts, classify the signal at the end of the fifth valid burst: the last class is
-updated and an event of code 1 is raised. Any invalid burst or gap, or a gap of another class, restarts the count. A signal is reported once,
-and the detector re-arms after a gap longer than ``oob_idle_max``.
+``oob_detect`` runs on core_clk from ``a_rx_idle``, synchronized, whatever the state of the side's CDR, clock
+mux, alignment and side reset, so it classifies and logs OOB signals while the CDR is unlocked. It measures
+each burst (``rx_idle`` low) and each idle gap in ticks. A burst is valid from 450 to 1440 ticks (50 to 160
+ns). A gap after a valid burst is classified: shorter than ``oob_idle_min`` is invalid, up to
+``oob_idle_t1`` is COMWAKE, up to ``oob_idle_t2`` COMINIT, up to ``oob_idle_max`` COMSAS, and longer ends
+the signal. Four gaps of one class in a row, each between valid bursts, classify the signal at the end of the
+fifth valid burst: the last class is updated and an event of code 1 is raised. An invalid burst or gap sets
+the count to zero, and the gap after an invalid burst is not counted. A gap of another class starts a new
+count of one with that gap, so three more gaps of the new class classify the signal. A signal is reported
+once, and the detector re-arms after a gap longer than ``oob_idle_max``.
 
 Speed-negotiation window timers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +305,10 @@ starts, up to window 15, after which the state returns to idle. A COMINIT classi
 idle at any time. Each phase ends between its limit and its limit plus two core periods plus the dead time of
 any core mux switch during it.
 
+The window number is 0 after reset and is set to 0 by COMSAS. It counts up when a window without lock is
+followed by the next, and it keeps the number of the last window started while the state is done or idle, so
+it reads 15 after sixteen windows without lock.
+
 Event queues
 ~~~~~~~~~~~~
 
@@ -279,6 +318,16 @@ pending event, and the lowest code is queued first, one a cycle. An event that f
 dropped and counted, and so is a pending event that a newer one of the same source replaces. The lane
 registers ``lane_ctrl``, ``rate_22g`` and ``timestamp`` at its input. The top feeds each lane's timestamp
 through one register of its own, so an event's timestamp trails the top's counter by two cycles. ``EVQ_DEPTH`` is 8.
+
+An event enters the queue two core cycles after its source changes in the core_clk domain, if the queue has
+room, and one cycle later for each pending event of a lower code.
+
+A side reset raises no event of its own. The core-side copies of ``align_lock`` and of the request are
+cleared together with the registers that hold their last values, so the log shows neither the loss of
+alignment nor a request of 0, which are only effects of your own write. The first alignment event after a
+side reset therefore reports 1 again, and the first request detected after it is logged even when it equals
+the request before the reset. OOB, window and CDR lock events go on as usual, because their sources are not
+reset.
 
 The requirements plan a depth of 8, accept 4 to 16, and ask for the depth that brings four lanes and the top
 nearest 119,000 placed cells. Placed at 8, the quad held 135,895 cells (four lanes of 30,338 and 14,543 in
