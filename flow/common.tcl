@@ -195,3 +195,39 @@ proc join_regions {} {
   }
   puts "layout: $joined new cells joined a region"
 }
+
+# Put a buffer on each port whose net meets logic directly
+# Repair buffers most ports, but leaves nets that end on a register or a
+# gate near the pin. Clock ports are left to the tree builder.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::port_buffer -net [$net getName] -buffer_name port_$name -net_name port_${name}_net \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    incr count
+  }
+  puts "layout: $count ports buffered"
+}

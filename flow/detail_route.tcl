@@ -24,7 +24,7 @@ check_placement
 
 # Report the routed timing
 extract_parasitics -ext_model_file $rules -for_timing
-report_clock_latency -digits 1
+report_clock_latency -digits 1 -corner SS
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -26,7 +26,7 @@ global_route -end_incremental -congestion_report_file $build/8_congestion_final.
 
 # Report the timing on the global routes
 estimate_parasitics -global_routing
-report_clock_latency -digits 1
+report_clock_latency -digits 1 -corner SS
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,6 +1,9 @@
 # Lane clock tree and routing settings
 # The stages from the clock tree on read these, and only they depend on them.
 
+# Port buffers, where repair left none
+set port_buffer       BUFx2_ASAP7_75t_R
+
 # Clock trees
 # Targets from the plan: core_clk within 300 ps of its pin and 50 ps of skew,
 # each recovered clock within 350 ps of its pin and 80 ps. The tree is built
@@ -10,6 +13,9 @@ set cts_root_buffer   BUFx12f_ASAP7_75t_L
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew      40
 set cts_max_slew      50
+set cts_max_sink_slew 45
+set cts_cluster_size  20
+set cts_cluster_diameter 15
 set cts_ndr           root_only
 set hold_margin       10
 
