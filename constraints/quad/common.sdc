@@ -131,6 +131,12 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $half [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# Drop the setup check of the chain ends on core_clk, because nothing outside the quad captures them
+# while scan_en is 0. A lane's last chain flop already takes half a core period to its scan_out pin under
+# the lane's own budget, so the quad's half period outside cannot be met as well. The shift mode times
+# the chains on scan_clk, and the hold check stays.
+set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
+
 # Asynchronous inputs
 # The rate select, the resets, CDR locks and idle flags go straight to synchronizers in the quad or
 # the lanes, so only their delay is bounded, to one period of the faster PLL.
