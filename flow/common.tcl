@@ -198,7 +198,8 @@ proc join_regions {} {
 
 # Put a buffer on each port whose net meets logic directly
 # Repair buffers most ports, but leaves nets that end on a register or a
-# gate near the pin. Clock ports are left to the tree builder.
+# gate near the pin. Clock ports are left to the tree builder, and constant
+# outputs to their tie cells.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -215,7 +216,7 @@ proc buffer_bare_ports {} {
     }
     set bare 0
     foreach iterm [$net getITerms] {
-      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]]} {
         set bare 1
       }
     }
@@ -230,4 +231,58 @@ proc buffer_bare_ports {} {
     incr count
   }
   puts "layout: $count ports buffered"
+}
+
+# Give each output port a net of its own
+# Synthesis and buffer removal put outputs of equal value, such as constant
+# bits, on one net.
+# Inside a block that joins the pins in metal, and the level above, which
+# wires them apart, then has them shorted together. Each further port gets
+# its own tie cell, or a buffer where a gate drives the net.
+proc split_shared_outputs {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set count 0
+  foreach net [$block getNets] {
+    set outputs {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend outputs $bterm
+      }
+    }
+    if {[llength $outputs] < 2 && [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set tie [expr {$driver ne "" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]}]
+    set keep [expr {[llength [$net getBTerms]] > [llength $outputs] ? 0 : 1}]
+    foreach bterm [lrange $outputs $keep end] {
+      set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+      set own [odb::dbNet_create $block "${name}_own"]
+      $bterm disconnect
+      $bterm connect $own
+      if {$tie} {
+        set inst [odb::dbInst_create $block [[$driver getInst] getMaster] "split_$name"]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $own
+          }
+        }
+      } else {
+        set inst [odb::dbInst_create $block [$db findMaster $::port_buffer] "split_$name"]
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $own
+      }
+      set box [$bterm getBBox]
+      $inst setLocation [$box xCenter] [$box yCenter]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "layout: $count output ports given a net of their own"
 }

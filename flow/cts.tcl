@@ -3,7 +3,8 @@
 source flow/common.tcl
 load_stage 6_stitch {SS FF}
 
-# Buffer the ports that still meet logic directly
+# Give each output port its own net, and buffer the ports that still meet logic directly
+split_shared_outputs
 buffer_bare_ports
 
 # Build the trees

@@ -1,10 +1,14 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Slack is the worst functional setup slack at the slow
-corner (SS) in func22 with ideal clocks, 5% OCV and the locked uncertainty, as ``flow/timing.tcl`` reports
-it; TNS is over functional paths. Hold, overflow and DRC count need a clock tree and routing, which no run
-has reached yet (n/a). Area is standard-cell area after the last stage. Each run that decided something has a
+One row per run that reached a stage worth recording. Up to run 7, slack is the worst functional setup slack
+at the slow corner (SS) in func22 with ideal clocks, 5% OCV and the locked uncertainty, as ``flow/timing.tcl``
+reports it, and TNS is over functional paths. From run 8 on, the figures are those that the layout stage
+prints at its end in the flow's own constraints, with propagated clocks: setup at SS and hold at the fast
+corner (FF), on placement estimates after the tree, global routes after global routing, and extracted wires
+after detailed routing. Overflow is in tracks after global routing, DRC the router's markers after detailed
+routing. Area is standard-cell area after the last stage; for the quad from run 14 on, the design area less the
+lanes and SRAMs. Each run that decided something has a
 record beside this table.
 
 .. list-table::
@@ -99,9 +103,90 @@ record beside this table.
      - n/a
      - 2,499
      - :doc:`003-quad-placement`
+   * - 8
+     - 7f8b20f
+     - lane
+     - clock tree
+     - +1.1
+     - 0
+     - +9.0
+     - n/a
+     - n/a
+     - 5,078
+     - :doc:`004-clock-trees-and-routing`
+   * - 9
+     - 7f8b20f
+     - lane
+     - detailed route
+     - +17.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 5,048
+     - :doc:`004-clock-trees-and-routing`
+   * - 10
+     - 7f8b20f
+     - quad
+     - global route
+     - -441.5
+     - -73,287
+     - -392.5
+     - 50,519
+     - stopped
+     - n/r
+     - :doc:`005-quad-routing`
+   * - 11
+     - b960d8e
+     - quad
+     - global route
+     - +83.3
+     - 0
+     - +8.4
+     - 0
+     - stopped
+     - n/r
+     - :doc:`005-quad-routing`
+   * - 12
+     - 99c4854
+     - quad
+     - detailed route
+     - +53.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - n/r
+     - :doc:`005-quad-routing`
+   * - 13
+     - ca9db9b
+     - lane
+     - detailed route
+     - +51.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,044
+     - :doc:`004-clock-trees-and-routing`
+   * - 14
+     - e8d4310
+     - quad
+     - detailed route
+     - +36.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,027
+     - :doc:`005-quad-routing`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
 9139320, whose RTL differs only by an assertion, with identical figures. A trial with ``EVQ_DEPTH`` at 4 on
 that commit placed 28,504 cells a lane and 15,330 in the top, and its quad missed setup in func22 by 351 ps on
 ``u_cfg_core_bridge.core_request_data[8]`` to ``band23_data[8]``, so the depth went back to 8.
+
+Run 8 was made in a scratch folder with the flow of 7f8b20f before the mux clocks became combinational, and
+runs 10 and 11 with the flow of their commits before they were committed. Runs 9 and 12 to 14 are
+``make LEVEL-final`` in ``build/`` at 8 threads.

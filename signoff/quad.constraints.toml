@@ -55,6 +55,13 @@ from = ["rate_sel"]
 reason = "the rate select pin is asynchronous to both PLLs"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+modes = ["func22", "func12"]
+reason = "each lane releases the core reset through reset synchronizers of its own, which the lane's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func22", "func12"]
@@ -73,8 +80,3 @@ scheme = "other"
 from = ["lane*_cdr_lock", "lane*_rx_idle"]
 reason = "each lane synchronizes its own CDR lock and idle flags, and the lane's sign-off checks those synchronizers"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in", "u_lane*.scan_out"]
-modes = ["func22", "func12"]
-reason = "the chain ends carry nothing while scan_en keeps every scan flop on its functional input"

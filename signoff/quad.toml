@@ -21,9 +21,52 @@ lef = "$build/lane/views/snt_lane.lef"
 gds = "$build/lane/final.gds"
 lib = { slow = "$build/lane/views/snt_lane_SS.lib", typical = "$build/lane/views/snt_lane_TT.lib", fast = "$build/lane/views/snt_lane_FF.lib" }
 
+# Scan lockup latches, where a chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each chain's last bit for half a scan clock where the chain changes clock tree"
+
+# AXI bits that the register map never uses
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the low two address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no register has a writable bit above bit 23, so byte 3 of a write is never stored"
+
 # Scan is stitched in layout; the RTL keeps the ports
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "elastic_buffer"
+text = ["end else if (steady_steps != STEADY_STEPS) begin"]
+reason = "a full steady count with single steps is a restart, which the chain takes first, so the final else is never taken"
+
+[[coverage.exclude]]
+module = "rclk_mux"
+text = ["default: begin"]
+reason = "the state register holds one of its seven named states from reset on, so the eighth code never occurs"
+
+[[coverage.exclude]]
+module = "core_clock_mux"
+text = ["default: begin"]
+reason = "the state register holds one of its five named states from reset on, so the other codes never occur"
+
+[[coverage.exclude]]
+module = "axi_slave"
+text = ["default: state <= IDLE;"]
+reason = "the state register holds one of its five named states from reset on, so the other codes never occur"
