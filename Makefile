@@ -44,6 +44,7 @@ quad_BLOCK_GDS := snt_lane $(BUILD)/lane/final.gds
 
 include tools/tools.mk
 include tools/netsim.mk
+include scripts/checks.mk
 
 # Make the build folder where the link points, even where the link is dangling
 $(shell mkdir -p $$(readlink -m $(BUILD))/lane $$(readlink -m $(BUILD))/quad)

@@ -1,0 +1,5 @@
+# Clock with one long branch
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports d]
+set_output_delay 0 -clock clk [get_ports {q_near q_far}]
