@@ -230,6 +230,12 @@ proc buffer_bare_ports {} {
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
     incr count
   }
+
+  # Keep the port buffers through the repairs, which remove buffers they find of no use for timing
+  set buffers [get_cells -quiet port_*]
+  if {[llength $buffers]} {
+    set_dont_touch $buffers
+  }
   puts "layout: $count ports buffered"
 }
 

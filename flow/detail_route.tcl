@@ -29,7 +29,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-set markers [detailed_route -check_only -output_drc $build/9_route_drc.rpt]
+detailed_route -check_only -output_drc $build/9_route_drc.rpt
+set channel [open $build/9_route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
 puts "route: $markers markers at the end"
 
 save_stage 9_route

@@ -19,11 +19,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# PHY receive words: the quad's 355 ps plus 50 ps for the quad's port buffer and wire
+# PHY receive words: the quad's 355 ps plus 50 ps for the quad's port buffer and wire, counted from the
+# recovered clock at the lane pin. The quad counts its budget from the lane's clock pin, which is the
+# register it sees, so the lane matches its own receive tree's insertion.
 [[timing.port]]
 name = ["a_rx_word", "b_rx_word"]
 modes = ["func22", "func12"]
 input_ns = [0.0, 0.405]
+against = "pin"
 
 # PHY transmit words, idle and coefficients: the quad's 400 ps plus the same 50 ps
 [[timing.port]]

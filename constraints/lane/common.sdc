@@ -67,11 +67,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # PHY receive words
-# The quad's 355 ps after the recovered clock, plus 50 ps for the quad's port buffer and wire.
+# The quad's 355 ps after the recovered clock, plus 50 ps for the quad's port buffer and wire, counted
+# from the recovered clock at the lane pin. The quad sees the lane's clock pin as the register of these
+# ports and counts its own budget from there, so the lane itself delays the words by its receive tree's
+# insertion; counted from the mean arrival inside the lane, the quad and the lane each added that delay.
 foreach side {a b} {
-  set receive [at_mean_arrival rclk_${side}_mux]
-  set_input_delay {*}$receive -max 405 [get_ports ${side}_rx_word*]
-  set_input_delay {*}$receive -min 0 [get_ports ${side}_rx_word*]
+  set_input_delay -clock rclk_$side -max 405 [get_ports ${side}_rx_word*]
+  set_input_delay -clock rclk_$side -min 0 [get_ports ${side}_rx_word*]
+  if {$leg_clocks} {
+    # Leave the words out of the core_clk leg, which runs only while the CDR is unlocked and the words are not used
+    set_false_path -from [get_ports ${side}_rx_word*] -to [get_clocks core_clk_rx$side]
+  }
 }
 
 # PHY transmit words, idle and coefficients

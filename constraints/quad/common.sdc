@@ -144,6 +144,12 @@ set asynchronous [get_ports {rate_sel core_rst_n cfg_rst_n lane*_cdr_lock lane*_
 set_max_delay 888.889 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
+# Bound the part of these paths in the quad to half of that period where they enter a lane
+# The lane's timing view folds its clock tree into the arc at the pin, which hides the lane's own share
+# of the period: flat, the reset reached lane0's synchronizers 217 ps late after 970 ps in the quad.
+set lane_inputs [get_pins {u_lane*/core_rst_n u_lane*/?_cdr_lock u_lane*/?_rx_idle}]
+set_max_delay 444.444 -ignore_clock_latency -from $asynchronous -to $lane_inputs
+
 # Core mux handshake
 # The core mux hands over between the two PLLs, and reports the running leg to core_clk, through
 # synchronizers. Bound every path into their first stages to one period of the faster PLL and
