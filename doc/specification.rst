@@ -86,7 +86,9 @@ combined by an OR gate after the ICGs, and a plain test mux after that selects c
   low.
 - The force is held, whatever ``cdr_lock`` does, until a flop clocked by the recovered clock has captured the
   cleared enable on a rising edge. One full low phase has then latched 0 into the ICG, so removing the force
-  cannot pass a partial pulse. The recovered clock is selected again only through a new handover.
+  cannot pass a partial pulse. The recovered clock is selected again only through a new handover. When a
+  stopped recovered clock restarts while ``cdr_lock`` stays 1, that handover starts as soon as the watchdog
+  sees the clock running again, with no new rise of ``cdr_lock``.
 - After reset the force stays on in the same way. With no recovered clock at power-up the force simply stays
   and the core leg runs.
 - The enable and handshake flops clear asynchronously on reset and are not in scan chains. No output pulse,
@@ -111,7 +113,7 @@ rising edge for at most 5 periods of the slower of the two clocks.
      - falls after 2 to 3
    * - ``b_tx_word``
      - starts passing words after 19 to 28
-     - stops passing words after 5 to 6
+     - stops passing words after 4 to 5
 
 Every switch of a side's mux re-centres that side's elastic buffer (see below).
 

@@ -239,6 +239,8 @@ module snt_lane #(
   tx_out u_tx_out_a (
     .clk      (core_clk),
     .rst_n    (side_a_core_rst_n),
+    .rate_22g (rate),
+    .on_rclk  (on_rclk_a),
     .rd_word  (rd_word_a),
     .rd_valid (rd_valid_a),
     .rx_idle  (rx_idle_a),
@@ -370,6 +372,8 @@ module snt_lane #(
   tx_out u_tx_out_b (
     .clk      (core_clk),
     .rst_n    (side_b_core_rst_n),
+    .rate_22g (rate),
+    .on_rclk  (on_rclk_b),
     .rd_word  (rd_word_b),
     .rd_valid (rd_valid_b),
     .rx_idle  (rx_idle_b),

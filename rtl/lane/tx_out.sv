@@ -3,6 +3,8 @@
 module tx_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rate_22g,
+  input  logic        on_rclk,
   input  logic [19:0] rd_word,
   input  logic        rd_valid,
   input  logic        rx_idle,
@@ -12,18 +14,47 @@ module tx_out (
 
   logic [19:0] stage_word;
   logic        stage_idle;
+  logic [1:0]  burst_phase;
+  logic [19:0] burst_word;
+
+  // step through the OOB burst pattern, four words at 12G and three at 22.5G
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_phase <= 2'd0;
+    end else if (burst_phase == (rate_22g ? 2'd2 : 2'd3)) begin
+      burst_phase <= 2'd0;
+    end else begin
+      burst_phase <= burst_phase + 2'd1;
+    end
+  end
+
+  // 1.5 Gb/s square wave, bit 0 first: runs of 8 line bits at 12G and 15 at 22.5G
+  always_comb begin
+    case ({rate_22g, burst_phase})
+      3'b000:  burst_word = 20'hf00ff;
+      3'b001:  burst_word = 20'hff00f;
+      3'b010:  burst_word = 20'h0ff00;
+      3'b011:  burst_word = 20'h00ff0;
+      3'b100:  burst_word = 20'h07fff;
+      3'b101:  burst_word = 20'hffc00;
+      default: burst_word = 20'h0001f;
+    endcase
+  end
 
   // mark idle while the stream is held or the receiver sees electrical idle
+  // While the receive mux passes core_clk no word is passed, but the receiver's OOB bursts are sent on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_idle <= 1'b1;
-    end else begin
+    end else if (on_rclk) begin
       stage_idle <= !rd_valid | rx_idle;
+    end else begin
+      stage_idle <= rx_idle;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_word <= rd_word;
+    stage_word <= on_rclk ? rd_word : burst_word;
   end
 
   // register the east output, with a zero word while idle or in reset
