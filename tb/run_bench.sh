@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/bench"
+build="${BENCH_BUILD:-$root/build/bench}"
 runs=(
   "+test=workload22"
   "+test=workload12"
@@ -48,8 +48,9 @@ for model in "${cell_models[@]}"; do
   libraries+=(-v "$model")
 done
 
+# Compile at -O1, as the sign-off bench does; the default optimization took over ten minutes
 echo "building the testbench in $build"
-verilator --binary --timing -j 4 --top-module snt_quad_tb --timescale 1ns/1ps \
+verilator --binary --timing -j 4 --top-module snt_quad_tb --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-ZERODLY \
   -Mdir "$build/obj" -o snt_quad_tb "${libraries[@]}" "${sources[@]}" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
