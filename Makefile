@@ -9,6 +9,8 @@ BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CLOCK_GATING ?= 0
 SLVT_MAX_PCT ?= 35
+# Parallel tools of each sign-off run; the ASAP7 runs need about 36 GB at 90,000 cells with four
+SIGNOFF_JOBS ?= 4
 CORNERS      := SS TT FF
 MODES        := func22 func12
 
@@ -186,9 +188,9 @@ quad-place: quad-timing quad-check
 ci-place: lane-timing lane-check
 
 # Sign-off checks that need no layout, each run in a folder of its own
-SIGNOFF_FAST ?= lock,design,bench
+SIGNOFF_FAST ?= lock,design,bench,coverage,mutants
 signoff-fast-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FAST) --out $(BUILD)/signoff/$*-fast
+	signoff run signoff/$*.toml --only $(SIGNOFF_FAST) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*-fast
 
 # Constraints and taps before routing: the lane on its placed DEF, the quad on its netlist
 signoff-early-lane: $(BUILD)/lane/placed.def
@@ -197,18 +199,15 @@ signoff-early-quad: $(BUILD)/quad/synth.v
 	signoff run signoff/quad.toml --early $< --out $(BUILD)/signoff/quad-early
 
 # The test command of the README and of CI
+# The two levels' bench, coverage and mutant runs go side by side with the lane's placement.
 ci:
-	$(MAKE) signoff-fast-lane signoff-fast-quad
-	$(MAKE) ci-place
+	$(MAKE) -j 3 signoff-fast-lane signoff-fast-quad ci-place
 	$(MAKE) equiv-lane
 	$(MAKE) signoff-early-lane signoff-early-quad
 	@echo "ci: every step passed"
 .PHONY: ci signoff-early-lane signoff-early-quad
 
 # Full sign-off of each level, from the routed layouts
-# SIGNOFF_JOBS bounds the sign-off's parallel tools; the ASAP7 runs need
-# about 36 GB at 90,000 cells with four.
-SIGNOFF_JOBS ?= 4
 signoff-lane: lane-final lane-views
 	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane
 signoff-quad: quad-final

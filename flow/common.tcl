@@ -226,7 +226,8 @@ proc buffer_bare_ports {} {
     set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     set box [$bterm getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $::port_buffer -net [$net getName] -buffer_name port_$name -net_name port_${name}_net \
+    set cell [expr {[$bterm getIoType] eq "OUTPUT" ? $::port_output_buffer : $::port_buffer}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_$name -net_name port_${name}_net \
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
     incr count
   }

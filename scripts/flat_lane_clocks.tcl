@@ -20,14 +20,14 @@ if {[llength [get_clocks -quiet core_clk]]} {
     }
   }
 
-  # Count the receive-word budgets from the lanes' receive registers
-  # The quad's constraints time each receive word to the raw recovered clock, which reaches only
-  # the mux's own flops in the flat netlist. The budget is taken from the mux's recovered leg
-  # instead, at the mean arrival over the receive registers, as the lane's constraints take it.
+  # Count the receive-word budgets from the recovered clock at its pin
+  # In the quad the lane's clock pin is the only register of these ports, and each lane counts its own
+  # budget from its pin and delays the words by its receive tree's insertion. Flat, the raw recovered
+  # clock reaches only the mux's own flops, so the mean over the registers would count from there.
   rename at_mean_arrival quad_at_mean_arrival
   proc at_mean_arrival {clock} {
-    if {[regexp {^rclk_[ab]\d$} $clock] && [llength [get_clocks -quiet ${clock}_mux]]} {
-      return [quad_at_mean_arrival ${clock}_mux]
+    if {[regexp {^rclk_[ab]\d$} $clock]} {
+      return [list -clock $clock]
     }
     return [quad_at_mean_arrival $clock]
   }

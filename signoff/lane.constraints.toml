@@ -28,11 +28,12 @@ modes = ["func22", "func12"]
 input_ns = [0.0, 0.405]
 against = "pin"
 
-# PHY transmit words, idle and coefficients: the quad's 400 ps plus the same 50 ps
+# PHY transmit words, idle and coefficients: the quad's 400 ps plus the same 50 ps, plus 100 ps for
+# the lanes' registers, which the quad's tree clocks about that much after the quad's own mean
 [[timing.port]]
 name = ["a_tx_*", "b_tx_*"]
 modes = ["func22", "func12"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.550]
 
 # North edge: the quad's registers in the band take half of each core period
 [[timing.port]]

@@ -81,10 +81,11 @@ foreach side {a b} {
 }
 
 # PHY transmit words, idle and coefficients
-# The quad's 400 ps, plus 50 ps for the quad's port buffer and wire.
+# The quad's 400 ps, plus 50 ps for the quad's port buffer and wire, plus 100 ps because the quad's tree
+# puts the lanes' registers about that much after the mean that the quad's budgets count from.
 set core [at_mean_arrival core_clk]
 set transmit [get_ports {a_tx_* b_tx_*}]
-set_output_delay {*}$core -max 450 $transmit
+set_output_delay {*}$core -max 550 $transmit
 set_output_delay {*}$core -min 0 $transmit
 
 # North edge
@@ -101,9 +102,10 @@ set_output_delay {*}$core -max $north $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
 # Asynchronous inputs
-# The resets, CDR locks and idle flags go straight to synchronizers, so only their delay is bounded.
 set asynchronous [get_ports {core_rst_n ?_cdr_lock ?_rx_idle}]
+# Bound only the delay of the resets, CDR locks and idle flags, because they go straight to synchronizers
 set_max_delay $core_period -ignore_clock_latency -from $asynchronous
+# Drop their hold check, because they change at any time against every clock of the lane
 set_false_path -hold -from $asynchronous
 
 # Synchronizer inputs

@@ -2,7 +2,9 @@
 # The stages from the clock tree on read these, and only they depend on them.
 
 # Port buffers, where repair left none
-set port_buffer       BUFx2_ASAP7_75t_R
+# Repair leaves them as they are, so they are sized for the wire to the pin.
+set port_buffer       BUFx4_ASAP7_75t_R
+set port_output_buffer BUFx6f_ASAP7_75t_R
 
 # Clock trees
 # Targets from the plan: the four lane clock pins within 20 ps of each other
