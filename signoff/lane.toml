@@ -33,3 +33,14 @@ reason = "payload bits 27:8 are zero in every event code, and codes run from 1 t
 # The bench runs the lane where it stands in the quad, whose logs use this SRAM
 [[macro]]
 name = "fakeram_256x64"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "elastic_buffer"
+text = ["end else if (steady_steps != STEADY_STEPS) begin"]
+reason = "a full steady count with single steps is a restart, which the chain takes first, so the final else is never taken"
+
+[[coverage.exclude]]
+module = "rclk_mux"
+text = ["default: begin"]
+reason = "the state register holds one of its seven named states from reset on, so the eighth code never occurs"
