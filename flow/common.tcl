@@ -268,6 +268,14 @@ proc split_shared_outputs {} {
     }
     set tie [expr {$driver ne "" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]}]
     set keep [expr {[llength [$net getBTerms]] > [llength $outputs] ? 0 : 1}]
+
+    # Name the net after the port that stays on it, so that no net keeps the name of a port it left
+    if {$keep} {
+      set name [[lindex $outputs 0] getName]
+      if {[$net getName] ne $name && [$block findNet $name] eq "NULL"} {
+        $net rename $name
+      }
+    }
     foreach bterm [lrange $outputs $keep end] {
       set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
       set own [odb::dbNet_create $block "${name}_own"]
