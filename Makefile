@@ -43,6 +43,9 @@ $(foreach corner,$(CORNERS),$(eval quad_MACRO_LIBS_$(corner) := $(LIB_DIR)/faker
 # Blocks streamed into a level's GDS, as name and file
 lane_BLOCK_GDS :=
 quad_BLOCK_GDS := snt_lane $(BUILD)/lane/final.gds
+# The stage that each level's final views come from; the quad takes a routed ECO
+lane_FINAL_STAGE := 9_route
+quad_FINAL_STAGE := 10_eco
 
 include tools/tools.mk
 include tools/netsim.mk
@@ -85,7 +88,7 @@ $(1)_BACK     := flow/settings/$(1)_route.tcl $$(foreach corner,FF,$$($(1)_MACRO
 $(1)_ENV      := LEVEL=$(1) BUILD_DIR=$$($(1)_B) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
                  NETLIST=$$($(1)_B)/synth.v FLOW_SDC=$$($(1)_SDC) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
                  $$(foreach corner,$(CORNERS),MACRO_LIBS_$$(corner)="$$($(1)_MACRO_LIBS_$$(corner))") \
-                 BLOCK_GDS="$$($(1)_BLOCK_GDS)"
+                 BLOCK_GDS="$$($(1)_BLOCK_GDS)" FINAL_STAGE=$$($(1)_FINAL_STAGE)
 
 # Synthesis
 $$($(1)_B)/synth.hash: HASHED = tools/synth.tcl $$($(1)_RTL) $$($(1)_SDC) $$(sort $$(wildcard constraints/$(1)/*.sdc))
@@ -108,7 +111,8 @@ $$($(1)_B)/6_stitch.hash:    HASHED = $$($(1)_B)/5_place.odb flow/scan_stitch.tc
 $$($(1)_B)/7_cts.hash:       HASHED = $$($(1)_B)/6_stitch.odb flow/cts.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
 $$($(1)_B)/8_grt.hash:       HASHED = $$($(1)_B)/7_cts.odb flow/global_route.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
 $$($(1)_B)/9_route.hash:     HASHED = $$($(1)_B)/8_grt.odb flow/detail_route.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
-$$($(1)_B)/final.hash:       HASHED = $$($(1)_B)/9_route.odb flow/final.tcl $$(filter %.gds,$$($(1)_BLOCK_GDS)) $$($(1)_LAYOUT)
+$$($(1)_B)/10_eco.hash:      HASHED = $$($(1)_B)/9_route.odb flow/eco.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
+$$($(1)_B)/final.hash:       HASHED = $$($(1)_B)/$$($(1)_FINAL_STAGE).odb flow/final.tcl $$(filter %.gds,$$($(1)_BLOCK_GDS)) $$($(1)_LAYOUT)
 
 $$($(1)_B)/1_floorplan.odb: $$($(1)_B)/1_floorplan.hash
 	$$($(1)_ENV) $$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $$($(1)_B)/1_floorplan.log
@@ -128,6 +132,8 @@ $$($(1)_B)/8_grt.odb: $$($(1)_B)/8_grt.hash
 	$$($(1)_ENV) $$(LAYOUT_RUN) flow/global_route.tcl 2>&1 | tee $$($(1)_B)/8_grt.log
 $$($(1)_B)/9_route.odb: $$($(1)_B)/9_route.hash
 	$$($(1)_ENV) $$(LAYOUT_RUN) flow/detail_route.tcl 2>&1 | tee $$($(1)_B)/9_route.log
+$$($(1)_B)/10_eco.odb: $$($(1)_B)/10_eco.hash
+	$$($(1)_ENV) $$(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $$($(1)_B)/10_eco.log
 $$($(1)_B)/final.gds: $$($(1)_B)/final.hash
 	$$($(1)_ENV) $$(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $$($(1)_B)/final.log
 $$($(1)_B)/final.def $$($(1)_B)/final.v $$($(1)_B)/final.spef: $$($(1)_B)/final.gds ;
@@ -158,11 +164,12 @@ $(1)-scan_stitch: $$($(1)_B)/6_stitch.odb
 $(1)-cts:        $$($(1)_B)/7_cts.odb
 $(1)-global_route: $$($(1)_B)/8_grt.odb
 $(1)-detail_route: $$($(1)_B)/9_route.odb
+$(1)-eco:        $$($(1)_B)/10_eco.odb
 $(1)-final:      $$($(1)_B)/final.gds
 $(1)-timing:     $$(foreach mode,flow $(MODES),$$($(1)_B)/timing_$$(mode).done)
 $(1)-check:      $$($(1)_B)/check.done $$($(1)_B)/placed.def
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pins $(1)-pdn $(1)-scan_swap $(1)-global_place $(1)-scan_stitch \
-        $(1)-cts $(1)-global_route $(1)-detail_route $(1)-final $(1)-timing $(1)-check
+        $(1)-cts $(1)-global_route $(1)-detail_route $(1)-eco $(1)-final $(1)-timing $(1)-check
 endef
 $(foreach level,lane quad,$(eval $(call level_rules,$(level))))
 

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_corner SS
-read_db $build/9_route.odb
+read_db $build/$::env(FINAL_STAGE).odb
 
 # The DEF and netlist for sign-off, the checks and the quad
 write_def $build/final.def

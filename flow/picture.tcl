@@ -10,5 +10,10 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.1 $::env(PNG)
+# Draw 0.1 um a pixel unless the caller asks for a coarser picture
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(PNG)
 puts "picture: wrote $::env(PNG)"

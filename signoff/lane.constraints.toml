@@ -55,6 +55,12 @@ output_pct = [0.0, 30.0]
 
 # Asynchronous inputs
 [[crossing]]
+scheme = "other"
+from = ["a_rx_word", "b_rx_word"]
+modes = ["func22", "func12"]
+reason = "the receive words are timed to the recovered clock; the core_clk leg of the receive mux runs only while the CDR is unlocked, when the words are not used, and is bounded to one period"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["a_cdr_lock", "b_cdr_lock", "a_rx_idle", "b_rx_idle"]
 reason = "the PHY's lock and idle flags are asynchronous to every clock of the lane"

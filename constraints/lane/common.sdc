@@ -75,8 +75,11 @@ foreach side {a b} {
   set_input_delay -clock rclk_$side -max 405 [get_ports ${side}_rx_word*]
   set_input_delay -clock rclk_$side -min 0 [get_ports ${side}_rx_word*]
   if {$leg_clocks} {
-    # Leave the words out of the core_clk leg, which runs only while the CDR is unlocked and the words are not used
-    set_false_path -from [get_ports ${side}_rx_word*] -to [get_clocks core_clk_rx$side]
+    # Bound the words into the core_clk leg to one recovered period, because that leg runs only while the
+    # CDR is unlocked and the words are not used then
+    set_max_delay $rclk_period -ignore_clock_latency -from [get_ports ${side}_rx_word*] -to [get_clocks core_clk_rx$side]
+    # Drop the hold check of the words on the core_clk leg, for the same reason
+    set_false_path -hold -from [get_ports ${side}_rx_word*] -to [get_clocks core_clk_rx$side]
   }
 }
 

@@ -27,4 +27,9 @@ set hold_margin       10
 set grt_adjustment      0.25
 set routed_setup_margin 5
 set routed_hold_margin  5
+
+# Routed ECO
+# Sign-off's own extraction read the quad's worst path 23 ps slower than the flow did, so the ECO's
+# repair aims that much higher there.
+set eco_setup_margin    30
 set filler_cells        {DECAP* FILLER*}
