@@ -20,8 +20,10 @@ Transmit and receive timing
 ---------------------------
 
 The port budgets count from the mean arrival of the clock at the port registers, as is usual for a
-synchronous PHY interface. Each lane's receive words are timed to its own recovered clock, 355 ps after its
-edge at the receive input registers.
+synchronous PHY interface. At the quad the register of each receive word is the lane's clock pin, so the
+receive words are timed to the lane's own recovered clock as it enters the quad: a word may change from the
+edge at ``laneN_a_rclk`` until 355 ps after it. Each lane delays its words inside by its receive tree's
+insertion (about 310 ps at SS and 180 ps at FF), so the PHY needs no hold delay of its own.
 
 The transmit words, idle flags and coefficient requests leave on core_clk, 400 ps before the next edge as it
 arrives at the lane's transmit registers. The PHY's transmit interface must therefore take its clock from a

@@ -180,6 +180,83 @@ record beside this table.
      - 0
      - 4,027
      - :doc:`005-quad-routing`
+   * - 15
+     - 22fab7d
+     - lane, quad
+     - detailed route
+     - +51.3 / +2.9
+     - 0 / 0
+     - +6.6 / +11.3
+     - 0
+     - 0
+     - n/r
+     - :doc:`006-hierarchy-budgets`
+   * - 16
+     - 478da0f
+     - lane, quad
+     - detailed route
+     - +17.1 / +28.1
+     - 0 / 0
+     - +7.6 / +9.7
+     - 0
+     - 0
+     - 5,115 / n/r
+     - :doc:`006-hierarchy-budgets`
+   * - 17
+     - f63117a
+     - lane, quad
+     - detailed route
+     - +10.7 / -10.6
+     - 0 / n/r
+     - +9.8 / +10.0
+     - 0
+     - 0
+     - 5,207 / n/r
+     - :doc:`006-hierarchy-budgets`
+   * - 18
+     - f63117a
+     - lane, quad
+     - detailed route
+     - +13.0 / -24.8
+     - 0 / n/r
+     - +5.9 / +10.2
+     - 0
+     - 0
+     - 5,214 / n/r
+     - :doc:`006-hierarchy-budgets`
+   * - 19
+     - 070ccbc
+     - lane, quad
+     - detailed route
+     - +22.6 / +6.4
+     - 0 / 0
+     - +9.7 / +10.3
+     - 0
+     - 0
+     - 5,143 / 3,566
+     - :doc:`006-hierarchy-budgets`
+   * - 20
+     - eb5b80d
+     - lane
+     - detailed route
+     - +22.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,143
+     - :doc:`006-hierarchy-budgets`
+   * - 21
+     - eb5b80d
+     - quad
+     - detailed route
+     - +6.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,566
+     - :doc:`006-hierarchy-budgets`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -189,4 +266,5 @@ that commit placed 28,504 cells a lane and 15,330 in the top, and its quad misse
 
 Run 8 was made in a scratch folder with the flow of 7f8b20f before the mux clocks became combinational, and
 runs 10 and 11 with the flow of their commits before they were committed. Runs 9 and 12 to 14 are
-``make LEVEL-final`` in ``build/`` at 8 threads.
+``make LEVEL-final`` in ``build/`` at 8 threads. In rows that give both levels, the figures read lane / quad.
+Runs 20 and 21 are the layouts of the sign-off runs ``lane-final2`` and ``quad-final2``.
