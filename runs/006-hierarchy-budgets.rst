@@ -73,3 +73,34 @@ RTL.
 
 Runs 15 to 21 are ``make lane-final lane-views quad-final`` in ``build/`` at 8 threads; run 18 was made with
 uncommitted port buffer settings, which run 19 replaced. Every run routed with no marker.
+
+Sign-off of runs 20 and 21 (``lane-final2``, ``quad-final2``) then found three more items. The lane's false
+path that kept the receive words off the core_clk leg left that crossing unbounded (``constrained``) and made
+the words asynchronous inputs (``crossings``); they are now bounded to one recovered period on that leg and
+listed. The forwarded ``cfg_clk_out`` had no port buffer. And the quad missed setup by 16.8 ps at SS on
+``u_lane0/evt_b_valid`` to ``u_log1.ram_address[5]``, a path that the flow read at +6.4 ps, through 17
+repair buffers of about 16 ps each that drove one buffer each. Run 23 adds the routed ECO stage
+(``flow/eco.tcl``): it removes such chains (4,119 buffers), buffers ``cfg_clk_out``, routes the changes and
+repairs with 30 ps of setup margin.
+
+.. list-table:: Runs 22 and 23 (flow's constraints, ps)
+   :header-rows: 1
+
+   * - run
+     - level
+     - setup
+     - hold
+     - cells (taps and fill aside)
+   * - 22
+     - lane
+     - +3.0
+     - -0.8
+     - 31,940
+   * - 23
+     - quad, after the ECO
+     - +35.6
+     - +7.0
+     - 18,066 of its own
+
+The lane's -0.8 ps is hold at FF on four receive word inputs (``u_rx_side_a.u_front.input_word[11]`` and
+others), which the routing stage's repair left short of its 5 ps margin.

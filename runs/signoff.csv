@@ -1,0 +1,40 @@
+name,figure,value
+lane,bench_cycles,33373
+lane,bench_latency12_max_cycles,12
+lane,bench_latency22_max_cycles,25
+lane,bench_traffic_end_ns,29149
+lane,bench_traffic_start_ns,7624
+lane,bench_words_per_kcycle,1000
+lane,cell_area_um2,5011.18
+lane,core_area_um2,8758.67
+lane,die_area_um2,9191.64
+lane,excepted_endpoints,12112
+lane,exceptions,23
+lane,hold_slack_ns,0.00594
+lane,max_delays_ns,15.1049
+lane,period_ns,0.888889
+lane,power_mw,21.9199
+lane,setup_slack_ns,0.063018
+lane,synth_cells,27398
+lane,timed_endpoints,29893
+lane,wire_length_um,149764
+quad,bench_cycles,33373
+quad,bench_latency12_max_cycles,12
+quad,bench_latency22_max_cycles,25
+quad,bench_traffic_end_ns,29149
+quad,bench_traffic_start_ns,7624
+quad,bench_words_per_kcycle,1000
+quad,cell_area_um2,3800.67
+quad,core_area_um2,61305.5
+quad,die_area_um2,62540.5
+quad,excepted_endpoints,676
+quad,exceptions,21
+quad,hold_slack_ns,0.010085
+quad,max_delays_ns,10.8889
+quad,multicycles,3
+quad,period_ns,0.888889
+quad,power_mw,59.4844
+quad,setup_slack_ns,0.035963
+quad,synth_cells,9882
+quad,timed_endpoints,19822
+quad,wire_length_um,302206
