@@ -50,6 +50,11 @@ foreach bterm $bare_clocks {
   set own [odb::dbNet_create $block "port_${name}_net"]
   $bterm disconnect
   $bterm connect $own
+
+  # Rename the tree's net if it bears the port's name, which the netlist would otherwise join to the port
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "${name}_tree"
+  }
   set buffer [odb::dbInst_create $block [$db findMaster $port_output_buffer] "port_$name"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $own
