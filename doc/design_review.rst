@@ -53,7 +53,7 @@ yet says so.
      - major
      - The side reset acts on both ends of that side's buffer and on its status receivers. The read side
        holds ``tx_idle`` and restarts six words behind the write pointer.
-     - ``resets`` (each side reset in mid-traffic, data and coefficients after it); this run is a listed miss
+     - ``resets`` (each side reset in mid-traffic, data and coefficients after it)
    * - 6
      - Copying registers on each ``cfg_phase`` changes lane settings at a cfg reset, copying on writes makes
        reads wrong after it, a core reset loses an accepted read, and a divider with no reset stays unknown.
@@ -61,21 +61,23 @@ yet says so.
      - Control registers only on core_clk, read through the bridge. A cfg reset clears only the AXI slave and
        the bridge handshakes. Core accesses return SLVERR during a core reset, also one in flight. The
        divider is cleared by the cfg reset, released synchronously to core_clk.
-     - ``resets`` (each reset alone with an access in flight and one right after it); this run is a listed miss
+     - ``resets`` (each reset alone with an access in flight and one right after it)
    * - 7
      - A balanced divider delays cfg_clk to about 840 ps against 420, and a divider at the root that also makes
        ``cfg_phase`` clocks core registers 400 ps early.
      - major
      - Only the divider sits on its own root branch, with a written exception. ``cfg_phase`` is a core_clk
        toggle flop beside the bridge on the balanced tree.
-     - clock insertion and skew scripts (not built yet)
+     - ``make check-quad`` (``scripts/check_clocks.tcl``): cfg_clk 391.8 ps from the mux at SS, the divider
+       left out as a clock generator
    * - 8
      - If a lane takes 75 to 80 ps of core_clk skew, the top has 20 ps left for four lane pins, eight SRAMs and
        two bands 140 um apart.
      - major
      - The lane keeps core_clk within 300 ps of its pin and 50 ps of skew. The top brings the four lane pins
        within 20 ps of each other and 295 ps of the mux, and balances its own sinks to the lanes' mean.
-     - clock insertion and skew scripts (not built yet)
+     - ``make check-lane check-quad``: lane core_clk 234.5 ps and 15.2 ps of skew at SS; quad skew 79.8 ps
+       and insertion 448.8 ps; the lane pins lie 24.5 ps apart at SS, a listed miss
    * - 9
      - Software reads the low word of a log entry, the log wraps, and the high word belongs to an event 256
        entries later.
@@ -111,4 +113,6 @@ yet says so.
      - Transmit and receive budgets count from the mean clock arrival at the port registers, and the PHY
        takes its transmit clock from a core_clk tree point matched to the lane's transmit registers, as the
        integration notes say.
-     - sign-off ``clocks`` and ``slack`` on the port paths after the tree (not run yet)
+     - sign-off ``clocks`` and ``slack`` on the routed levels (``lane-final3``, ``quad-final4``). The lane
+       counts its receive words from its clock pin and its transmit budget covers the quad's clock offset
+       (see the run record on budgets between the levels).

@@ -279,6 +279,17 @@ record beside this table.
      - 0
      - 3,203
      - :doc:`006-hierarchy-budgets`
+   * - 24
+     - 1a53506
+     - quad
+     - routed ECO
+     - +35.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,203
+     - :doc:`006-hierarchy-budgets`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -289,5 +300,6 @@ that commit placed 28,504 cells a lane and 15,330 in the top, and its quad misse
 Run 8 was made in a scratch folder with the flow of 7f8b20f before the mux clocks became combinational, and
 runs 10 and 11 with the flow of their commits before they were committed. Runs 9 and 12 to 14 are
 ``make LEVEL-final`` in ``build/`` at 8 threads. In rows that give both levels, the figures read lane / quad.
-Runs 20 and 21 are the layouts of the sign-off runs ``lane-final2`` and ``quad-final2``, runs 22 and 23
-those of ``lane-final3`` and ``quad-final3``.
+Runs 20 and 21 are the layouts of the sign-off runs ``lane-final2`` and ``quad-final2``, run 22 that of
+``lane-final3``, and run 24, which renames the clock net that run 23 left with the name of the
+``cfg_clk_out`` port, that of ``quad-final4``.
