@@ -8,50 +8,58 @@ TRAIN_Tx requests and mirrors them to the far transmitter. Events are logged in 
 AXI4-Lite. The quad is four copies of one hardened lane partition (`snt_lane`) and a top (`snt_quad`) with
 the SRAMs and the clock root.
 
-![Placed lane partition, 131 x 67 um](doc/images/lane_placed.png)
+![Routed quad, 146.2 x 427.7 um](doc/images/quad_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size on their floorplans, with scan chains
-stitched, and meet setup at placement in func22 and func12 with ideal clocks. Clock trees, routing, GDS and
-the full sign-off runs are not done, so no `signoff run` without `--only` or `--early` has been made. What is
-open stands in `signoff/pending`:
+Both levels are routed to GDS with no router marker, and both have been through the full sign-off in
+func22, func12 and shift.
 
-- All nine bench runs pass. The bench tolerates one elastic-buffer re-centre within 1,500 cycles after a
-  22.5G block lock, and does not fail on a 12G stored occupancy of 3 words, one below the specification's 4.
-- At 22.5G a word takes up to 26 cycles against the 14 of the latency target, because only a whole idle
-  codeword keeps the far receiver's framing (see the specification).
-- `EVQ_DEPTH` stays at 8, although 4 comes nearer the planned cell count (see the specification).
-- The mutant check has not been run on the full bench; with only the 22.5G workload run it caught 12 of 30
-  and 7 of 20 (bars 85% and 70%). It is to join CI next.
-- Not built yet: clock trees, routing and GDS, the flat timing, skew, insertion and IR-drop scripts, and the
-  scan shift simulation.
+@VERDICTS@
 
-Layout figures come from `make lane-place quad-place` (runs 6 and 7 in `runs/runs.rst`, made on commit
-b61a4d3 and repeated on 9139320 with identical figures); bench figures from `signoff run signoff/quad.toml
---only bench` on commit 5f599a1, whose RTL is the same.
+The RTL is frozen at commit f63117a.
+
+Open items, each in `signoff/pending` or below:
+
+- At 22.5G a word takes up to 25 cycles against the 14 of the latency target, because only a whole idle
+  codeword keeps the far receiver's framing (see the specification). This conflict between the requirements
+  is carried as a listed miss.
+- `EVQ_DEPTH` stays at 8. The routed quad holds 145,826 cells (4 x 31,940 in the lanes and 18,066 in the
+  top, taps and fill left out) against the planned 119,000.
+- At 12G the stored elastic-buffer occupancy, as the bench estimates it, dips to 3 words against 4 to 8.
+- The four lane `core_clk` pins arrive within 24.5 ps of each other at SS and 28.8 ps at FF, against the
+  plan's 20 ps (`make check-quad`, layout of run 23). The quad's skew over all its registers and the lanes'
+  is 79.8 ps against 100, and cfg_clk's insertion 391.8 ps against 420.
+- The project's flat timing of the quad with the four routed lanes (`make flat-timing`) fails. Its last
+  runs, on the layouts of runs 20 and 21, gave for func12 setup -564.9 ps and hold -219.6 ps at SS, and
+  -409.4 ps and -200.0 ps at FF, all on the 160 receive word inputs, and hold -12.9 ps on 17 endpoints in
+  shift at FF; shift at SS passed, and func22 did not finish. Setup and hold failing on the same receive
+  endpoints points to the way the flat script rebuilds the lanes' receive clocks rather than to the layout,
+  which passes these paths at both levels' own sign-off, but the cause has not been found. The run on the
+  final layouts was stopped to make room for the sign-off runs.
+- Survivors of the mutant check that no short test reaches: lane 17, 18, 19 and 109, quad 21, 97, 105 and
+  107 (bars met at both levels). These bench checks have not been seen to fail yet: AXI backpressure holds,
+  a drop count of 127, and the STATUS read after a block-lock loss.
+- The 12G bench measures per-word latency down to 8.25 cycles, which by its own estimate is about 3 stored
+  words, one below the specification's 4; the bench checks no lower bound.
+
+Layout figures come from `make lane-final lane-views quad-final` on commit 1a53506 (runs 22 and 24 in
+`runs/runs.rst`), sign-off figures from `signoff run` on those layouts (`build/signoff/lane-final3` and
+`quad-final4`, excerpts in `runs/signoff/`, figures in `runs/signoff.csv`), the project's clock and layout
+checks from `make check-lane check-quad` on runs 22 and 23, and the netlist simulations on the netlists of
+runs 22 and 23.
 
 ## Targets and measured figures
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core_clk, 22.5G | 0.88889 ns, WNS at placement no worse than -44 ps | lane +42.3 ps, quad +123.7 ps (TNS 0) | runs 6, 7 |
-| core_clk, 12G | 1.66667 ns | lane +410.1 ps, quad +489.2 ps | runs 6, 7 |
-| recovered clocks, 22.5G | 0.8867 ns | lane +128.7 ps | run 6 |
-| cfg_clk, 22.5G | 1.77778 ns | +246.9 ps | run 7 |
-| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | bench |
-| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | bench |
-| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 26 cycles: a listed miss | bench |
-| lane utilization | 58%, 2:1 wide | 56.2% at placement, core 129.0 x 64.8 um | run 6 |
-| top channels | 12 um at most | centre 10.8 um, edges 5.0 um | run 7 |
-| SLVT share | 35% at most | lane 0.5%, top 3.3% | runs 6, 7 |
-| layers | lane M1 to M6, top M1 to M7 | grids as set; not routed yet | runs 6, 7 |
-| placed cells | about 119,000 | 135,895 (4 x 30,338 + 14,543, taps not counted), EVQ_DEPTH 8 | runs 6, 7 |
-| mux pulses | none under 400 ps over 1,000 switches and 1,000 rate steps | shortest 443.3 ps (lane), 444.4 ps (quad), synthesized netlists | `make switch-sim` |
-| control outputs after reset | never unknown | none unknown: RTL, lane and quad netlists | `make xprop-sim` |
-| equivalence | placed lane equal to its RTL | EQUIVALENT | `make equiv-lane` |
-| constraints | every mode of both levels | early run: lock, sdc, constrained, exceptions and taps pass | `make signoff-early-lane signoff-early-quad` |
-| skew, insertion, IR drop, DRC, LVS, hold | see `signoff/*.limits.toml` | not measured: no clock tree or routing yet | |
+@TARGETS@
+
+## RTL freeze
+
+The RTL was frozen at commit f63117a, the last RTL change (OOB forwarding), once coverage had passed at both
+levels. Later RTL changes need a reason from a report, a review or a failing test. Coverage and the mutant
+check run in CI from then on.
 
 ## Layout of the repository
 
@@ -59,14 +67,14 @@ b61a4d3 and repeated on 9139320 with identical figures); bench figures from `sig
 |---|---|
 | `rtl/` | SystemVerilog: `common/` clock, reset and synchronizer wrappers, `lane/` the partition, `quad/` the top |
 | `model/`, `tb/` | reference model and the self-checking quad testbench; `tb/unit/` unit benches |
-| `tests/` | netlist switch simulation and four-state reset simulation |
+| `tests/` | netlist switch, four-state reset and scan shift simulations, inputs of the checks' negative tests |
 | `constraints/` | one SDC set per level and mode (`func22`, `func12`, `shift`) and the flow's SDC |
-| `flow/` | layout stages in OpenROAD Tcl, pin orders, settings per level |
-| `signoff/` | sign-off configurations; `*.limits.toml` are the locked limits |
-| `scripts/` | the project's own floorplan and scan check |
+| `flow/` | layout stages in OpenROAD Tcl, from floorplan to the routed ECO and GDS, pin orders, settings per level |
+| `signoff/` | sign-off configurations and the pending list; `*.limits.toml` are the locked limits |
+| `scripts/` | the project's own checks: floorplan and scan, clock skew and insertion, flat timing, layout figures |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, sign-off figures and report excerpts |
 
 ## Tools
 
@@ -78,8 +86,14 @@ The project needs the team's synthesis, place-and-route, simulation and equivale
 
     make ci
 
-This is what `.ci/run` calls. It runs the sign-off command's lock, design and bench checks on both levels,
-the lane flow through global placement and scan stitch with its floorplan and scan checks, equivalence of the
-placed lane netlist against the RTL, and the sign-off command's early run on both levels (the lane on its
-placed DEF, the quad on its synthesized netlist). `make lane-place quad-place` places both levels,
-`make switch-sim xprop-sim` runs the netlist simulations.
+This is what `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutant
+checks on both levels, side by side with the lane flow through global placement and scan stitch and its
+floorplan and scan checks, then equivalence of the placed lane netlist against the RTL, and the sign-off
+command's early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist). It took
+about 45 minutes on a loaded machine, over the 20 that were aimed at.
+
+`make signoff` builds both levels from the RTL to GDS, runs the full sign-off of each, the project's checks
+(`check-lane`, `check-quad`, `flat-timing`) and the netlist simulations (`switch-sim`, `xprop-sim`,
+`scan-sim`). `make check-bad` and `make scan-sim-broken` feed the checks wrong inputs and pass only when each
+check fails on them. The flow is deterministic at a pinned thread count: the lane rebuilt from a clean
+folder at 8 threads gave the same DEF, GDS and views byte for byte.
