@@ -15,7 +15,13 @@ the SRAMs and the clock root.
 Both levels are routed to GDS with no router marker, and both have been through the full sign-off in
 func22, func12 and shift.
 
-@VERDICTS@
+Neither level is signed off. The lane's sign-off (`lane-final3`) misses hold by 0.35 ps at FF on one
+receive word input, listed in `signoff/pending`; the quad's (`quad-final4`) passes every check that had
+reported when this state was committed, slack in all three modes and corners included, but its `levels`
+check needs a lane run that says PASS. Both runs were still going when this state was committed: the
+checks that had not reported are listed in `runs/signoff/`, beside the lines that had. The earlier runs on
+the layouts of runs 20 and 21 found the port buffers, crossings, constraints and ECO items described in the
+run record on budgets between the levels, all of which these layouts mend.
 
 The RTL is frozen at commit f63117a.
 
@@ -53,7 +59,29 @@ runs 22 and 23.
 
 | target | specification | measured | source |
 |---|---|---|---|
-@TARGETS@
+| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | met: every setup item of both levels passes | sign-off `slack` (`lane-final3`, `quad-final4`) |
+| hold, every mode | slack at least 0 at SS, TT and FF | quad met; lane -0.35 ps at FF on `a_rx_word[14]` in func22 and func12, a listed miss | sign-off `slack` |
+| lane core_clk | within 300 ps of the pin, 50 ps of skew | 234.5 ps, 15.2 ps at SS | `make check-lane`, run 22 |
+| lane receive clocks | within 350 ps of the pin, 80 ps of skew | 302.6 ps, 23.2 ps at SS | `make check-lane`, run 22 |
+| quad core_clk | 595 ps from the mux, 100 ps of skew with the lanes | 448.8 ps, 79.8 ps at SS; 272.2 ps, 55.0 ps at FF | `make check-quad`, run 23 |
+| lane clock pins | within 20 ps of each other | 24.5 ps at SS, 28.8 ps at FF: a listed miss | `make check-quad`, run 23 |
+| cfg_clk | within 420 ps of the mux | 391.8 ps at SS | `make check-quad`, run 23 |
+| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | quad met (15 of 15 items); lane met on the layout of run 13 (39 of 39); not yet reported for run 22 | sign-off `clocks` |
+| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` |
+| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` |
+| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` |
+| coverage | 90% of lines and of branches | lane 100% and 100%, quad 100% and 99.7% | `build/signoff/lane-cov3`, `quad-cov3` |
+| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 and 19, quad 29 and 17 | `build/signoff/lane-mut5`, `quad-mut4` |
+| IR drop | lane 1%, top 2% of the supply | met in the earlier full runs that reached it (lane 0.32% on run 13, quad on run 14); not yet reported for the final layouts | sign-off `ir` |
+| DRC and LVS | no marker, no open or short | LVS met on the final layouts of both levels; DRC met in the earlier full runs that reached it (lane run 9, quad run 14), not yet reported for the final layouts | sign-off `drc`, `lvs` |
+| routing layers | lane up to M6, quad up to M7 | met | sign-off `routing` |
+| SLVT share | 35% at most | lane 4.9%, top 2.9%, quad with its lanes 4.7% | `make check-lane check-quad` |
+| lane utilization and outline | 58%, 2:1 | 58.3%, core 132.408 x 66.420 um (1.993:1) | `make check-lane`, run 22 |
+| top channels | 12 um at most | 4.98 to 10.82 um | `make check-quad`, run 23 |
+| placed cells | about 119,000 | 145,826 (4 x 31,940 + 18,066, taps and fill aside), `EVQ_DEPTH` 8: listed | runs 22, 24 |
+| mux pulses | none under 400 ps over 1,000 switches a side and 1,000 rate steps | shortest 443.3 ps (receive), 444.4 ps (core_clk), routed netlists | switch simulation |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlists | four-state simulation |
+| scan shift | every chain flushes | lane 4 x 1,805 flops, quad's own 947, 947, 947, 946, all 20 quad chains pass; a broken chain fails | scan simulation |
 
 ## RTL freeze
 
