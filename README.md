@@ -51,7 +51,8 @@ Open items, each in `signoff/pending` or below:
 
 Layout figures come from `make lane-final lane-views quad-final` on commit 1a53506 (runs 22 and 24 in
 `runs/runs.rst`), sign-off figures from `signoff run` on those layouts (`build/signoff/lane-final3` and
-`quad-final4`, excerpts in `runs/signoff/`, figures in `runs/signoff.csv`), the project's clock and layout
+`quad-final4`, excerpts in `runs/signoff/`; `runs/signoff.csv` holds the figures of the last runs that
+finished with `--record`, `lane-full2` on run 13 and `quad-full2` on run 14), the project's clock and layout
 checks from `make check-lane check-quad` on runs 22 and 23, and the netlist simulations on the netlists of
 runs 22 and 23.
 
