@@ -43,8 +43,8 @@ $(foreach corner,$(CORNERS),$(eval quad_MACRO_LIBS_$(corner) := $(LIB_DIR)/faker
 # Blocks streamed into a level's GDS, as name and file
 lane_BLOCK_GDS :=
 quad_BLOCK_GDS := snt_lane $(BUILD)/lane/final.gds
-# The stage that each level's final views come from; the quad takes a routed ECO
-lane_FINAL_STAGE := 9_route
+# The stage that each level's final views come from: both take a routed ECO
+lane_FINAL_STAGE := 10_eco
 quad_FINAL_STAGE := 10_eco
 
 include tools/tools.mk
@@ -180,7 +180,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/6_stitch.def
 	cp $< $@
 
 # Lane views for the quad, one corner in each session
-$(BUILD)/lane/views.hash: HASHED = $(BUILD)/lane/9_route.odb flow/views.tcl $(lane_LAYOUT)
+$(BUILD)/lane/views.hash: HASHED = $(BUILD)/lane/$(lane_FINAL_STAGE).odb flow/views.tcl $(lane_LAYOUT)
 $(foreach corner,$(CORNERS),$(BUILD)/lane/views/snt_lane_$(corner).lib): $(BUILD)/lane/views/snt_lane_%.lib: $(BUILD)/lane/views.hash
 	$(lane_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/lane/views_$*.log
 $(BUILD)/lane/views/snt_lane.lef: $(BUILD)/lane/views/snt_lane_SS.lib ;

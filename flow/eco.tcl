@@ -38,9 +38,109 @@ foreach clock [all_clocks] {
   }
 }
 
+# Trim the hold misses that repair leaves
+# On the receive words the window between hold at FF and setup at SS is
+# narrower than one buffer of the hold chain, so repair stops short of them
+# (RSZ-0064). Each end under the hold target gets one more buffer ahead of
+# its register, of the size that keeps most setup; where setup then falls
+# under its target, buffers of the end's own chain are swapped for faster
+# sizes one at a time, each step timed at both corners, while hold keeps its
+# target. The routed wires' extraction times the steps.
+if {![info exists trim_hold_target]} {
+  set trim_hold_target 3
+}
+if {![info exists trim_setup_target]} {
+  set trim_setup_target 10
+}
+set trim_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+
+proc end_slacks {pin} {
+  list [get_property $pin slack_min] [get_property $pin slack_max]
+}
+
+# Swap one cell for the size that best meets a test, or put it back
+# The test takes the hold and setup slacks and returns a score, or an empty
+# string where the size fails; the highest score wins.
+proc best_size {inst pin sizes test} {
+  set first [get_property $inst ref_name]
+  set vt [regsub {^BUFx[0-9a-z]+} $first {}]
+  set best $first
+  set best_score [{*}$test {*}[end_slacks $pin]]
+  foreach size $sizes {
+    set master $size$vt
+    if {$master eq $first} {
+      continue
+    }
+    replace_cell $inst $master
+    set score [{*}$test {*}[end_slacks $pin]]
+    if {$score ne "" && ($best_score eq "" || $score > $best_score)} {
+      set best $master
+      set best_score $score
+    }
+  }
+  replace_cell $inst $best
+  return $best_score
+}
+
+proc trim_hold_ends {hold_target setup_target sizes} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $hold_target -sort_by_slack] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set count 0
+  foreach end $ends {
+    set pin [get_pins $end]
+    lassign [end_slacks $pin] hold setup
+    if {$hold >= $hold_target} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name trim_hold]
+    set inst [get_cells [$buffer getName]]
+    incr count
+
+    # The new buffer: meet hold, then keep the most setup
+    best_size $inst $pin $sizes [list apply {{target hold setup} {
+      expr {$hold >= $target ? $setup : ""}
+    }} $hold_target]
+    lassign [end_slacks $pin] hold2 setup2
+
+    # The chain: faster sizes where setup fell under its target
+    set chain {}
+    foreach point [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] points] {
+      set out [get_property $point pin]
+      if {[get_property $out direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $out]
+      set odb_inst [$block findInst [get_full_name $cell]]
+      if {![regexp {^BUFx} [get_property $cell ref_name]] || [$odb_inst isDoNotTouch] ||
+          [llength [[[$odb_inst findITerm Y] getNet] getITerms]] != 2 || $odb_inst eq $buffer} {
+        continue
+      }
+      lappend chain $cell
+    }
+    foreach cell $chain {
+      if {[lindex [end_slacks $pin] 1] >= $setup_target} {
+        break
+      }
+      best_size $cell $pin $sizes [list apply {{target hold setup} {
+        expr {$hold >= $target ? $setup : ""}
+      }} $hold_target]
+    }
+    lassign [end_slacks $pin] hold3 setup3
+    puts [format "eco: %s hold %.2f setup %.2f; buffer %s: %.2f %.2f; chain of %d: %.2f %.2f" \
+            $end $hold $setup [get_property $inst ref_name] $hold2 $setup2 [llength $chain] $hold3 $setup3]
+  }
+  puts "eco: $count hold ends trimmed"
+}
+
 # Make the edits, then route what they touched
+extract_parasitics -ext_model_file $rules -for_timing
 remove_fillers
 global_route -start_incremental
+trim_hold_ends $trim_hold_target $trim_setup_target $trim_sizes
 if {[llength $links]} {
   remove_buffers {*}$links
 }

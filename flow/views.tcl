@@ -1,11 +1,11 @@
-# Block views of the routed level
+# Block views of the routed level, from its final stage
 
 source flow/common.tcl
 set corner $::env(VIEW_CORNER)
 set views  $build/views
 file mkdir $views
 read_corner $corner
-read_db $build/9_route.odb
+read_db $build/$::env(FINAL_STAGE).odb
 
 # Write the constraints again without the driving cells
 # A driving cell on the clock port would be counted into every arc of the
