@@ -7,6 +7,25 @@ load_stage 6_stitch {SS FF}
 split_shared_outputs
 buffer_bare_ports
 
+# Keep repair off the nets into the block pins that the level's settings name
+# and off the nets ahead of the buffers that drive them, up to the ports.
+if {[info exists cts_untouched_block_inputs]} {
+  set nets {}
+  foreach net [get_nets -of_objects [get_pins $cts_untouched_block_inputs]] {
+    while {$net ne ""} {
+      lappend nets $net
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set next ""
+      if {[llength $driver] == 1 && [regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set next [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+      }
+      set net $next
+    }
+  }
+  set_dont_touch $nets
+  puts "layout: [llength $nets] nets into block pins kept from repair"
+}
+
 # Build the trees
 # Clock nets above the leaves go on M4 and up, whose resistance the estimates use
 # (M5, read_constraints). Skew is bounded for each clock, and the slew at

@@ -33,3 +33,9 @@ set bypass_pins [get_pins -quiet {*.u_test_bypass.u_mux/B1}]
 if {[llength $bypass_pins]} {
   set_false_path -setup -through $bypass_pins
 }
+
+# Time the fabric outputs' hold at scan_clk as well, as the shift mode does
+# Shift counts every output from the mean scan_clk arrival, and the AXI registers, clocked through the
+# cfg_clk tree, launch about 55 ps before it. Functional timing counts these ports from cfg_clk_out
+# alone, so without this line repair left their shift hold a few picoseconds short.
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [get_ports -filter "direction == output" s_axi_*]

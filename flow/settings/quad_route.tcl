@@ -20,6 +20,11 @@ set cts_cluster_size  20
 set cts_cluster_diameter 15
 set cts_ndr           root_only
 set hold_margin       10
+# The receive words go from the port buffer straight to the lane pin. The lane counts their budget
+# from its pin with 50 ps left for this level's port buffer and wire, and delays them for hold itself,
+# but its timing view credits its receive tree's insertion to these pins, so hold padding here took the
+# lane's setup margin unseen (flat timing, func22 at SS: -24.7 ps on 9 words).
+set cts_untouched_block_inputs {u_lane*/?_rx_word*}
 
 # Routing
 # A quarter of each layer's tracks is kept back from global routing.
