@@ -1,23 +1,23 @@
 name,figure,value
-lane,bench_cycles,33373
+lane,bench_cycles,33531
 lane,bench_latency12_max_cycles,12
 lane,bench_latency22_max_cycles,25
-lane,bench_traffic_end_ns,29149
-lane,bench_traffic_start_ns,7624
+lane,bench_traffic_end_ns,29289
+lane,bench_traffic_start_ns,7762
 lane,bench_words_per_kcycle,1000
-lane,cell_area_um2,5011.18
-lane,core_area_um2,8758.67
-lane,die_area_um2,9191.64
-lane,excepted_endpoints,12112
-lane,exceptions,23
-lane,hold_slack_ns,0.00594
+lane,cell_area_um2,5099.19
+lane,core_area_um2,8794.54
+lane,die_area_um2,9228.67
+lane,excepted_endpoints,12192
+lane,exceptions,25
+lane,hold_slack_ns,0.004158
 lane,max_delays_ns,15.1049
 lane,period_ns,0.888889
-lane,power_mw,21.9199
-lane,setup_slack_ns,0.063018
-lane,synth_cells,27398
-lane,timed_endpoints,29893
-lane,wire_length_um,149764
+lane,power_mw,22.5066
+lane,setup_slack_ns,0.002812
+lane,synth_cells,27686
+lane,timed_endpoints,29909
+lane,wire_length_um,155532
 quad,bench_cycles,33373
 quad,bench_latency12_max_cycles,12
 quad,bench_latency22_max_cycles,25
