@@ -11,6 +11,7 @@ buffer_bare_ports
 # and off the nets ahead of the buffers that drive them, up to the ports.
 if {[info exists cts_untouched_block_inputs]} {
   set nets {}
+  set held {}
   foreach net [get_nets -of_objects [get_pins $cts_untouched_block_inputs]] {
     while {$net ne ""} {
       lappend nets $net
@@ -18,12 +19,77 @@ if {[info exists cts_untouched_block_inputs]} {
       set next ""
       if {[llength $driver] == 1 && [regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
         set next [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+        lappend held [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
       }
       set net $next
     }
   }
   set_dont_touch $nets
   puts "layout: [llength $nets] nets into block pins kept from repair"
+
+  # Hold their buffers on the nearest free sites to where they stand, at the ports
+  # The edge channels beside the blocks fill with repair buffers, and legalizing had moved such a port
+  # buffer up to 28 um along the channel, which took the wire past what the block leaves for it. The
+  # buffers stay firm until the cells around them are legalized, and so keep their places after. A
+  # site is free of fixed cells (taps) and of the buffers held before it.
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set count 0
+  foreach inst $held {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set choices {}
+    foreach row $rows {
+      lassign $row x0 row_y x1 site orient
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      set row_x [expr {min(max($x, $x0), $x1 - $width)}]
+      set row_x [expr {$x0 + (($row_x - $x0) / $site) * $site}]
+      lappend choices [list [expr {abs($row_x - $x) + abs($row_y - $y)}] $row_x $row_y $x0 $x1 $site $orient]
+    }
+    set placed 0
+    foreach choice [lrange [lsort -integer -index 0 $choices] 0 19] {
+      lassign $choice distance row_x row_y x0 x1 site orient
+      foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
+        set cx [expr {$row_x + $step * $site}]
+        if {$cx < $x0 || $cx + $width > $x1} {
+          continue
+        }
+        set free 1
+        foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+          if {$cx < [lindex $span 1] && $cx + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient $orient
+          $inst setLocation $cx $row_y
+          $inst setPlacementStatus FIRM
+          dict lappend taken $row_y [list $cx [expr {$cx + $width}]]
+          set placed 1
+          break
+        }
+      }
+      if {$placed} {
+        break
+      }
+    }
+    incr count $placed
+  }
+  puts "layout: $count of [llength $held] port buffers held at their ports"
 }
 
 # Build the trees
@@ -59,6 +125,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
+if {[info exists held]} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement
 report_design_area
 

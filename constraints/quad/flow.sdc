@@ -34,8 +34,9 @@ if {[llength $bypass_pins]} {
   set_false_path -setup -through $bypass_pins
 }
 
-# Time the fabric outputs' hold at scan_clk as well, as the shift mode does
+# Time the fabric outputs' hold at scan_clk as well, as the shift mode does, with 30 ps to spare
 # Shift counts every output from the mean scan_clk arrival, and the AXI registers, clocked through the
 # cfg_clk tree, launch about 55 ps before it. Functional timing counts these ports from cfg_clk_out
-# alone, so without this line repair left their shift hold a few picoseconds short.
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [get_ports -filter "direction == output" s_axi_*]
+# alone, so without this line repair left their shift hold a few picoseconds short. Flat, the lanes'
+# registers join that mean and move it about 20 ps later, which the 30 ps cover.
+set_output_delay {*}[at_mean_arrival scan_clk] -min -30 -add_delay [get_ports -filter "direction == output" s_axi_*]
