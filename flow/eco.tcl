@@ -96,6 +96,11 @@ proc trim_hold_ends {hold_target setup_target sizes} {
     if {$hold >= $hold_target} {
       continue
     }
+    # Leave the nets that the flow keeps from repair
+    if {[[[[ord::get_db_block] findITerm $end] getNet] isDoNotTouch]} {
+      puts [format "eco: %s hold %.2f setup %.2f; its net is kept from repair" $end $hold $setup]
+      continue
+    }
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name trim_hold]
     set inst [get_cells [$buffer getName]]
     incr count
