@@ -290,6 +290,116 @@ record beside this table.
      - 0
      - 3,203
      - :doc:`006-hierarchy-budgets`
+   * - 25
+     - 66f685b
+     - lane
+     - routed ECO
+     - +3.2
+     - 0
+     - +2.9
+     - n/r
+     - 0
+     - 5,132
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 26
+     - 66f685b
+     - quad
+     - routed ECO
+     - +30.7
+     - 0
+     - +8.9
+     - n/r
+     - 0
+     - 3,150
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 27
+     - n/c
+     - quad
+     - routed ECO
+     - +37.5
+     - 0
+     - +9.4
+     - n/r
+     - 0
+     - 3,151
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 28
+     - n/c
+     - quad
+     - routed ECO
+     - -252.5
+     - n/r
+     - +9.8
+     - n/r
+     - 0
+     - 3,082
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 29
+     - n/c
+     - quad
+     - routed ECO
+     - +43.1
+     - 0
+     - +8.9
+     - n/r
+     - 0
+     - n/r
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 30
+     - n/c
+     - quad
+     - routed ECO
+     - +33.5
+     - 0
+     - +9.0
+     - n/r
+     - 0
+     - n/r
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 31
+     - 41f9cac
+     - quad
+     - routed ECO
+     - +32.3
+     - 0
+     - +6.6
+     - n/r
+     - 0
+     - 3,255
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 32
+     - c556a7d
+     - quad
+     - routed ECO
+     - +30.6
+     - 0
+     - +7.8
+     - n/r
+     - 0
+     - 3,192
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 33
+     - n/c
+     - quad
+     - routed ECO
+     - +67.2
+     - 0
+     - +6.9
+     - n/r
+     - 0
+     - n/r
+     - :doc:`007-lane-eco-and-receive-words`
+   * - 34
+     - n/c
+     - quad
+     - routed ECO
+     - +30.3
+     - 0
+     - +2.9
+     - n/r
+     - 0
+     - n/r
+     - :doc:`007-lane-eco-and-receive-words`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -303,3 +413,11 @@ runs 10 and 11 with the flow of their commits before they were committed. Runs 9
 Runs 20 and 21 are the layouts of the sign-off runs ``lane-final2`` and ``quad-final2``, run 22 that of
 ``lane-final3``, and run 24, which renames the clock net that run 23 left with the name of the
 ``cfg_clk_out`` port, that of ``quad-final4``.
+
+Runs 25, 26 and 28 to 32 are ``make LEVEL-final`` in ``build/`` at 8 threads; runs 27, 33 and 34 ran the
+same stages at 8 threads on a scratch copy of the quad's stitched database. Runs 27 to 30, 33 and 34 carry
+changes that were changed again or dropped before they were committed (n/c: not committed); each is
+described in its record.
+Run 25 is the layout of the sign-off run ``lane-final6``, run 31 that of ``quad-final6`` (stopped once run
+32 was made) and run 32 that of ``quad-final7``. Overflow is not recorded for the ECO stage, whose global
+routing is incremental.
