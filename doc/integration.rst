@@ -23,7 +23,10 @@ The port budgets count from the mean arrival of the clock at the port registers,
 synchronous PHY interface. At the quad the register of each receive word is the lane's clock pin, so the
 receive words are timed to the lane's own recovered clock as it enters the quad: a word may change from the
 edge at ``laneN_a_rclk`` until 355 ps after it. Each lane delays its words inside by its receive tree's
-insertion (about 310 ps at SS and 180 ps at FF), so the PHY needs no hold delay of its own.
+insertion (about 310 ps at SS and 180 ps at FF), so the PHY needs no hold delay of its own. Of the lane's
+405 ps, 50 ps are the quad's: each word passes one port buffer beside its port and no other cell of the quad
+on its way to the lane pin. The lane's timing view cannot show that bound, so flat timing of the quad with
+its lanes (``make flat-timing``) is what checks it.
 
 The transmit words, idle flags and coefficient requests leave on core_clk, 400 ps before the next edge as it
 arrives at the lane's transmit registers. The PHY's transmit interface must therefore take its clock from a

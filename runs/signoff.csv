@@ -18,23 +18,23 @@ lane,setup_slack_ns,0.002812
 lane,synth_cells,27686
 lane,timed_endpoints,29909
 lane,wire_length_um,155532
-quad,bench_cycles,33373
+quad,bench_cycles,33531
 quad,bench_latency12_max_cycles,12
 quad,bench_latency22_max_cycles,25
-quad,bench_traffic_end_ns,29149
-quad,bench_traffic_start_ns,7624
+quad,bench_traffic_end_ns,29289
+quad,bench_traffic_start_ns,7762
 quad,bench_words_per_kcycle,1000
-quad,cell_area_um2,3800.67
-quad,core_area_um2,61305.5
-quad,die_area_um2,62540.5
-quad,excepted_endpoints,676
-quad,exceptions,21
-quad,hold_slack_ns,0.010085
-quad,max_delays_ns,10.8889
+quad,cell_area_um2,2966.84
+quad,core_area_um2,61535.3
+quad,die_area_um2,62771.4
+quad,excepted_endpoints,716
+quad,exceptions,22
+quad,hold_slack_ns,0.006756
+quad,max_delays_ns,11.3333
 quad,multicycles,3
 quad,period_ns,0.888889
-quad,power_mw,59.4844
-quad,setup_slack_ns,0.035963
-quad,synth_cells,9882
+quad,power_mw,58.7107
+quad,setup_slack_ns,0.031661
+quad,synth_cells,9903
 quad,timed_endpoints,19822
-quad,wire_length_um,302206
+quad,wire_length_um,292175
