@@ -40,6 +40,9 @@ lane_MACRO_LEFS :=
 quad_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/lane/views/snt_lane.lef
 $(foreach corner,$(CORNERS),$(eval lane_MACRO_LIBS_$(corner) :=))
 $(foreach corner,$(CORNERS),$(eval quad_MACRO_LIBS_$(corner) := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/lane/views/snt_lane_$(corner).lib))
+# The quad's own clock steps around the tree builder
+lane_CLOCK_STEPS :=
+quad_CLOCK_STEPS := flow/clock_quad.tcl
 # Blocks streamed into a level's GDS, as name and file
 lane_BLOCK_GDS :=
 quad_BLOCK_GDS := snt_lane $(BUILD)/lane/final.gds
@@ -108,7 +111,7 @@ $$($(1)_B)/4_scan_swap.hash: HASHED = $$($(1)_B)/3_pdn.odb flow/scan_swap.tcl $$
 $$($(1)_B)/5_place.hash:     HASHED = $$($(1)_B)/4_scan_swap.odb flow/place.tcl $$($(1)_LAYOUT)
 $$($(1)_B)/6_stitch.hash:    HASHED = $$($(1)_B)/5_place.odb flow/scan_stitch.tcl $$($(1)_LAYOUT)
 
-$$($(1)_B)/7_cts.hash:       HASHED = $$($(1)_B)/6_stitch.odb flow/cts.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
+$$($(1)_B)/7_cts.hash:       HASHED = $$($(1)_B)/6_stitch.odb flow/cts.tcl $$($(1)_CLOCK_STEPS) $$($(1)_BACK) $$($(1)_LAYOUT)
 $$($(1)_B)/8_grt.hash:       HASHED = $$($(1)_B)/7_cts.odb flow/global_route.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
 $$($(1)_B)/9_route.hash:     HASHED = $$($(1)_B)/8_grt.odb flow/detail_route.tcl $$($(1)_BACK) $$($(1)_LAYOUT)
 $$($(1)_B)/10_eco.hash:      HASHED = $$($(1)_B)/9_route.odb flow/eco.tcl $$($(1)_BACK) $$($(1)_LAYOUT)

@@ -3,6 +3,74 @@
 source flow/common.tcl
 load_stage 6_stitch {SS FF}
 
+# Hold cells on the nearest free sites to where they stand
+# The edge channels beside the blocks fill with repair buffers, and legalizing had moved a port
+# buffer up to 28 um along the channel, which took the wire past what the block leaves for it. The
+# cells stay firm until the cells around them are legalized, and so keep their places after. A
+# site is free of fixed cells (taps) and of the cells held before it. Returns how many were held.
+proc hold_near {insts} {
+  set block [ord::get_db_block]
+  if {![info exists ::held_sites]} {
+    set ::held_sites {}
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend ::held_sites [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set count 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set choices {}
+    foreach row $rows {
+      lassign $row x0 row_y x1 site orient
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      set row_x [expr {min(max($x, $x0), $x1 - $width)}]
+      set row_x [expr {$x0 + (($row_x - $x0) / $site) * $site}]
+      lappend choices [list [expr {abs($row_x - $x) + abs($row_y - $y)}] $row_x $row_y $x0 $x1 $site $orient]
+    }
+    set placed 0
+    foreach choice [lrange [lsort -integer -index 0 $choices] 0 19] {
+      lassign $choice distance row_x row_y x0 x1 site orient
+      foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
+        set cx [expr {$row_x + $step * $site}]
+        if {$cx < $x0 || $cx + $width > $x1} {
+          continue
+        }
+        set free 1
+        foreach span [expr {[dict exists $::held_sites $row_y] ? [dict get $::held_sites $row_y] : {}}] {
+          if {$cx < [lindex $span 1] && $cx + $width > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient $orient
+          $inst setLocation $cx $row_y
+          $inst setPlacementStatus FIRM
+          dict lappend ::held_sites $row_y [list $cx [expr {$cx + $width}]]
+          set placed 1
+          break
+        }
+      }
+      if {$placed} {
+        break
+      }
+    }
+    incr count $placed
+  }
+  return $count
+}
+
 # Give each output port its own net, and buffer the ports that still meet logic directly
 split_shared_outputs
 buffer_bare_ports
@@ -28,68 +96,15 @@ if {[info exists cts_untouched_block_inputs]} {
   puts "layout: [llength $nets] nets into block pins kept from repair"
 
   # Hold their buffers on the nearest free sites to where they stand, at the ports
-  # The edge channels beside the blocks fill with repair buffers, and legalizing had moved such a port
-  # buffer up to 28 um along the channel, which took the wire past what the block leaves for it. The
-  # buffers stay firm until the cells around them are legalized, and so keep their places after. A
-  # site is free of fixed cells (taps) and of the buffers held before it.
-  set block [ord::get_db_block]
-  set taken {}
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
-  }
-  set count 0
-  foreach inst $held {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set choices {}
-    foreach row $rows {
-      lassign $row x0 row_y x1 site orient
-      if {$x1 - $x0 < $width} {
-        continue
-      }
-      set row_x [expr {min(max($x, $x0), $x1 - $width)}]
-      set row_x [expr {$x0 + (($row_x - $x0) / $site) * $site}]
-      lappend choices [list [expr {abs($row_x - $x) + abs($row_y - $y)}] $row_x $row_y $x0 $x1 $site $orient]
-    }
-    set placed 0
-    foreach choice [lrange [lsort -integer -index 0 $choices] 0 19] {
-      lassign $choice distance row_x row_y x0 x1 site orient
-      foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6} {
-        set cx [expr {$row_x + $step * $site}]
-        if {$cx < $x0 || $cx + $width > $x1} {
-          continue
-        }
-        set free 1
-        foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
-          if {$cx < [lindex $span 1] && $cx + $width > [lindex $span 0]} {
-            set free 0
-            break
-          }
-        }
-        if {$free} {
-          $inst setOrient $orient
-          $inst setLocation $cx $row_y
-          $inst setPlacementStatus FIRM
-          dict lappend taken $row_y [list $cx [expr {$cx + $width}]]
-          set placed 1
-          break
-        }
-      }
-      if {$placed} {
-        break
-      }
-    }
-    incr count $placed
-  }
+  set count [hold_near $held]
   puts "layout: $count of [llength $held] port buffers held at their ports"
+}
+
+# Take the quad's lane and SRAM clock pins from the tree builder, and move
+# cfg_clk's generator beside the core root (flow/clock_quad.tcl)
+if {[info exists lane_clock_pins]} {
+  source flow/clock_quad.tcl
+  quad_clock_before_tree
 }
 
 # Build the trees
@@ -103,6 +118,25 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
   -max_slew $cts_max_slew -max_sink_slew $cts_max_sink_slew -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr $cts_ndr
 report_clock_latency -digits 1 -corner SS
+if {[info exists lane_clock_pins]} {
+  quad_clock_after_tree
+}
+
+# Hold the tree's first buffer after each clock port that the settings name at its port
+# Legalizing had moved a receive clock's first buffer 93 um along the edge channel from
+# its port, which took 40 ps from the receive words' hold at the lane, where repair may
+# not mend it.
+if {[info exists cts_held_clock_ports]} {
+  set firsts {}
+  foreach port [get_ports $cts_held_clock_ports] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      lappend firsts [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    }
+  }
+  set count [hold_near $firsts]
+  lappend held {*}$firsts
+  puts "layout: $count of [llength $firsts] first clock buffers held at their ports"
+}
 
 # Read the constraints again, now that the tree is built
 # Port budgets count from the mean clock arrival at the registers, which
@@ -112,6 +146,10 @@ report_clock_latency -digits 1 -corner SS
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists lane_clock_pins] && [quad_clock_balance]} {
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 report_clock_latency -digits 1 -corner SS
 report_worst_slack -max

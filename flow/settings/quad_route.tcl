@@ -20,11 +20,36 @@ set cts_cluster_size  20
 set cts_cluster_diameter 15
 set cts_ndr           root_only
 set hold_margin       10
+
+# Steps around the tree builder (flow/clock_quad.tcl)
+# cfg_clk's generator stands beside the core test mux, whose output net also
+# clocks the divider, and the divider takes a stronger flop than synthesis
+# gave it, in the fastest threshold. The SRAMs hang on the nearest register
+# leaf. The lane pins, listed in pairs that face one band, get a trunk of
+# their own on the column between
+# the second and third SRAMs of each band, and delay buffers ahead of it until
+# the lanes' registers, lane_clock_insertion after the pin at SS with the
+# late derate of 1.05 (make check-lane: 202 to 229 ps underated on run 25),
+# land on the top's mean.
+set core_root_pin      u_clock_root.u_core_test_mux.u_mux/Y
+set core_mux_pin       u_clock_root.u_core_mux.u_leg_or.u_or/Y
+set cfg_divider_cell   {u_clock_root.cfg_divider*}
+set cfg_divider_master DFFHQNx2_ASAP7_75t_SL
+set cfg_generator_cells {u_clock_root.u_cfg_clk_buf.u_buf u_clock_root.u_cfg_test_mux.*}
+set lane_clock_pins    {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk}
+set sram_clock_pins    {u_log*.u_ram/clk}
+set lane_trunk_x       83.1
+set lane_trunk_buffer  BUFx12f_ASAP7_75t_L
+set lane_trunk_delay_buffer BUFx4_ASAP7_75t_L
+set lane_trunk_step    20
+set lane_clock_insertion 226
 # The receive words go from the port buffer straight to the lane pin. The lane counts their budget
 # from its pin with 50 ps left for this level's port buffer and wire, and delays them for hold itself,
 # but its timing view credits its receive tree's insertion to these pins, so hold padding here took the
 # lane's setup margin unseen (flat timing, func22 at SS: -24.7 ps on 9 words).
 set cts_untouched_block_inputs {u_lane*/?_rx_word*}
+# The receive clocks' first buffers stay at their ports for the same reason.
+set cts_held_clock_ports {lane*_?_rclk}
 
 # Routing
 # A quarter of each layer's tracks is kept back from global routing.
