@@ -5,10 +5,11 @@
 # balances the lane pins as macro sinks against the top's registers, which had
 # left them 55 ps apart and the lanes' registers up to 110 ps after the top's,
 # and hung the divider that makes cfg_clk 65 um from the root. These steps
-# take the lane pins and SRAM clock pins out of the builder's hands: the SRAMs
-# hang on the register tree's nearest leaf, and the lane pins get a trunk of
-# their own, symmetric about the centre channel, delayed so that the lanes'
-# registers land on the top's mean. Sourced by the clock tree stage.
+# take the lane pins and SRAM clock pins out of the builder's hands: each SRAM
+# gets a buffer of its own beside its clock pin, fed like the register tree's
+# nearest leaf, and the lane pins get a trunk of their own, symmetric about
+# the centre channel, delayed so that the lanes' registers land on the top's
+# mean. Sourced by the clock tree stage.
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -168,7 +169,11 @@ proc quad_clock_after_tree {} {
     }
   }
 
-  # Each SRAM on the leaf whose driver stands nearest its clock pin
+  # Each SRAM on a buffer of its own beside its clock pin, fed from the net
+  # that feeds the register leaf standing nearest, so that it arrives with
+  # that leaf. An SRAM's clock pin takes 25 fF: hung on the leaf itself, it
+  # slowed the leaf's edges at the registers past sign-off's 60 ps at TT.
+  set index 0
   foreach iterm $::held_sram_pins {
     lassign [iterm_centre $iterm] px py
     set best {}
@@ -177,11 +182,14 @@ proc quad_clock_after_tree {} {
       lassign [$driver getLocation] dx dy
       set distance [expr {abs($dx - $px) + abs($dy - $py)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+        set best [list $distance $driver]
       }
     }
-    $iterm connect [lindex $best 1]
-    puts [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[lindex $best 1] getName] [microns [lindex $best 0]]]
+    set parent [[[lindex $best 1] findITerm A] getNet]
+    set net [add_clock_buffer sram_clock_$index $::sram_clock_buffer [expr {$px - [dbu $::sram_clock_offset]}] $py $parent]
+    $iterm connect $net
+    puts [format "clock: %s beside its clock pin, fed with %s" [[$iterm getInst] getName] [[lindex $best 1] getName]]
+    incr index
   }
 
   # The lanes' trunk: one buffer beside the root, one between each pair of lane

@@ -24,7 +24,8 @@ set hold_margin       10
 # Steps around the tree builder (flow/clock_quad.tcl)
 # cfg_clk's generator stands beside the core test mux, whose output net also
 # clocks the divider, and the divider takes a stronger flop than synthesis
-# gave it, in the fastest threshold. The SRAMs hang on the nearest register
+# gave it, in the fastest threshold. Each SRAM gets a buffer of its own,
+# sram_clock_offset um west of its clock pin, fed like the nearest register
 # leaf. The lane pins, listed in pairs that face one band, get a trunk of
 # their own on the column between
 # the second and third SRAMs of each band, and delay buffers ahead of it until
@@ -38,6 +39,8 @@ set cfg_divider_master DFFHQNx2_ASAP7_75t_SL
 set cfg_generator_cells {u_clock_root.u_cfg_clk_buf.u_buf u_clock_root.u_cfg_test_mux.*}
 set lane_clock_pins    {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk}
 set sram_clock_pins    {u_log*.u_ram/clk}
+set sram_clock_buffer  BUFx8_ASAP7_75t_L
+set sram_clock_offset  2.0
 set lane_trunk_x       83.1
 set lane_trunk_buffer  BUFx12f_ASAP7_75t_L
 set lane_trunk_delay_buffer BUFx4_ASAP7_75t_L
