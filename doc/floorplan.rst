@@ -234,11 +234,15 @@ quad routes signals on M2 to M7.
 Clocking plan
 -------------
 
-The core mux sits in the centre channel. Its output runs north and south to a tap at the middle of each
-band, and each tap feeds the two lane ``core_clk`` pins beside it, the band's registers and its SRAM clock
-pins. Because every lane is placed at the same x, the four lane clock pins share one x, and the tap lies
-35.10 um (half a band) from each of its two pins. The path from the mux to every lane pin is then 68.58 +
-35.10 = 103.68 um of trunk and the same short branch, so the four pins are equally far from the mux.
+The core mux sits in the centre channel. A trunk of its own runs north and south from a buffer there to a
+tap at the middle of each band, and each tap feeds the two lane ``core_clk`` pins beside it. Because every
+lane is placed at the same x, the four lane clock pins share one x (67.07 um), and each tap lies half a band
+(35.10 um) north or south of its two pins. The taps stand on the column between the second and third SRAMs
+of their band (x = 83.1 um), the nearest column free of SRAMs, so each branch is 16.0 + 35.1 um long and the
+trunk from the centre buffer to each tap about 109 um: the four pins are equally far from the mux. The
+clock-tree stage builds this trunk itself (``flow/clock_quad.tcl``) and delays it until the lanes'
+registers arrive with the mean of the top's registers; the tree builder clocks the top's registers, and
+each SRAM takes a buffer of its own fed like the register leaf nearest to it.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +258,9 @@ pins. Because every lane is placed at the same x, the four lane clock pins share
      - top sinks balanced to the lanes' mean, 100 ps across the quad
 
 Inside the lane each recovered-clock mux sits near its west or east pins, and its tree covers that side's
-region. The cfg_clk divider stays on an unbalanced branch at the root, and it is kept out of the scan chains
-as a clock generator. The clock trees themselves are built after placement, and clock wires are estimated at
+region. The cfg_clk divider stays on an unbalanced branch at the root: it stands with the cfg_clk buffer
+and test mux beside the core test mux, whose output net clocks it ahead of the tree, and it is kept out of
+the scan chains as a clock generator. The clock trees themselves are built after placement, and clock wires are estimated at
 M5 values until then.
 
 Placement and repair

@@ -69,9 +69,12 @@ is 178 to 240 ps at SS), so the quad saw plenty of room and padded hold with its
   the flat mean that the lanes' registers move.
 
 Run 32's own figures: the routed ECO ends at setup +30.6 ps and hold +7.8 ps; flat timing passes in all
-six runs (func22 setup +9.3 ps at SS, hold +7.1 ps at FF; shift hold +4.4 ps at FF); the quad's clock
-check gives skew 90.6 ps and core_clk insertion 585.0 ps at SS, both met, and the misses listed in the
-README.
+six runs (func22 setup +9.3 ps at SS, hold +7.1 ps at FF; shift hold +4.4 ps at FF). The quad's clock
+check on this layout (``runs/checks/quad_clocks.rpt`` as committed with it, and again on the rebuild of
+record 008) gives at SS skew 106.3 ps (a miss against 100), core_clk insertion 508.8 ps, cfg_clk 490.2 ps
+(a miss against 420) and the lane pins 55.6 ps apart (a miss against 20) but within 281.0 ps of the mux.
+An earlier version of this record gave skew 90.6 ps and insertion 585.0 ps here, which that report does
+not show. Record 008 closes these misses.
 
 Lane pins and cfg_clk (runs 33 and 34, scratch, not kept)
 ---------------------------------------------------------

@@ -400,6 +400,50 @@ record beside this table.
      - 0
      - n/r
      - :doc:`007-lane-eco-and-receive-words`
+   * - 35
+     - f466c94
+     - lane / quad
+     - routed ECO
+     - +3.2 / +30.6
+     - 0
+     - +2.9 / +7.8
+     - n/r
+     - 0
+     - n/r / 3,192
+     - :doc:`008-quad-clock-steps`
+   * - 36
+     - n/c
+     - quad
+     - routed ECO
+     - +85.8
+     - 0
+     - +7.3
+     - n/r
+     - 0
+     - 3,088
+     - :doc:`008-quad-clock-steps`
+   * - 37
+     - 425d74a
+     - quad
+     - routed ECO
+     - +104.9
+     - 0
+     - +7.9
+     - n/r
+     - 0
+     - 3,029
+     - :doc:`008-quad-clock-steps`
+   * - 38
+     - 1757a01
+     - quad
+     - routed ECO
+     - +35.4
+     - 0
+     - +7.8
+     - n/r
+     - 0
+     - 3,016
+     - :doc:`008-quad-clock-steps`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -421,3 +465,10 @@ described in its record.
 Run 25 is the layout of the sign-off run ``lane-final6``, run 31 that of ``quad-final6`` (stopped once run
 32 was made) and run 32 that of ``quad-final7``. Overflow is not recorded for the ECO stage, whose global
 routing is incremental.
+
+Run 35 is ``make lane-final lane-views quad-final`` in an empty ``build/`` at 8 threads; both levels came out
+byte for byte as runs 25 and 32, and it is the layout of ``lane-final9``. Run 36 ran the clock stage and the
+stages after it at 8 threads on a scratch copy of run 35's stitched quad, with changes that were changed again
+before they were committed; run 37 did the same with the flow of its commit, and ``make quad-final`` on that
+commit gave the same bytes. Run 38 is ``make quad-final`` in ``build/`` at 8 threads, the layout of
+``quad-pre10`` and ``quad-final10``.
