@@ -83,3 +83,13 @@ Run 38's figures
 The lane's pin positions, the SRAM columns and the trunk's column are read from the floorplan, so a change
 of the quad's floorplan needs ``lane_trunk_x`` checked. The trunk's delay is set on placement estimates;
 on run 38 no delay buffer was needed, and the routed pins came 1.2 ps apart.
+
+Sign-off of run 38
+------------------
+
+``quad-final10`` on ``build/`` says SIGNOFF PASS: 29 checks passed, ``levels`` among them, since the lane's
+run ``lane-final9`` judged the lane GDS at the path that the quad names. Worst setup +26.4 ps (func22 at SS,
+``u_lane1/lane_status[8]`` into ``u_lane_regs1``), worst hold +10.1 ps (shift at FF). Its power figure,
+148.5 mW at TT, counts each lane with the 22.51 mW of the lane's own run; the quad's figure recorded before
+(58.7 mW, ``quad-full2``) did not count the lanes, and the top's own share is about the same. IR drop reads
+1.19% on VDD and 1.20% on VSS against 2%, at ``u_lane0``.

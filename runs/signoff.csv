@@ -24,17 +24,17 @@ quad,bench_latency22_max_cycles,25
 quad,bench_traffic_end_ns,29289
 quad,bench_traffic_start_ns,7762
 quad,bench_words_per_kcycle,1000
-quad,cell_area_um2,2966.84
+quad,cell_area_um2,2790.06
 quad,core_area_um2,61535.3
 quad,die_area_um2,62771.4
 quad,excepted_endpoints,716
 quad,exceptions,22
-quad,hold_slack_ns,0.006756
+quad,hold_slack_ns,0.010081
 quad,max_delays_ns,11.3333
 quad,multicycles,3
 quad,period_ns,0.888889
-quad,power_mw,58.7107
-quad,setup_slack_ns,0.031661
+quad,power_mw,148.498
+quad,setup_slack_ns,0.026439
 quad,synth_cells,9903
 quad,timed_endpoints,19822
-quad,wire_length_um,292175
+quad,wire_length_um,258743
