@@ -91,5 +91,5 @@ Sign-off of run 38
 run ``lane-final9`` judged the lane GDS at the path that the quad names. Worst setup +26.4 ps (func22 at SS,
 ``u_lane1/lane_status[8]`` into ``u_lane_regs1``), worst hold +10.1 ps (shift at FF). Its power figure,
 148.5 mW at TT, counts each lane with the 22.51 mW of the lane's own run; the quad's figure recorded before
-(58.7 mW, ``quad-full2``) did not count the lanes, and the top's own share is about the same. IR drop reads
+in ``runs/signoff.csv`` (58.7 mW) did not count the lanes, and the top's own share is about the same. IR drop reads
 1.19% on VDD and 1.20% on VSS against 2%, at ``u_lane0``.
