@@ -53,8 +53,9 @@ Open items, each in `signoff/pending` or below:
   report committed for run 25, the same layout, gave 233.2 ps and 15.4 ps; the cause of the 1 ps was not
   found.
 
-Layout figures come from `make lane-final lane-views quad-final` in an empty build folder (lane: run 35,
-commit f466c94, the same bytes as run 25; quad: run 38, commit 1757a01; `runs/runs.rst`), sign-off figures
+Layout figures come from `make lane-final lane-views quad-final` (lane: run 35, commit f466c94, in an empty
+build folder, the same bytes as run 25; quad: run 38, `make quad-final` on commit 1757a01 from run 35's
+stitched database; `runs/runs.rst`), sign-off figures
 from `signoff run` on those layouts in `build/` (`lane-final9`, `quad-final10`; excerpts in
 `runs/signoff/`, figures in `runs/signoff.csv`), and the project's checks (`make check-lane check-quad
 flat-timing`) and netlist simulations (`make switch-sim xprop-sim scan-sim NETSIM_STAGE=final`) from the
