@@ -126,7 +126,7 @@ checks on both levels, side by side with the lane flow through global placement 
 floorplan and scan checks, then equivalence of the placed lane netlist against the RTL, and the sign-off
 command's early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist). A
 fresh clone of commit 644a193, run through `.ci/run` with an empty HOME and nothing else running, passed
-every step in about 27 minutes, over the 20 that were aimed at; the commit after it changes only this file.
+every step in about 27 minutes, over the 20 that were aimed at; the commits after it change only this file.
 
 `make signoff` builds both levels from the RTL to GDS, runs the full sign-off of each, the project's checks
 (`check-lane`, `check-quad`, `flat-timing`) and the netlist simulations (`switch-sim`, `xprop-sim`,
