@@ -287,6 +287,10 @@ Each receive direction has an event queue of ``EVQ_DEPTH`` entries. An event is 
    * - 5
      - new TRAIN_Tx coefficient request
      - bits 7:0 the request R
+   * - 6
+     - the elastic buffer that this direction's receive side writes re-centred, because its level left 1 to 27
+       or the seen write pointer stepped by more than two words
+     - bit 0 the level was above 27, bit 1 the write pointer stepped by more than two words
 
 When events of several codes are raised in one cycle they are queued in the order of their codes, one per
 cycle. An event is queued only while the direction's ``events_x_en`` bit is 1.

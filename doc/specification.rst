@@ -230,7 +230,9 @@ latency target. That conflict between the latency and framing requirements is ke
 design keeps the framing.
 
 If the level leaves 1 to 27 (units too rare), or the seen write pointer steps by more than two words, the
-read side re-centres.
+read side re-centres, and the receive direction that writes the buffer raises event 6 (see the interface),
+so that software sees every such re-centre. A restart after a reset or a mux switch raises no event of its
+own, because it follows the reset or the CDR lock event that software already sees.
 
 Because units are marked only while the lock holds, the read side cannot compensate after the lock is gained
 until the first unit written after it reaches the head, and the level drifts until then. The buffer may
