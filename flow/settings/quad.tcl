@@ -37,7 +37,7 @@ set macro_row_halo    [list $sram_halo $sram_halo]
 
 # Placement regions by register name
 set regions {
-  centre   {u_clock_root.*}
+  centre   {u_clock_root.* centre23_*}
   band01   {band01_* u_axi_slave.* u_cfg_core_bridge.* u_quad_regs.* u_timestamp.* u_lane_regs0.* u_lane_regs1.* u_event_arbiter0.* u_event_arbiter1.* u_log0.* u_log1.* u_log2.* u_log3.*}
   band23   {band23_* u_timestamp23.* u_lane_regs2.* u_lane_regs3.* u_event_arbiter2.* u_event_arbiter3.* u_log4.* u_log5.* u_log6.* u_log7.*}
 }

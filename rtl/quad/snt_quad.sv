@@ -168,6 +168,17 @@ module snt_quad (
   logic [2:0]          band01_strobe;
   logic                band01_read_done;
   logic [63:0]         band01_read_data;
+  logic                centre23_rst_n;
+  logic [1:0]          centre23_lane_select;
+  logic [1:0]          centre23_log_select;
+  logic                centre23_write;
+  logic [7:0]          centre23_index;
+  logic                centre23_entry;
+  logic                centre23_side;
+  logic [23:0]         centre23_data;
+  logic [2:0]          centre23_strobe;
+  logic                centre23_read_done;
+  logic [63:0]         centre23_read_data;
   logic [1:0]          band23_lane_select;
   logic [1:0]          band23_log_select;
   logic                band23_write;
@@ -424,8 +435,8 @@ module snt_quad (
     .access_side         (access_side),
     .access_data         (access_data),
     .access_strobe       (access_strobe),
-    .band_read_done      ({band23_read_done, band01_read_done}),
-    .band_read_data      ({band23_read_data, band01_read_data})
+    .band_read_done      ({centre23_read_done, band01_read_done}),
+    .band_read_data      ({centre23_read_data, band01_read_data})
   );
 
   // Register the access toward band01
@@ -466,24 +477,51 @@ module snt_quad (
                         | log_read_data[0] | log_read_data[1];
   end
 
+  // Stage the band23 access in the centre channel
+  // The bridge sits in band01, two lanes and the centre channel away from band23, which is more wire than one
+  // core cycle covers. A register stage in the centre channel splits the way there and back, so an access to
+  // lanes 2 and 3 takes two cycles more than one to band01.
+  always_ff @(posedge core_clk) begin
+    centre23_rst_n <= core_rst_sync_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!centre23_rst_n) begin
+      centre23_lane_select <= '0;
+      centre23_log_select <= '0;
+    end else begin
+      centre23_lane_select <= access_lane[3:2];
+      centre23_log_select <= access_log[3:2];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    centre23_write <= access_write;
+    centre23_index <= access_index;
+    centre23_entry <= access_entry;
+    centre23_side <= access_side;
+    centre23_data <= access_data[23:0];
+    centre23_strobe <= access_strobe[2:0];
+  end
+
   // Register the access toward band23
   always_ff @(posedge core_clk) begin
     if (!band23_access_rst_n) begin
       band23_lane_select <= '0;
       band23_log_select <= '0;
     end else begin
-      band23_lane_select <= access_lane[3:2];
-      band23_log_select <= access_log[3:2];
+      band23_lane_select <= centre23_lane_select;
+      band23_log_select <= centre23_log_select;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    band23_write <= access_write;
-    band23_index <= access_index;
-    band23_entry <= access_entry;
-    band23_side <= access_side;
-    band23_data <= access_data[23:0];
-    band23_strobe <= access_strobe[2:0];
+    band23_write <= centre23_write;
+    band23_index <= centre23_index;
+    band23_entry <= centre23_entry;
+    band23_side <= centre23_side;
+    band23_data <= centre23_data;
+    band23_strobe <= centre23_strobe;
   end
 
   // Return the band23 results
@@ -497,6 +535,19 @@ module snt_quad (
 
   always_ff @(posedge core_clk) begin
     band23_read_data <= {32'd0, lane_read_data[2] | lane_read_data[3]} | log_read_data[2] | log_read_data[3];
+  end
+
+  // Stage the band23 results in the centre channel
+  always_ff @(posedge core_clk) begin
+    if (!centre23_rst_n) begin
+      centre23_read_done <= 1'b0;
+    end else begin
+      centre23_read_done <= band23_read_done;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    centre23_read_data <= band23_read_data;
   end
 
   // Keep the quad registers and the time base
