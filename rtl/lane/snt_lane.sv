@@ -1,7 +1,7 @@
 // Lane partition
 
 module snt_lane #(
-  parameter int EVQ_DEPTH = 8
+  parameter int EVQ_DEPTH = 4
 ) (
   input  logic         a_rclk,
   input  logic         a_cdr_lock,
