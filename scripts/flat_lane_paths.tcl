@@ -20,9 +20,10 @@ foreach lane $flat_lanes {
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rclk_$side$index]
 
     # Bound the receive words into the core_clk leg to one recovered period, and drop their hold there,
-    # because that leg runs only while the CDR is unlocked and the words are not used then
+    # because that leg runs only while the CDR is unlocked and the words are not used then. The bound
+    # counts the capture clock's arrival, as in the lane's own constraints.
     set words [get_ports lane${index}_${side}_rx_word*]
-    set_max_delay $rclk_period -ignore_clock_latency -from $words -to [get_clocks core_clk_rx$side$index]
+    set_max_delay $rclk_period -from $words -to [get_clocks core_clk_rx$side$index]
     set_false_path -hold -from $words -to [get_clocks core_clk_rx$side$index]
 
     # Drop the gating check on the force-low gate, which only ever cuts a recovered clock that has stopped high

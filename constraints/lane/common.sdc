@@ -76,8 +76,10 @@ foreach side {a b} {
   set_input_delay -clock rclk_$side -min 0 [get_ports ${side}_rx_word*]
   if {$leg_clocks} {
     # Bound the words into the core_clk leg to one recovered period, because that leg runs only while the
-    # CDR is unlocked and the words are not used then
-    set_max_delay $rclk_period -ignore_clock_latency -from [get_ports ${side}_rx_word*] -to [get_clocks core_clk_rx$side]
+    # CDR is unlocked and the words are not used then. The bound counts the capture clock's arrival, as the
+    # recovered leg's own check does. Without it, the hold delay that the recovered leg needs at FF, which
+    # follows that leg's insertion, had to fit under the bound at SS, and the margin depended on the tree.
+    set_max_delay $rclk_period -from [get_ports ${side}_rx_word*] -to [get_clocks core_clk_rx$side]
     # Drop the hold check of the words on the core_clk leg, for the same reason
     set_false_path -hold -from [get_ports ${side}_rx_word*] -to [get_clocks core_clk_rx$side]
   }
