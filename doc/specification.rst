@@ -350,6 +350,10 @@ as a related 2:1 pair: the core side launches and captures only in the core cycl
 ``cfg_phase`` is a core_clk toggle flop beside the bridge, reset with the divider, so it is 1 in the core
 cycle that ends with a rising cfg_clk edge.
 
+The bridge sits in band01. An access to a unit in band23 (lanes 2 and 3, logs 4 to 7) passes a register
+stage in the centre channel on the way there and another on the way back, so it takes two core cycles more
+than an access to band01. The AXI slave waits for the result, so only the response time changes.
+
 ``lane_regs`` (core_clk) holds the control registers of each lane, the only copy, and collects the lanes'
 status words. ``timestamp`` counts ticks and feeds each lane through one register stage in that lane's band.
 ``event_arbiter`` drains each lane direction's queue into its own ``sram_log``, one event a cycle while the
