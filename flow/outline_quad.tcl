@@ -58,6 +58,15 @@ foreach {name orientation} $lane_stack {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Take the bands and the centre channel from the lanes as placed
+# A lane can sit a few nanometres above its slot, and a band's region must
+# reach the lane's edge, or the strip between them counts as a plain channel.
+foreach {slot north south} {band01 u_lane0 u_lane1 centre u_lane1 u_lane2 band23 u_lane2 u_lane3} {
+  set south_top [expr {[[[$block findInst $south] getBBox] yMax] / double($dbu)}]
+  set north_bottom [expr {[[[$block findInst $north] getBBox] yMin] / double($dbu)}]
+  dict set slots $slot [list $south_top $north_bottom]
+}
+
 # Find the SRAMs and number them by their log
 set srams {}
 foreach inst [$block getInsts] {
