@@ -1,48 +1,369 @@
-Integration notes
+Integration guide
 =================
 
-These notes are for the chip team that places four quads on the die. The hand-off views of each level are
-built by ``make handoff``: GDS, LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF and the
-SDC of each mode. See the README for which of them are signed off.
+``snt_quad`` is one quad of the retimer: four lane partitions and a top with the clock root, the AXI4-Lite
+slave and eight log SRAMs, on a die of 146.232 x 427.680 um. You place four of them on the die, drive their
+clocks, resets and PHY ports, and reach their registers over AXI4-Lite. The ports are listed in
+:doc:`interface`, section "Quad ports". This guide says how to drive them and gives the figures of the
+current layout.
 
-Clocks
-------
-
-Connect ``pll22_clk`` and ``pll12_clk`` to the two TX PLL outputs and keep both running in every mode. The
-quad selects between them with ``rate_sel``, which may change at any time. The switch takes a few cycles of
-each clock, during which core_clk is held low. ``scan_clk`` is used only with ``test_mode`` at 1.
-
-``cfg_clk_out`` is cfg_clk forwarded to the fabric. Time the fabric's AXI4-Lite master to it: the quad's
-AXI inputs need their data 980 ps before the next rising edge of ``cfg_clk_out`` at most, and its outputs
-leave within the period less 980 ps.
-
-Transmit and receive timing
+Where the figures come from
 ---------------------------
 
-The port budgets count from the mean arrival of the clock at the port registers, as is usual for a
-synchronous PHY interface. At the quad the register of each receive word is the lane's clock pin, so the
-receive words are timed to the lane's own recovered clock as it enters the quad: a word may change from the
-edge at ``laneN_a_rclk`` until 355 ps after it. Each lane delays its words inside by its receive tree's
-insertion (about 310 ps at SS and 180 ps at FF), so the PHY needs no hold delay of its own. Of the lane's
-405 ps, 50 ps are the quad's: each word passes one port buffer beside its port and no other cell of the quad
-on its way to the lane pin. The lane's timing view cannot show that bound, so flat timing of the quad with
-its lanes (``make flat-timing``) is what checks it.
+Every figure below names the run that made it. Each run has its row in the table of runs (Runs).
 
-The transmit words, idle flags and coefficient requests leave on core_clk, 400 ps before the next edge as it
-arrives at the lane's transmit registers. The PHY's transmit interface must therefore take its clock from a
-core_clk point matched to those registers, not from the PLL output. core_clk reaches the transmit registers
-up to 595 ps after the mux, so a PHY clocked straight from the PLL would see the data that much later.
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - what it is
+   * - lane run 35
+     - the lane's routed layout, ``make lane-final lane-views`` on commit f466c94
+   * - quad run 38
+     - the quad's routed layout, ``make quad-final`` on commit 1757a01, with the lane of run 35 in every slot
+   * - ``lane-final9``, ``quad-final10``
+     - the sign-off runs on those two layouts, both SIGNOFF PASS
+   * - checks of runs 35 and 38
+     - ``make check-lane check-quad flat-timing`` and the netlist simulations on the same layouts
+
+The layouts will be built again from a changed RTL (event-queue depth 4, a register stage on the access path
+into ``band23``, changes to the elastic buffer). Until that layout has its own runs, treat every figure here
+as that of runs 35 and 38.
+
+The views of the quad come from ``make lane-final lane-views quad-final``: ``build/quad/final.gds``,
+``final.def``, ``final.v`` (and ``final_pg.v`` with supplies) and ``final.spef``, with the SDC of each mode in
+``constraints/quad/``. No abstract or timing model of the quad is written, so time the quad at the die level
+flat, from its netlist and SPEF and each lane's (``make flat-timing`` shows how).
+
+Clock pins
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - pin
+     - frequency
+     - how to drive it
+   * - ``pll22_clk``
+     - 1.125 GHz
+     - TX PLL output, running in every mode, including during reset
+   * - ``pll12_clk``
+     - 600 MHz
+     - the other TX PLL output, running in every mode
+   * - ``laneN_a_rclk``, ``laneN_b_rclk``
+     - as the rate
+     - the PHY's recovered clock of that side, which may stop or run at any frequency while ``cdr_lock``
+       is 0
+   * - ``scan_clk``
+     - 100 MHz
+     - tester clock, used only while ``test_mode`` is 1; hold it low otherwise
+   * - ``cfg_clk_out``
+     - 562.5 or 300 MHz
+     - output: cfg_clk forwarded to the fabric
+
+The two PLL clocks are exclusive as core_clk sources, and the recovered clocks are asynchronous to core_clk.
+A recovered clock is timed at the nominal period less 2,400 ppm (886.7 ps at 22.5G, 1,662.6 ps at 12G), so
+it may run up to 2,400 ppm fast against core_clk.
+
+Inside the quad, core_clk reaches its registers 374.8 ps after the core mux at SS (235.8 ps at FF) with
+44.6 ps of skew, the four lane clock pins lie within 1.2 ps of each other, and each lane's receive clocks
+reach its registers within 303.0 ps of the lane pin (``make check-quad check-lane``, runs 38 and 35). These
+are inside the specification's 595 ps, 100 ps and 350 ps, so you need not balance anything against them.
+
+Rate selection
+--------------
+
+``rate_sel`` at 1 selects 22.5G (``pll22_clk``) and at 0 selects 12G (``pll12_clk``). It is asynchronous,
+so you may change it at any time. The core mux disables the running leg, waits for that through a
+synchronizer on the new clock, and then enables the new leg, so core_clk stops low for a few cycles and
+never gives a short pulse. Read ``QUAD_STATUS`` bit 0 (``rate_22g``) to see which leg runs.
+
+.. list-table:: Rate steps in the switch simulation on the routed netlists of runs 35 and 38
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - rate steps
+     - 1,000 (500 each way), with 1,054 changes of ``rate_sel``
+     - at least 1,000
+   * - shortest core_clk pulse, high or low
+     - 444.4 ps
+     - 400 ps (45% of 889 ps)
+   * - longest core_clk gap
+     - 7.5 ns
+     -
+   * - shortest receive-clock pulse over 1,000 switches a side
+     - 443.3 ps
+     - 400 ps
+
+During reset the mux runs on ``pll22_clk`` whatever ``rate_sel`` is, and follows ``rate_sel`` once
+``core_rst_n`` has been released. The window timers count ticks of 1/9 ns at either rate and lose at most
+12 ns (108 ticks) per step. After a step the PHY must lock again, and each side's mux falls back to core_clk
+while ``cdr_lock`` is 0 (see :doc:`specification`, section "Recovered-clock muxes").
+
+cfg_clk_out and the AXI4-Lite budgets
+-------------------------------------
+
+cfg_clk is core_clk divided by two, so it runs at 562.5 MHz (1,777.8 ps) at 22.5G and 300 MHz (3,333.3 ps)
+at 12G. Every ``s_axi_*`` port is timed to ``cfg_clk_out`` as it leaves the quad, and the fabric's AXI
+master must launch and capture on that clock, not on a copy of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - budget outside the quad, from the ``cfg_clk_out`` edge at its port
+     - what this leaves the quad at 22.5G
+   * - ``s_axi_*`` inputs
+     - at most 980 ps to arrive, and no change before the edge (hold 0)
+     - 797.8 ps less 53.3 ps of uncertainty (2,353.3 ps less 100 ps at 12G)
+   * - ``s_axi_*`` outputs
+     - 980 ps of setup and wire taken by the fabric, hold 0
+     - 797.8 ps less 53.3 ps of uncertainty (2,353.3 ps less 100 ps at 12G)
+
+``cfg_clk_out`` stops while ``cfg_rst_n`` is low and restarts with a full first pulse, so reset the AXI
+master with the same reset. cfg_clk reaches its registers 385.0 ps after the core mux at SS and 218.4 ps at
+FF (limit 420 ps, ``make check-quad``, run 38). In scan shift ``cfg_clk_out`` carries ``scan_clk``.
+
+The sign-off and the flat timing count these budgets as the constraints state them. One assumption is
+yours to confirm: in shift, the flat timing finds the mean clock arrival over every register of the flat
+quad about 20 ps later than the quad's own run does, and the flow gives the AXI outputs 30 ps of extra hold
+for it. If your fabric counts from the quad's own registers, that margin is spare.
+
+Receive budgets
+---------------
+
+A receive word ``laneN_x_rx_word`` may change from the rising edge of ``laneN_x_rclk`` at the quad's pin
+until 355 ps after it (input delay 355 ps, hold 0). The lane delays the words inside by about its receive
+tree's insertion, so the PHY needs no hold delay of its own. Of the lane's 405 ps from its own pin, 50 ps are
+the quad's: one port buffer beside each port and the wire to the lane pin.
+
+.. list-table:: Receive-word timing
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - source
+   * - flat setup, func22 at SS, worst of the quad
+     - +9.3 ps
+     - ``make flat-timing``, runs 35 and 38
+   * - flat hold, func22 at FF, worst of the quad
+     - +12.1 ps
+     - ``make flat-timing``, runs 35 and 38
+   * - lane input register, setup at SS / hold at FF
+     - +3.2 / +3.0 ps (side A), +4.9 ps setup (side B)
+     - ``make known-risk``, lane run 35
+   * - receive clock insertion from the lane pin
+     - 303.0 ps at SS
+     - ``make check-lane``, run 35
+
+The receive words have little margin at the lane's input registers, so keep the PHY's own launch within the
+355 ps. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
+because that leg runs while the CDR is unlocked and the words are not used then.
+
+The transmit words, idle flags and coefficient requests are covered in "Transmit clock at the PHY".
 
 Resets
 ------
 
-``core_rst_n``, ``cfg_rst_n`` and every ``cdr_lock`` and ``rx_idle`` are asynchronous and may change at any
-time. Release ``core_rst_n`` while both PLLs run. ``cfg_rst_n`` resets only the AXI slave and stops
-``cfg_clk_out`` while it is low, so reset the AXI master with it.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - reset
+     - clears
+     - needs
+   * - ``core_rst_n`` (low)
+     - core_clk domain of the top and every lane, the lanes' receive domains, the clock muxes
+     - ``pll22_clk`` running, since the core mux runs on it during reset
+   * - ``cfg_rst_n`` (low)
+     - AXI slave, the bridge's cfg side and the cfg_clk divider; control registers keep their values
+     - core_clk running, since the divider is released on it
+   * - ``side_a_rst``, ``side_b_rst`` (``LANE_CTRL`` bits 0 and 1)
+     - that side's receive domain, both ends of its elastic buffer and its status receivers
+     - nothing; the side's OOB detector and window timers keep running
+
+Each domain synchronizes its own reset: assertion is asynchronous and release takes two flops of its own
+clock. At power-up, start both PLLs, hold both resets low, and release them in either order once the PLLs
+run. Core-domain accesses return SLVERR for up to 8 cfg_clk cycles after ``core_rst_n`` rises, and the slave
+accepts transfers at most 8 cfg_clk cycles after ``cfg_rst_n`` rises, so wait 8 cfg_clk cycles after the
+later release before your first access. The outcome of an access during and right after each reset is given
+in :doc:`interface`, section "Where requests meet".
+
+A side reset after power-up restarts that side's stream re-centred, as after a clock switch, and raises no
+event. ``b_tx_idle`` (``a_tx_idle`` for side B) is 1 and the transmit word 0 while the side is in reset.
+
+Asynchronous inputs
+-------------------
+
+``rate_sel``, ``core_rst_n``, ``cfg_rst_n``, every ``laneN_x_cdr_lock`` and every ``laneN_x_rx_idle`` may
+change at any time against every clock. Each goes straight to a two-flop synchronizer, and the constraints
+bound only its delay, to one period of ``pll22_clk`` (888.9 ps) from the pin, of which 444.4 ps end at the
+lane pin. Their hold checks are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - seen in the core_clk domain
+   * - ``cdr_lock``
+     - the side's mux hands over to the recovered clock 8 to 11 core cycles after a rise and back 2 to 3
+       cycles after a fall (``on_rclk`` in ``STATUS_A`` or ``STATUS_B`` two cycles later)
+   * - ``rx_idle``
+     - the far side's ``tx_idle`` follows 3 to 4 core cycles later, and the OOB detector measures bursts and
+       gaps from it in ticks
+   * - ``rate_sel``
+     - the core mux steps as under "Rate selection"
+
+A recovered clock that stops, high or low, while ``cdr_lock`` stays 1 is caught by the mux's watchdog after
+8 core cycles with no edge, and the side falls back to core_clk.
+
+Registers
+---------
+
+The AXI4-Lite register map, its reset values and the log window are in :doc:`interface`, sections
+"AXI4-Lite registers" and "Events". The slave takes one transaction at a time and answers OKAY or SLVERR.
+
+Scan and test mode
+------------------
+
+Hold ``test_mode`` and ``scan_en`` at 0 in both functional modes. For scan, set ``test_mode`` to 1, which
+passes ``scan_clk`` to the core and configuration trees and to every lane, hold ``core_rst_n`` and
+``cfg_rst_n`` high and the PLL and recovered clocks low, and shift with ``scan_en`` at 1.
+
+.. list-table:: Scan chains, from the scan simulation on the routed netlists of runs 35 and 38
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops per chain
+   * - 4 in each lane
+     - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]`` for lane N
+     - 1,805
+   * - 4 in the top
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 947, 947, 947, 946
+
+Only shift is timed. Outside the quad each scan port takes 30% of the 10 ns period, and the flat shift hold
+is +10.1 ps at FF (``make flat-timing``). Flops with an asynchronous clear, the reset synchronizers, the clock
+muxes' enable and handshake flops and the cfg_clk divider are left out of the chains, so a scan test does
+not reach them.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - straps
+   * - lane
+     - M1 to M6
+     - M5 0.12 um wide, pairs every 2.16 um; M6 0.288 um wide, pairs every 4.32 um, the lane's supply pins
+   * - quad
+     - M1 to M7
+     - M7 0.544 um wide, pairs every 10.8 um across the die, joined to each lane's M6 straps
+
+The quad's supply pins are its M7 straps: 14 shapes of VDD and 14 of VSS. Feed every one of them from the
+die's grid, at the same 10.8 um pitch, because the IR-drop figure below takes all 28 as ideal supplies.
+
+.. list-table:: Static IR drop at 0.7 V, from the sign-off (``lane-final9``, ``quad-final10``)
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VDD
+     - VSS
+   * - lane, over its 16 M6 pin shapes
+     - 1%
+     - 0.45%
+     - 0.44%
+   * - quad, over its 14 M7 pin shapes
+     - 2%
+     - 1.19%
+     - 1.20%
+
+The limits give the lane 1% and the quad 2%, the whole 3% of the specification. Measured, the two levels add
+to at most 1.65% at a lane's cell, so a drop of up to 1.35% in your grid above M7 keeps the total within 3%. The quad's figure counts each SRAM
+at 3 mW and each lane at 22.51 mW. The SRAM model is an abstract one, so the quad's figure is an estimate.
 
 Power
 -----
 
-Each lane partition uses M1 to M6 and ends its power grid in M6 straps. The top joins them with M7 straps.
-The static IR drop budget of 3% per rail is shared: 1% in each lane and 2% in the top. Feed the top's M7
-grid from the die's grid above it at a pitch no coarser than the one that the top's IR-drop figure assumes.
+.. list-table:: Power from the sign-off's workload run at TT, activity without cell delays
+   :header-rows: 1
+
+   * - mode
+     - lane (``lane-final9``)
+     - quad (``quad-final10``)
+   * - func22
+     - 22.51 mW, of which 5.02 mW in the clock trees and 0.03 mW leakage
+     - 148.5 mW, of which 90.0 mW in the four lanes
+   * - func12
+     - not measured
+     - not measured
+   * - shift
+     - not measured
+     - not measured
+
+The sign-off runs one sustained workload (``workload22``, 22.5G traffic on all eight directions) for power,
+so func12 and shift have no figure. Glitch power is left out, and the SRAMs count only what their Liberty
+and the 3 mW per SRAM give, so the quad's figure is an estimate.
+
+Listed misses and open items
+----------------------------
+
+Both levels passed sign-off. These misses stand in the sign-off's pending list and among the open items of
+the README, each with the figure of the named run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 18 32
+
+   * - item
+     - measured
+     - specification
+     - source and cause
+   * - latency at 22.5G
+     - up to 25 cycles
+     - 6 + 8 = 14 cycles
+     - sign-off bench (``latency22``): only a whole 15-word idle codeword keeps the far receiver's framing
+   * - placed cells, ``EVQ_DEPTH`` 8
+     - 145,138 logic cells (4 x 31,948 + 17,346)
+     - about 119,000
+     - ``make check-quad``, runs 35 and 38 (``evq_depth``): depth 4 missed setup by 351 ps on the bridge to
+       ``band23`` path in a trial placement
+   * - stored occupancy at 12G
+     - dips to 3 words
+     - 4 to 8 words
+     - sign-off bench (``occupancy12``), estimated as latency less 5; see "Conditions on the link partner"
+   * - per-word latency at 12G
+     - down to 8.25 cycles, about 3 stored words
+     - 6 plus 4 to 8
+     - sign-off bench; the bench checks no lower bound
+   * - surviving mutants
+     - lane 17, 18, 19, 109; quad 21, 97, 105, 107
+     - bars met at both levels
+     - sign-off ``mutants``: no short test reaches them
+   * - bench checks not yet seen to fail
+     - AXI backpressure holds, a drop count of 127, the ``STATUS`` read after a block-lock loss
+     -
+     - README
+   * - mean clock arrival in shift
+     - about 20 ps later flat than in the quad's own run
+     -
+     - ``make flat-timing``: 30 ps of extra hold on the AXI outputs cover it
+   * - lane clock trunk settings
+     - ``lane_trunk_x`` and ``lane_clock_insertion`` are settings
+     -
+     - a change of the floorplan or of the lane's tree needs them checked again
+   * - lane clock report on run 35
+     - core_clk 234.2 ps and 15.2 ps of skew at SS
+     - 300 ps, 50 ps
+     - 1 ps from the figure committed for run 25, the same layout; the cause was not found
+
+The known risk of the requirements, the words crossing the lane within the latency bound, is analysed in
+:doc:`known_risks`.
