@@ -111,6 +111,24 @@ define check_verdicts
 	done; exit $$status
 endef
 
+# Word, FEC and gearbox paths of the routed lane in func22
+# The run at SS gives setup, wire and places, and the run at FF gives hold and
+# joins both into the report. Each run's failures reach the report, which the
+# verdict then judges, so neither run stops the recipe.
+KNOWN_RISK_DEF  ?= $(BUILD)/lane/final.def
+KNOWN_RISK_SPEF ?= $(BUILD)/lane/final.spef
+KNOWN_RISK_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(KNOWN_RISK_DEF) SPEF=$(KNOWN_RISK_SPEF) SDC=constraints/lane/func22.sdc
+$(CHECKS)/known_risk.rpt: FORCE
+	@mkdir -p $(CHECK_PARTS) && rm -f $@ $(CHECK_PARTS)/known_risk_*
+	-$(KNOWN_RISK_ENV) CORNER=SS PART=$(CHECK_PARTS)/known_risk_SS.txt \
+	  $(CHECK_OPENROAD) scripts/known_risk.tcl 2>&1 | tee $(CHECK_PARTS)/known_risk_SS.log | grep --line-buffered '^risk:'
+	-$(KNOWN_RISK_ENV) CORNER=FF PART=$(CHECK_PARTS)/known_risk_FF.txt JOIN=$(CHECK_PARTS)/known_risk_SS.txt REPORT=$@ \
+	  $(CHECK_OPENROAD) scripts/known_risk.tcl 2>&1 | tee $(CHECK_PARTS)/known_risk_FF.log | grep --line-buffered '^risk:'
+
+known-risk: $(CHECKS)/known_risk.rpt
+	$(call check_verdicts,$^)
+.PHONY: known-risk
+
 check-lane: $(CHECKS)/lane_clocks.rpt $(CHECKS)/lane_layout.rpt
 	$(call check_verdicts,$^)
 check-quad: $(CHECKS)/quad_clocks.rpt $(CHECKS)/quad_layout.rpt
@@ -180,5 +198,14 @@ check-bad-report:
 	$(call expect_failure,$@,the run stopped before its end)
 	$(call expect_failure,$@,never_written.txt is missing)
 
-check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-layout-lane check-bad-layout-quad
-.PHONY: check-bad check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-layout-lane check-bad-layout-quad
+check-bad-known-risk:
+	@mkdir -p $(CHECK_BAD) && rm -f $(CHECK_BAD)/$@.*
+	@echo "$@: the lane's placed DEF, whose nets have no routed wire"
+	-PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/lane/6_stitch.def SPEF=$(KNOWN_RISK_SPEF) SDC=constraints/lane/func22.sdc \
+	  CORNER=SS PART=$(CHECK_BAD)/$@.txt $(CHECK_OPENROAD) scripts/known_risk.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
+	$(call expect_failure,$@,has no routed wire)
+
+check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-layout-lane check-bad-layout-quad \
+  check-bad-known-risk
+.PHONY: check-bad check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-layout-lane check-bad-layout-quad \
+  check-bad-known-risk
