@@ -152,15 +152,18 @@ the quad's: one port buffer beside each port and the wire to the lane pin.
    * - flat hold, func22 at FF, worst of the quad
      - +12.1 ps
      - ``make flat-timing``, runs 35 and 38
-   * - lane input register, setup at SS / hold at FF
-     - +3.2 / +3.0 ps (side A), +4.9 ps setup (side B)
+   * - lane input registers, setup at SS, recovered leg
+     - +217.8 ps (side A), +217.1 ps (side B)
+     - ``make known-risk``, lane run 35
+   * - lane input registers, hold at FF
+     - +3.0 ps (side A), +4.5 ps (side B)
      - ``make known-risk``, lane run 35
    * - receive clock insertion from the lane pin
      - 303.0 ps at SS
      - ``make check-lane``, run 35
 
-The receive words have little margin at the lane's input registers, so keep the PHY's own launch within the
-355 ps. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
+The hold margin at the lane's input registers is small, so the words must not change before the clock edge
+at the quad's pin. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
 because that leg runs while the CDR is unlocked and the words are not used then.
 
 The transmit words, idle flags and coefficient requests are covered in "Transmit clock at the PHY".
