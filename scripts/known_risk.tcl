@@ -22,7 +22,6 @@ foreach vt {R L SL} {
 }
 read_def $::env(DEF)
 read_spef $::env(SPEF)
-set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "risk: layout and parasitics read"
 
