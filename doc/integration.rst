@@ -10,7 +10,7 @@ current layout.
 Where the figures come from
 ---------------------------
 
-Every figure below names the run that made it. Each run has its row in the table of runs (Runs).
+Every figure below names the run that made it, and each run has its row in the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +27,8 @@ Every figure below names the run that made it. Each run has its row in the table
      - ``make check-lane check-quad flat-timing`` and the netlist simulations on the same layouts
 
 The layouts will be built again from a changed RTL (event-queue depth 4, a register stage on the access path
-into ``band23``, changes to the elastic buffer). Until that layout has its own runs, treat every figure here
-as that of runs 35 and 38.
+into ``band23``, changes to the elastic buffer). The figures here are those of runs 35 and 38, and will be
+refreshed from the new layout's runs.
 
 The views of the quad come from ``make lane-final lane-views quad-final``: ``build/quad/final.gds``,
 ``final.def``, ``final.v`` (and ``final_pg.v`` with supplies) and ``final.spef``, with the SDC of each mode in
@@ -47,14 +47,14 @@ Clock pins
      - how to drive it
    * - ``pll22_clk``
      - 1.125 GHz
-     - TX PLL output, running in every mode, including during reset
+     - TX PLL output, running in both functional modes, including during reset
    * - ``pll12_clk``
      - 600 MHz
-     - the other TX PLL output, running in every mode
+     - the other TX PLL output, running in both functional modes
    * - ``laneN_a_rclk``, ``laneN_b_rclk``
      - as the rate
-     - the PHY's recovered clock of that side, which may stop or run at any frequency while ``cdr_lock``
-       is 0
+     - the PHY's recovered clock of that side; it may stop at any time, and the side runs on core_clk
+       while ``cdr_lock`` is 0
    * - ``scan_clk``
      - 100 MHz
      - tester clock, used only while ``test_mode`` is 1; hold it low otherwise
@@ -127,16 +127,17 @@ master must launch and capture on that clock, not on a copy of its own.
 master with the same reset. cfg_clk reaches its registers 385.0 ps after the core mux at SS and 218.4 ps at
 FF (limit 420 ps, ``make check-quad``, run 38). In scan shift ``cfg_clk_out`` carries ``scan_clk``.
 
-The sign-off and the flat timing count these budgets as the constraints state them. One assumption is
-yours to confirm: in shift, the flat timing finds the mean clock arrival over every register of the flat
-quad about 20 ps later than the quad's own run does, and the flow gives the AXI outputs 30 ps of extra hold
-for it. If your fabric counts from the quad's own registers, that margin is spare.
+In shift the port budgets count from the mean arrival of scan_clk at the registers. The flat timing finds
+that mean over every register of the flat quad about 20 ps later than the quad's own run does, and the flow
+gives the AXI outputs 30 ps of extra hold for it, so either mean may be the one that your tester times
+against.
 
 Receive budgets
 ---------------
 
-A receive word ``laneN_x_rx_word`` may change from the rising edge of ``laneN_x_rclk`` at the quad's pin
-until 355 ps after it (input delay 355 ps, hold 0). The lane delays the words inside by about its receive
+A receive word ``laneN_x_rx_word`` may change from the rising edge of ``laneN_x_rclk`` until 355 ps after
+it (input delay 355 ps, hold 0), counted from that edge as it reaches the lane's clock pin, which the quad
+takes as the register of these ports. The lane delays the words inside by about its receive
 tree's insertion, so the PHY needs no hold delay of its own. Of the lane's 405 ps from its own pin, 50 ps are
 the quad's: one port buffer beside each port and the wire to the lane pin.
 
