@@ -248,10 +248,35 @@ foreach {direction rx tx} {A-to-B a b B-to-A b a} {
       }
     }
     set registers_per_bit [expr {[llength $cells] / 20}]
+
+    # Describe every path found before the next search, which frees them
+    set into_paths {}
     foreach bit [lsort -integer [dict keys $worst_bit]] {
       lassign [dict get $worst_bit $bit] name slack path
+      dict set into_paths $bit [describe $path]
+    }
+
+    # Follow each bit to the next stage, from every buffer entry that holds it
+    set next_stage [lindex $ends [expr {$stage + 2}]]
+    foreach bit [dict keys $into_paths] {
+      set name [lindex [dict get $worst_bit $bit] 0]
       set target [expr {$stage < [llength $stage_cells] ? [get_cells $name] : [get_ports $name]}]
-      puts $part [list row $direction $stage $bit $name {*}[place $target] [describe $path] $registers_per_bit]
+      set onward_path {}
+      if {$check eq "max" && [llength $next_stage]} {
+        set bit_cells {}
+        foreach cell $cells {
+          if {[bit_of [get_full_name $cell]] == $bit} {
+            lappend bit_cells $cell
+          }
+        }
+        set onward [worst_into $bit_cells $next_stage max $idle_legs]
+        if {[dict size $onward] == 0} {
+          fail "$direction: no setup path from bit $bit of $stage_name to the next stage"
+        } else {
+          set onward_path [describe [lindex [lsort -real -index 0 [dict values $onward]] 0 1]]
+        }
+      }
+      puts $part [list row $direction $stage $bit $name {*}[place $target] [dict get $into_paths $bit] $registers_per_bit $onward_path]
     }
     puts [format "risk: %s stage %d %-21s %4d ends, worst %s %.1f ps" $direction $stage $stage_name \
       [llength $cells] $check_name [tcl::mathfunc::min {*}[lmap entry [dict values $worst_bit] {lindex $entry 1}]]]
@@ -342,8 +367,8 @@ if {[info exists ::env(REPORT)]} {
       set kind [lindex $line 0]
       switch -- $kind {
         row {
-          lassign $line kind direction stage bit name x y into per_bit
-          dict set figures row $direction $stage $bit $part_check [list $name $x $y $into $per_bit]
+          lassign $line kind direction stage bit name x y into per_bit onward_path
+          dict set figures row $direction $stage $bit $part_check [list $name $x $y $into $per_bit $onward_path]
         }
         cut {
           dict set figures cut [lindex $line 1] [lindex $line 2] 1
@@ -370,7 +395,7 @@ if {[info exists ::env(REPORT)]} {
   set total [expr {$part_failures + [llength $failures]}]
   set out {}
   lappend out "layout $::env(DEF), parasitics $::env(SPEF)"
-  lappend out "slack in ps, places and lengths in um; wire in is the routed length of every net on the worst setup path from the stage before, reach the distance it spans"
+  lappend out "slack in ps, places and lengths in um; wire in and wire out are the routed length of every net on the worst setup path from the stage before and to the next stage"
   if {[dict exists $figures fail]} {
     foreach text [dict get $figures fail] {
       lappend out "FAIL  $text"
@@ -385,7 +410,7 @@ if {[info exists ::env(REPORT)]} {
     }
     lappend out ""
     lappend out "$direction word path"
-    lappend out [format "%-6s %-5s %-52s %7s %7s %8s %8s %7s %7s  %s" stage cycle register x y "setup" "hold" "wire in" reach "setup path starts at"]
+    lappend out [format "%-6s %-5s %-52s %7s %7s %8s %8s %8s %8s  %s" stage cycle register x y "setup" "hold" "wire in" "wire out" "from, to"]
     set summary {}
     set xs {}
     dict for {stage bits} [dict get $figures row $direction] {
@@ -393,8 +418,9 @@ if {[info exists ::env(REPORT)]} {
       dict for {bit checks} $bits {
         set setup {}
         set hold {}
+        set onward_path {}
         if {[dict exists $checks setup]} {
-          lassign [dict get $checks setup] name x y setup per_bit
+          lassign [dict get $checks setup] name x y setup per_bit onward_path
         } else {
           lassign [dict get $checks hold] name x y {} per_bit
         }
@@ -407,10 +433,11 @@ if {[info exists ::env(REPORT)]} {
         set setup_slack [expr {[dict size $setup] ? [dict get $setup slack] : "-"}]
         set hold_slack [expr {[dict size $hold] ? [dict get $hold slack] : ([dict exists $figures cut $direction $stage] ? "cut" : "-")}]
         set wire [expr {[dict size $setup] ? [dict get $setup wire] : "-"}]
-        set reach [expr {[dict size $setup] ? [dict get $setup distance] : "-"}]
-        set start [expr {[dict size $setup] ? [dict get $setup start] : ""}]
-        lappend out [format "%-6s %-5s %-52s %7s %7s %8s %8s %7s %7s  %s" $stage $cycle $name $x $y $setup_slack $hold_slack $wire $reach $start]
-        foreach {key value better} [list setup $setup_slack min hold $hold_slack min wire $wire max] {
+        set wire_out [expr {[dict size $onward_path] ? [dict get $onward_path wire] : "-"}]
+        set onward [expr {[dict size $onward_path] ? [dict get $onward_path end] : "-"}]
+        set start [expr {[dict size $setup] ? [dict get $setup start] : "-"}]
+        lappend out [format "%-6s %-5s %-52s %7s %7s %8s %8s %8s %8s  %s, %s" $stage $cycle $name $x $y $setup_slack $hold_slack $wire $wire_out $start $onward]
+        foreach {key value better} [list setup $setup_slack min hold $hold_slack min wire $wire max wire_out $wire_out max] {
           if {![string is double -strict $value]} {
             continue
           }
@@ -422,11 +449,12 @@ if {[info exists ::env(REPORT)]} {
       }
     }
     lappend out ""
-    lappend out [format "%-6s %-22s %8s %8s %9s %15s" stage name "setup" "hold" "max wire" "x range"]
+    lappend out [format "%-6s %-22s %8s %8s %9s %9s %15s" stage name "setup" "hold" "wire in" "wire out" "x range"]
     dict for {stage stage_xs} $xs {
       set values [expr {[dict exists $summary $stage] ? [dict get $summary $stage] : {}}]
       set name [expr {$stage >= [llength $stage_names] ? "output port" : [lindex $stage_names $stage]}]
-      lappend out [format "%-6s %-22s %8s %8s %9s %7.1f-%.1f" $stage $name [value_of $values setup] [value_of $values hold] [value_of $values wire] \
+      lappend out [format "%-6s %-22s %8s %8s %9s %9s %7.1f-%.1f" $stage $name [value_of $values setup] [value_of $values hold] \
+        [value_of $values wire] [value_of $values wire_out] \
         [tcl::mathfunc::min {*}$stage_xs] [tcl::mathfunc::max {*}$stage_xs]]
       foreach key {setup hold} {
         if {[dict exists $values $key] && [dict get $values $key] < 0} {
