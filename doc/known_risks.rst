@@ -7,9 +7,9 @@ edge, waits in the elastic buffer in the middle of the lane and leaves at the fa
 stages are spread over the full 132 um width. This document gives the margins of those paths on the current
 layout and says what would be done if the speed grade were raised.
 
-The figures come from ``make known-risk`` (``scripts/known_risk.tcl`` at commit acfd99f) on the layout of
+The figures come from ``make known-risk`` (``scripts/known_risk.tcl`` at commit 85dfb2e) on the layout of
 lane run 35, the build of commit f466c94, in func22 with its extracted parasitics: setup at SS and hold at
-FF. The run took 3 min 28 s at one thread. They will be refreshed for the next layout, which changes the
+FF. The run took 3 min 17 s at one thread. They will be refreshed for the next layout, which changes the
 event-queue depth to 4, adds a register stage on the access path into ``band23`` and changes the elastic
 buffer. Run ``make known-risk`` on that layout and replace the tables below with its report.
 
@@ -19,7 +19,8 @@ Running the check
 ``make known-risk`` loads the routed lane (``build/lane/final.def`` and ``final.spef``) with the func22
 constraints, once at SS and once at FF, and writes ``build/checks/known_risk.rpt``. The report opens with its
 verdict and gives, for every register of the pass-through and each direction, its place, the setup and hold
-slack of the path into it from the stage before, and the routed wire along that path. It then lists the
+slack of the path into it from the stage before, and the routed wire on that path and on the worst path on
+to the next stage. It then lists the
 worst register groups of ``u_fec`` and ``u_gearbox`` on each side, and the depth of each stage in cycles.
 
 The check fails when a section finds no paths, when a net on a reported path has no routed wire, when a
@@ -35,8 +36,9 @@ Word path
 ---------
 
 Each row is the worst of the 20 bits (the buffer write stage is the worst of its 32 entries per bit). The x
-range is where the stage's registers are placed, in um from the lane's west edge. The wire is the longest
-routed length on a path into the stage.
+range is where the stage's registers are placed, in um from the lane's west edge. The slacks are those of
+the paths into the stage from the stage before, and the wire is the longest routed length on the worst path
+from a register of the stage to the next stage.
 
 .. list-table:: A to B (``a_rx_word`` to ``b_tx_word``), lane run 35
    :header-rows: 1
@@ -47,49 +49,49 @@ routed length on a path into the stage.
      - x (um)
      - setup at SS (ps)
      - hold at FF (ps)
-     - wire in (um)
+     - wire to next stage (um)
    * - input register
      - 0
      - ``u_rx_side_a.u_front.input_word``
      - 1.9 to 3.1
      - +217.8
      - +3.0
-     - 109.7
+     - 61.5
    * - aligned word
      - 1
      - ``u_rx_side_a.u_front.word``
      - 10.1 to 13.0
      - +503.7
      - +56.9
-     - 63.5
+     - 112.5
    * - buffer write
      - 2
      - ``u_elastic_buffer_a.words``
      - 47.6 to 65.2
      - +382.3
      - +63.6
-     - 112.5
+     - 35.4
    * - buffer read register
      - 3 + occupancy
      - ``u_elastic_buffer_a.rd_word``
      - 57.2 to 66.7
      - +473.8
      - cut
-     - 35.4
+     - 65.9
    * - transmit stage
      - 4 + occupancy
      - ``u_tx_out_a.stage_word``
      - 59.5 to 66.2
      - +562.3
      - +25.5
-     - 65.9
+     - 68.2
    * - output register
      - 5 + occupancy
      - ``u_tx_out_a.tx_word``
      - 66.8 to 87.0
      - +592.8
      - +44.5
-     - 68.2
+     - 74.0
    * - output port
      -
      - ``b_tx_word``
@@ -107,49 +109,49 @@ routed length on a path into the stage.
      - x (um)
      - setup at SS (ps)
      - hold at FF (ps)
-     - wire in (um)
+     - wire to next stage (um)
    * - input register
      - 0
      - ``u_rx_side_b.u_front.input_word``
      - 129.6 to 132.7
      - +217.1
      - +4.5
-     - 146.0
+     - 37.0
    * - aligned word
      - 1
      - ``u_rx_side_b.u_front.word``
      - 114.4 to 118.4
      - +503.0
      - +76.1
-     - 42.1
+     - 141.1
    * - buffer write
      - 2
      - ``u_elastic_buffer_b.words``
      - 67.1 to 86.8
      - +441.8
      - +42.6
-     - 141.1
+     - 56.4
    * - buffer read register
      - 3 + occupancy
      - ``u_elastic_buffer_b.rd_word``
      - 59.5 to 78.7
      - +486.5
      - cut
-     - 56.4
+     - 50.5
    * - transmit stage
      - 4 + occupancy
      - ``u_tx_out_b.stage_word``
      - 57.5 to 70.7
      - +614.4
      - +24.6
-     - 50.5
+     - 20.7
    * - output register
      - 5 + occupancy
      - ``u_tx_out_b.tx_word``
      - 48.2 to 59.4
      - +663.7
      - +33.8
-     - 20.7
+     - 95.9
    * - output port
      -
      - ``a_tx_word``
@@ -158,11 +160,11 @@ routed length on a path into the stage.
      - +57.2
      - 95.9
 
-The wire into the input registers is mostly the hold-delay chain that the lane puts on each receive word to
-match its receive tree's insertion: the registers lie 2 to 17 um from their ports. The long crossings are
-the write into the buffer, up to 112.5 um (A to B) and 141.1 um (B to A) from the aligned-word register in
-the side's third to the storage in the middle, and the last hop from the output register to the far edge,
-74.0 and 95.9 um.
+The input registers lie 2 to 17 um from their ports, but the paths into them carry up to 109.7 um (A to B)
+and 146.0 um (B to A) of wire, most of it in the hold-delay chain that the lane puts on each receive word to
+match its receive tree's insertion. The long crossings are the write into the buffer, up to 112.5 um (A to
+B) and 141.1 um (B to A) from the aligned-word register in the side's third to the storage in the middle,
+and the last hop from the output register to the far edge, 74.0 and 95.9 um.
 
 Latency
 ~~~~~~~
