@@ -163,8 +163,8 @@ the quad's: one port buffer beside each port and the wire to the lane pin.
      - 303.0 ps at SS
      - ``make check-lane``, run 35
 
-The hold margin at the lane's input registers is small, so the words must not change before the clock edge
-at the quad's pin. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
+The hold margin at the lane's input registers is small, so the words must not change before the clock edge at
+the quad's pin. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
 because that leg runs while the CDR is unlocked and the words are not used then.
 
 The transmit words, idle flags and coefficient requests are covered in "Transmit clock at the PHY".
@@ -291,8 +291,9 @@ die's grid, at the same 10.8 um pitch, because the IR-drop figure below takes al
      - 1.20%
 
 The limits give the lane 1% and the quad 2%, the whole 3% of the specification. Measured, the two levels add
-to at most 1.65% at a lane's cell, so a drop of up to 1.35% in your grid above M7 keeps the total within 3%. The quad's figure counts each SRAM
-at 3 mW and each lane at 22.51 mW. The SRAM model is an abstract one, so the quad's figure is an estimate.
+to at most 1.65% at a lane's cell, so a drop of up to 1.35% in your grid above M7 keeps the total within 3%.
+The quad's figure counts each SRAM at 3 mW and each lane at 22.51 mW. The SRAM model is an abstract one, so
+the quad's figure is an estimate.
 
 Power
 -----

@@ -19,9 +19,9 @@ Running the check
 ``make known-risk`` loads the routed lane (``build/lane/final.def`` and ``final.spef``) with the func22
 constraints, once at SS and once at FF, and writes ``build/checks/known_risk.rpt``. The report opens with its
 verdict and gives, for every register of the pass-through and each direction, its place, the setup and hold
-slack of the path into it from the stage before, and the routed wire on that path and on the worst path on
-to the next stage. It then lists the
-worst register groups of ``u_fec`` and ``u_gearbox`` on each side, and the depth of each stage in cycles.
+slack of the path into it from the stage before, and the routed wire on that path and on the worst path on to
+the next stage. It then lists the worst register groups of ``u_fec`` and ``u_gearbox`` on each side, and the
+depth of each stage in cycles.
 
 The check fails when a section finds no paths, when a net on a reported path has no routed wire, when a
 slack is negative, or when a word passes more register stages than the bound allows. ``make
@@ -212,13 +212,13 @@ FEC correction loop and gearbox
      - +20.9
      - 2
 
-The ten worst register groups of the decoder on each side lie within 50 ps of each other (265.0 to 314.5
-ps): the Peterson cofactors and determinant, the evaluator products (``omega0``, ``omega1_*``), the
-inverse's powers (``power3``, ``power15``), the search's numerators and the Forney values (``fix_*_value``). Each is one GF(2^10)
-multiply or less between registers, over 6 to 9 cells and under 25 um of wire, so their delay is logic and
-not distance. The decoder and gearbox tap the aligned word and never delay the pass-through, so their depth
-does not count against the latency bound. It sets the time at which a TRAIN_Tx request is seen, which the
-specification gives in cycles (see :doc:`specification`, section "Monitor path").
+The ten worst register groups of the decoder on each side lie within 50 ps of each other (265.0 to 314.5 ps):
+the Peterson cofactors and determinant, the evaluator products (``omega0``, ``omega1_*``), the inverse's
+powers (``power3``, ``power15``), the search's numerators and the Forney values (``fix_*_value``). Each is one
+GF(2^10) multiply or less between registers, over 6 to 9 cells and under 25 um of wire, so their delay is
+logic and not distance. The decoder and gearbox tap the aligned word and never delay the pass-through, so
+their depth does not count against the latency bound. It sets the time at which a TRAIN_Tx request is seen,
+which the specification gives in cycles (see :doc:`specification`, section "Monitor path").
 
 Margins at 1.125 GHz
 --------------------
@@ -261,8 +261,9 @@ from lane run 35, not runs at those clocks.
 At a higher speed grade the work would go in this order:
 
 #. Place the output registers (``tx_word``) against their edge with a region of their own. They stand 47 to
-   68 um inside the lane (x 66.8 to 87.0 um for A to B, 48.2 to 59.4 um for B to A), and moving them costs no
-   cycle. The PHY's port budgets would have to scale with the period as well.
+   68 um inside the lane (x 66.8 to 87.0 um for A to B, 48.2 to 59.4 um for B to A). Moving them costs no
+   cycle and hands the long wire to the hop from the transmit stage, which has 592.8 ps or more to spare.
+   The PHY's port budgets would have to scale with the period as well.
 #. Split the Peterson and evaluator products of the decoder over two cycles each. Every split adds one
    cycle to the decoder's 38 and to the request timing that the specification states, and leaves the
    throughput of one codeword every 15 cycles as it is. The latency bound does not limit this, because the
