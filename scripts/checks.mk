@@ -203,7 +203,7 @@ check-bad-known-risk:
 	@echo "$@: the lane's placed DEF, whose nets have no routed wire"
 	-PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/lane/6_stitch.def SPEF=$(KNOWN_RISK_SPEF) SDC=constraints/lane/func22.sdc \
 	  CORNER=SS PART=$(CHECK_BAD)/$@.txt $(CHECK_OPENROAD) scripts/known_risk.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
-	$(call expect_failure,$@,has no routed wire)
+	$(call expect_failure,$@,have no routed wire)
 
 check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-layout-lane check-bad-layout-quad \
   check-bad-known-risk

@@ -116,13 +116,17 @@ proc describe {path} {
     }
   }
   set wire 0.0
+  set unrouted {}
   foreach db_net [dict values $nets] {
     set length [wire_length $db_net]
     if {$length < 0} {
-      fail "net [$db_net getName] on the path to [get_full_name $end] has no routed wire"
+      lappend unrouted [$db_net getName]
       continue
     }
     set wire [expr {$wire + $length}]
+  }
+  if {[llength $unrouted]} {
+    fail "[llength $unrouted] nets on the path to [get_full_name $end] have no routed wire, first [lindex $unrouted 0]"
   }
   set from [owner $start]
   set to [owner $end]
