@@ -243,12 +243,17 @@ passes ``scan_clk`` to the core and configuration trees and to every lane, hold 
    * - chains
      - ports
      - flops per chain
+     - output
    * - 4 in each lane
      - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]`` for lane N
      - 1,805
+     - inverted
    * - 4 in the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - 947, 947, 947, 946
+     - inverted on bits 16 to 18, true on bit 19
+
+Every chain holds one lockup latch where it passes from one clock tree to the next.
 
 Only shift is timed. Outside the quad each scan port takes 30% of the 10 ns period, and the flat shift hold
 is +10.1 ps at FF (``make flat-timing``). Flops with an asynchronous clear, the reset synchronizers, the clock
