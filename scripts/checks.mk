@@ -209,3 +209,17 @@ check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat
   check-bad-known-risk
 .PHONY: check-bad check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-layout-lane check-bad-layout-quad \
   check-bad-known-risk
+
+# Cells of each level by unit and by kind
+# The lane runs first, and the quad adds its four lanes from the lane's report.
+CELL_BUDGET     ?= $(CHECKS)/cell_budget
+CELL_BUDGET_RUN  = PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_OPENROAD) scripts/cell_budget.tcl
+cell-budget:
+	@mkdir -p $(CELL_BUDGET)
+	LEVEL=lane TOP=snt_lane RTL_DIR=rtl/lane COMMON_DIR=rtl/common BLOCKS= NETLIST=$(BUILD)/lane/synth.v DEF=$(CHECK_LANE_DEF) \
+	  MACRO_LEFS="$(lane_MACRO_LEFS)" REPORT=$(CELL_BUDGET)/lane.rpt \
+	  $(CELL_BUDGET_RUN) 2>&1 | tee $(CELL_BUDGET)/lane.log | grep --line-buffered '^budget:'
+	LEVEL=quad TOP=snt_quad RTL_DIR=rtl/quad COMMON_DIR=rtl/common BLOCKS=snt_lane NETLIST=$(BUILD)/quad/synth.v DEF=$(CHECK_QUAD_DEF) \
+	  MACRO_LEFS="$(quad_MACRO_LEFS)" BLOCK_REPORTS="snt_lane $(CELL_BUDGET)/lane.rpt" REPORT=$(CELL_BUDGET)/quad.rpt \
+	  $(CELL_BUDGET_RUN) 2>&1 | tee $(CELL_BUDGET)/quad.log | grep --line-buffered '^budget:'
+.PHONY: cell-budget
