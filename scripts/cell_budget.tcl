@@ -328,7 +328,7 @@ foreach inst [$block getInsts] {
   if {![regexp $allowed $master_name]} {
     incr mismatched
     if {$mismatched <= 20} {
-      fault "instance $name is taken for [lindex $kinds [expr {[lsearch -exact $kinds $kind] + 1}]] but is a $master_name"
+      fault "instance $name is taken for [lindex $kinds [expr {[lsearch -exact $kinds $kind] + 1}]] but its master is $master_name"
     }
   }
   incr placed($kind)

@@ -223,3 +223,13 @@ cell-budget:
 	  MACRO_LEFS="$(quad_MACRO_LEFS)" BLOCK_REPORTS="snt_lane $(CELL_BUDGET)/lane.rpt" REPORT=$(CELL_BUDGET)/quad.rpt \
 	  $(CELL_BUDGET_RUN) 2>&1 | tee $(CELL_BUDGET)/quad.log | grep --line-buffered '^budget:'
 .PHONY: cell-budget
+
+check-bad-cell-budget:
+	@mkdir -p $(CHECK_BAD) && rm -f $(CHECK_BAD)/$@.*
+	@echo "$@: a lane with a cell of no kind and a hold buffer that is an AND gate"
+	-LEVEL=lane TOP=snt_lane RTL_DIR=rtl/lane COMMON_DIR=rtl/common BLOCKS= NETLIST=tests/checks/budget_small.v \
+	  DEF=tests/checks/budget_bad.def MACRO_LEFS= REPORT=$(CHECK_BAD)/$@.txt \
+	  $(CELL_BUDGET_RUN) > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
+	$(call expect_failure,$@,FAIL instance spare_buffer_0 (BUFx2_ASAP7_75t_R) is of no kind)
+	$(call expect_failure,$@,FAIL instance hold2 is taken for hold buffers but its master is AND2x2_ASAP7_75t_R)
+.PHONY: check-bad-cell-budget
