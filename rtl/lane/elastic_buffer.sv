@@ -14,7 +14,9 @@ module elastic_buffer (
   input  logic        switch_busy,
   output logic [19:0] rd_word,
   output logic        rd_valid,
-  output logic [4:0]  level
+  output logic [4:0]  level,
+  output logic        recentred,
+  output logic [1:0]  recentre_cause
 );
 
   // Thresholds on the level, which runs two to three words below the stored occupancy.
@@ -116,6 +118,7 @@ module elastic_buffer (
   logic insert_wanted;
   logic delete_wanted;
   logic out_of_range;
+  logic level_high;
   logic single_step;
   logic write_jump;
   logic pointer_moved;
@@ -128,12 +131,14 @@ module elastic_buffer (
       insert_wanted <= 1'b0;
       delete_wanted <= 1'b0;
       out_of_range  <= 1'b0;
+      level_high    <= 1'b0;
       single_step   <= 1'b0;
       write_jump    <= 1'b0;
     end else begin
       insert_wanted <= level_now < insert_below;
       delete_wanted <= level_now > delete_above;
       out_of_range  <= (level_now == 5'd0) | (level_now > LEVEL_LIMIT);
+      level_high    <= level_now > LEVEL_LIMIT;
       single_step   <= write_step == 5'd1;
       write_jump    <= write_step > 5'd2;
     end
@@ -146,10 +151,12 @@ module elastic_buffer (
   logic       insert_unit;
   logic       delete_unit;
   logic [4:0] restart_pointer;
+  logic       range_stop;
 
   assign switch_seen     = switch_busy | (on_rclk != on_rclk_last);
   assign restart         = !running & !switch_seen & single_step & (steady_steps == STEADY_STEPS);
-  assign stop            = running & (switch_seen | write_jump | (out_of_range & !pointer_moved));
+  assign range_stop      = out_of_range & !pointer_moved;
+  assign stop            = running & (switch_seen | write_jump | range_stop);
   assign insert_unit     = insert_wanted & !pointer_moved & unit_last[read_pointer];
   assign delete_unit     = delete_wanted & !pointer_moved & unit_first[read_head] & unit_last[read_unit_end];
   assign restart_pointer = write_seen - RESTART_BEHIND;
@@ -219,6 +226,18 @@ module elastic_buffer (
     end else begin
       rd_valid <= running & !stop & on_rclk;
       level    <= running ? level_now : 5'd0;
+    end
+  end
+
+  // Report a re-centre of a running buffer. A stop at a mux switch is left out,
+  // because the CDR lock event already tells of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recentred      <= 1'b0;
+      recentre_cause <= '0;
+    end else begin
+      recentred      <= running & !switch_seen & (write_jump | range_stop);
+      recentre_cause <= {write_jump, level_high & range_stop};
     end
   end
 

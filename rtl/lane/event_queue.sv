@@ -16,13 +16,15 @@ module event_queue #(
   input  logic        cdr_lock,
   input  logic        align_lock,
   input  logic [7:0]  request,
+  input  logic        recentred,
+  input  logic [1:0]  recentre_cause,
   output logic        evt_valid,
   input  logic        evt_ready,
   output logic [63:0] evt_data,
   output logic [6:0]  dropped
 );
 
-  localparam int SOURCES = 5;
+  localparam int SOURCES = 6;
 
   // Watch the state sources for changes. The previous values of the status copies
   // reset with the copies, so a side reset raises no event.
@@ -52,6 +54,7 @@ module event_queue #(
   assign raise[2] = cdr_lock != cdr_lock_last;
   assign raise[3] = align_lock != align_lock_last;
   assign raise[4] = request != request_last;
+  assign raise[5] = recentred;
 
   // Hold one event per source, the newest where a second one arrives. Payloads keep
   // only their listed bits.
@@ -63,6 +66,7 @@ module event_queue #(
   logic               cdr_payload;
   logic [1:0]         align_payload;
   logic [7:0]         request_payload;
+  logic [1:0]         recentre_payload;
   logic               any_pending;
   logic               full;
   logic               push;
@@ -92,6 +96,9 @@ module event_queue #(
     if (raise[4]) begin
       request_payload <= request;
     end
+    if (raise[5]) begin
+      recentre_payload <= recentre_cause;
+    end
   end
 
   // pick the lowest pending code
@@ -100,8 +107,8 @@ module event_queue #(
 
   always_comb begin
     picked         = '0;
-    picked_code    = 3'd5;
-    picked_payload = request_payload;
+    picked_code    = 3'd6;
+    picked_payload = {6'd0, recentre_payload};
     if (pending[0]) begin
       picked[0]      = 1'b1;
       picked_code    = 3'd1;
@@ -118,8 +125,12 @@ module event_queue #(
       picked[3]      = 1'b1;
       picked_code    = 3'd4;
       picked_payload = {6'd0, align_payload};
+    end else if (pending[4]) begin
+      picked[4]      = 1'b1;
+      picked_code    = 3'd5;
+      picked_payload = request_payload;
     end else begin
-      picked[4]      = pending[4];
+      picked[5]      = pending[5];
     end
   end
 

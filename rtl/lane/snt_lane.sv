@@ -218,6 +218,8 @@ module snt_lane #(
   logic [19:0] rd_word_a;
   logic        rd_valid_a;
   logic [4:0]  level_a;
+  logic        recentred_a;
+  logic [1:0]  recentre_cause_a;
 
   elastic_buffer u_elastic_buffer_a (
     .wr_clk        (clk_rx_a),
@@ -233,7 +235,9 @@ module snt_lane #(
     .switch_busy   (switch_busy_a),
     .rd_word       (rd_word_a),
     .rd_valid      (rd_valid_a),
-    .level         (level_a)
+    .level         (level_a),
+    .recentred     (recentred_a),
+    .recentre_cause (recentre_cause_a)
   );
 
   tx_out u_tx_out_a (
@@ -322,6 +326,8 @@ module snt_lane #(
     .cdr_lock      (cdr_lock_a),
     .align_lock    (status_a[0]),
     .request       (status_a[8:1]),
+    .recentred     (recentred_a),
+    .recentre_cause (recentre_cause_a),
     .evt_valid     (evt_a_valid),
     .evt_ready     (evt_a_ready),
     .evt_data      (evt_a_data),
@@ -351,6 +357,8 @@ module snt_lane #(
   logic [19:0] rd_word_b;
   logic        rd_valid_b;
   logic [4:0]  level_b;
+  logic        recentred_b;
+  logic [1:0]  recentre_cause_b;
 
   elastic_buffer u_elastic_buffer_b (
     .wr_clk        (clk_rx_b),
@@ -366,7 +374,9 @@ module snt_lane #(
     .switch_busy   (switch_busy_b),
     .rd_word       (rd_word_b),
     .rd_valid      (rd_valid_b),
-    .level         (level_b)
+    .level         (level_b),
+    .recentred     (recentred_b),
+    .recentre_cause (recentre_cause_b)
   );
 
   tx_out u_tx_out_b (
@@ -454,6 +464,8 @@ module snt_lane #(
     .cdr_lock      (cdr_lock_b),
     .align_lock    (status_b[0]),
     .request       (status_b[8:1]),
+    .recentred     (recentred_b),
+    .recentre_cause (recentre_cause_b),
     .evt_valid     (evt_b_valid),
     .evt_ready     (evt_b_ready),
     .evt_data      (evt_b_data),

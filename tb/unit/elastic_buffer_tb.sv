@@ -36,6 +36,8 @@ module elastic_buffer_tb;
   logic [19:0] rd_word;
   logic        rd_valid;
   logic [4:0]  level;
+  logic        recentred;
+  logic [1:0]  recentre_cause;
   logic [19:0] tx_word;
   logic        tx_idle;
 
@@ -53,12 +55,16 @@ module elastic_buffer_tb;
     .switch_busy   (switch_busy),
     .rd_word       (rd_word),
     .rd_valid      (rd_valid),
-    .level         (level)
+    .level         (level),
+    .recentred     (recentred),
+    .recentre_cause (recentre_cause)
   );
 
   tx_out u_tx_out (
     .clk      (clk),
     .rst_n    (rst_n),
+    .rate_22g (rate_22g),
+    .on_rclk  (on_rclk),
     .rd_word  (rd_word),
     .rd_valid (rd_valid),
     .rx_idle  (rx_idle),
@@ -230,6 +236,24 @@ module elastic_buffer_tb;
     end
   end
 
+  // Count the re-centre reports and their causes
+  int recentres = 0;
+  int causes [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && recentred === 1'b1) begin
+      recentres++;
+      causes[recentre_cause]++;
+    end
+  end
+
+  task automatic expect_reports(int count, int cause);
+    if (recentres != count || causes[cause] != count) begin
+      fail($sformatf("%0d re-centre reports (causes %0d %0d %0d %0d), expected %0d of cause %0d", recentres,
+                     causes[0], causes[1], causes[2], causes[3], count, cause));
+    end
+  endtask
+
   // Run tasks, which change inputs on falling edges only
   task automatic core_cycles(int count);
     repeat (count) @(negedge clk);
@@ -290,6 +314,7 @@ module elastic_buffer_tb;
     if (restarts != 0) begin
       fail($sformatf("%0d restarts during drift", restarts));
     end
+    expect_reports(0, 0);
     if (inserted + deleted == 0 && (write_ppm != 0.0 || ssc_ppm != 0.0)) begin
       fail("no compensation happened");
     end
@@ -328,6 +353,11 @@ module elastic_buffer_tb;
     check_restart_position();
     core_cycles(500);
 
+    expect_reports(0, 0);
+
+    // In the lane the side reset holds the read end first, so the write end is
+    // never reset alone. Here the buffer sees the write pointer jump to zero and
+    // reports it.
     $display("elastic_buffer_tb: write end alone in reset");
     write_reset(1'b0);
     core_cycles(30);
@@ -338,9 +368,12 @@ module elastic_buffer_tb;
     measuring = 1'b1;
     core_cycles(2000);
     measuring = 1'b0;
+    expect_reports(1, 2);
   endtask
 
-  // Switch the write clock's mux, with a dead time, and pass idle through
+  // Switch the write clock's mux, with a dead time, and pass idle through. The
+  // receiver is held idle while the mux passes core_clk, because tx_out then
+  // forwards a square wave for OOB signals in place of words.
   task automatic run_switch();
     start_clean();
     wait_for_stream();
@@ -354,12 +387,14 @@ module elastic_buffer_tb;
     core_cycles(12);
     write_clock_stopped = 1'b0;
     core_cycles(5);
+    rx_idle = 1'b1;
     on_rclk = 1'b0;
     switch_busy = 1'b0;
     core_cycles(50);
     switch_busy = 1'b1;
     core_cycles(10);
     on_rclk = 1'b1;
+    rx_idle = 1'b0;
     switch_busy = 1'b0;
     core_cycles(1);
     expect_idle = 1'b0;
@@ -368,11 +403,13 @@ module elastic_buffer_tb;
     core_cycles(300);
 
     $display("elastic_buffer_tb: on_rclk change alone");
+    rx_idle = 1'b1;
     on_rclk = 1'b0;
     core_cycles(3);
     expect_idle = 1'b1;
     core_cycles(20);
     on_rclk = 1'b1;
+    rx_idle = 1'b0;
     core_cycles(1);
     expect_idle = 1'b0;
     wait_for_stream();
@@ -393,6 +430,7 @@ module elastic_buffer_tb;
     measuring = 1'b1;
     core_cycles(1000);
     measuring = 1'b0;
+    expect_reports(0, 0);
   endtask
 
   // Without units the level leaves its range and the read side re-centres
@@ -400,10 +438,36 @@ module elastic_buffer_tb;
     start_clean();
     wait_for_stream();
     core_cycles(40000);
-    $display("elastic_buffer_tb: %0d restarts without units", restarts);
+    $display("elastic_buffer_tb: %0d restarts without units, %0d reported", restarts, recentres);
     if (restarts < 2) begin
       fail("no re-centring when the level left its range");
     end
+    expect_reports(restarts, (write_ppm > 0.0) ? 1 : 0);
+  endtask
+
+  // Move the write pointer on by several words, as a glitch on the write clock
+  // would, and see one report of the jump
+  task automatic run_jump();
+    logic [4:0] jumped;
+    start_clean();
+    wait_for_stream();
+    core_cycles(500);
+    $display("elastic_buffer_tb: write pointer jump");
+    @(negedge wr_clk);
+    jumped = dut.write_pointer + 5'd6;
+    dut.write_pointer = jumped;
+    dut.write_gray = jumped ^ (jumped >> 1);
+    next_sequence = next_sequence + 6;
+    core_cycles(20);
+    wait_for_stream();
+    check_restart_position();
+    measuring = 1'b1;
+    core_cycles(1000);
+    measuring = 1'b0;
+    if (restarts != 1) begin
+      fail($sformatf("%0d restarts after a pointer jump", restarts));
+    end
+    expect_reports(1, 2);
   endtask
 
   initial begin
@@ -435,7 +499,7 @@ module elastic_buffer_tb;
       core_period   = 0.888889;
       occupancy_max = 21;
       latency_max   = 27.0;
-    end else if (test_name == "resets" || test_name == "switch") begin
+    end else if (test_name == "resets" || test_name == "switch" || test_name == "jump") begin
       unit_spacing  = 20;
     end else if (test_name == "range") begin
       unit_spacing  = 1 << 30;
@@ -465,6 +529,7 @@ module elastic_buffer_tb;
       "resets":  run_resets();
       "switch":  run_switch();
       "range":   run_range();
+      "jump":    run_jump();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

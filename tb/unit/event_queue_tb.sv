@@ -21,6 +21,8 @@ module event_queue_tb;
   logic        cdr_lock;
   logic        align_lock;
   logic [7:0]  request;
+  logic        recentred;
+  logic [1:0]  recentre_cause;
   logic        evt_ready;
   logic        evt_valid [DUTS];
   logic [63:0] evt_data [DUTS];
@@ -42,6 +44,8 @@ module event_queue_tb;
       .cdr_lock      (cdr_lock),
       .align_lock    (align_lock),
       .request       (request),
+      .recentred     (recentred),
+      .recentre_cause (recentre_cause),
       .evt_valid     (evt_valid[d]),
       .evt_ready     (evt_ready),
       .evt_data      (evt_data[d]),
@@ -73,8 +77,8 @@ module event_queue_tb;
   // replaced. The drop count shows a cycle's drops one cycle later.
   class queue_model;
     int          depth;
-    bit [4:0]    pending;
-    bit [27:0]   payload [5];
+    bit [5:0]    pending;
+    bit [27:0]   payload [6];
     bit [63:0]   entries [$];
     int          dropped;
     int          drops_last;
@@ -95,13 +99,13 @@ module event_queue_tb;
       drops_last = 0;
     endfunction
 
-    function void step(bit enabled, bit [4:0] raise, bit [27:0] raise_payload [5], bit [31:0] time_now,
+    function void step(bit enabled, bit [5:0] raise, bit [27:0] raise_payload [6], bit [31:0] time_now,
                        bit ready);
       int picked;
       int drops;
       picked = -1;
       drops = 0;
-      for (int k = 4; k >= 0; k--) begin
+      for (int k = 5; k >= 0; k--) begin
         if (pending[k]) begin
           picked = k;
         end
@@ -117,7 +121,7 @@ module event_queue_tb;
           queued++;
         end
       end
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 6; k++) begin
         if (enabled && raise[k] && pending[k] && k != picked) begin
           drops++;
         end
@@ -144,18 +148,20 @@ module event_queue_tb;
 
   // step the models on each rising edge with the values the design samples
   always @(posedge clk) begin
-    bit [4:0]  raise;
-    bit [27:0] raise_payload [5];
+    bit [5:0]  raise;
+    bit [27:0] raise_payload [6];
     raise[0] = oob_detected;
     raise[1] = window_end;
     raise[2] = cdr_lock != cdr_last;
     raise[3] = align_lock != align_last;
     raise[4] = request != request_last;
+    raise[5] = recentred;
     raise_payload[0] = {26'd0, oob_class};
     raise_payload[1] = {22'd0, rate_22g, window_result};
     raise_payload[2] = {27'd0, cdr_lock};
     raise_payload[3] = {26'd0, rate_22g, align_lock};
     raise_payload[4] = {20'd0, request};
+    raise_payload[5] = {26'd0, recentre_cause};
     for (int d = 0; d < DUTS; d++) begin
       if (!rst_n) begin
         models[d].reset();
@@ -201,6 +207,7 @@ module event_queue_tb;
   task automatic quiet();
     oob_detected = 1'b0;
     window_end   = 1'b0;
+    recentred    = 1'b0;
   endtask
 
   // Random traffic: event rates in percent, ready in percent
@@ -211,6 +218,8 @@ module event_queue_tb;
       oob_class     = 2'($urandom_range(3, 1));
       window_end    = ($urandom_range(99) < event_rate);
       window_result = 5'($urandom);
+      recentred      = ($urandom_range(99) < event_rate);
+      recentre_cause = 2'($urandom_range(3, 1));
       if ($urandom_range(99) < event_rate) begin
         cdr_lock = !cdr_lock;
       end
@@ -256,14 +265,16 @@ module event_queue_tb;
     cdr_lock      = 1'b0;
     align_lock    = 1'b0;
     request       = '0;
+    recentred     = 1'b0;
+    recentre_cause = '0;
     evt_ready     = 1'b0;
     cycles(4);
     rst_n        = 1'b1;
     status_rst_n = 1'b1;
     cycles(2);
 
-    // all five sources in one cycle leave in code order
-    $display("event_queue_tb: five sources at once");
+    // all six sources in one cycle leave in code order
+    $display("event_queue_tb: six sources at once");
     oob_detected  = 1'b1;
     oob_class     = 2'd2;
     window_end    = 1'b1;
@@ -271,24 +282,27 @@ module event_queue_tb;
     cdr_lock      = 1'b1;
     align_lock    = 1'b1;
     request       = 8'ha5;
+    recentred     = 1'b1;
+    recentre_cause = 2'd2;
     cycles(1);
     quiet();
-    cycles(6);
+    cycles(7);
     expect_head(2, 1, 28'h2);
-    for (int code = 1; code <= 5; code++) begin
+    for (int code = 1; code <= 6; code++) begin
       case (code)
         1: expect_head(2, 1, 28'h2);
         2: expect_head(2, 2, 28'h33);
         3: expect_head(2, 3, 28'h1);
         4: expect_head(2, 4, 28'h3);
-        default: expect_head(2, 5, 28'ha5);
+        5: expect_head(2, 5, 28'ha5);
+        default: expect_head(2, 6, 28'h2);
       endcase
       evt_ready = 1'b1;
       cycles(1);
       evt_ready = 1'b0;
     end
     if (evt_valid[2]) begin
-      fail("queue not empty after five events");
+      fail("queue not empty after six events");
     end
 
     // A side reset clears the status copies without raising events. The copies

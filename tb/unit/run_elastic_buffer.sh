@@ -3,12 +3,13 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/lane_core/elastic_buffer"
+build="${UNIT_BUILD:-$root/build/lane_core}/elastic_buffer"
 rtl=("$root/rtl/common/sync_bit.sv" "$root/rtl/lane/elastic_buffer.sv" "$root/rtl/lane/tx_out.sv")
 runs=("+test=drift12 +seed=1" "+test=drift12 +ppm=-100 +seed=2" "+test=drift12 +ppm=2500 +ssc=0 +seed=3"
       "+test=drift12 +ppm=-2500 +ssc=0 +seed=4" "+test=drift22 +seed=5" "+test=drift22 +ppm=-100 +seed=6"
       "+test=drift22 +ppm=2500 +ssc=0 +seed=7" "+test=drift22 +ppm=-2500 +ssc=0 +seed=8"
-      "+test=resets +seed=9" "+test=switch +seed=10" "+test=range +seed=11")
+      "+test=resets +seed=9" "+test=switch +seed=10" "+test=range +seed=11"
+      "+test=range +ppm=-2400 +seed=12" "+test=jump +seed=13")
 mkdir -p "$build"
 
 # lint the units alone
@@ -18,7 +19,7 @@ for top in elastic_buffer tx_out; do
 done
 
 echo "run_elastic_buffer: build in $build/obj"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module elastic_buffer_tb \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module elastic_buffer_tb \
   -Mdir "$build/obj" -o elastic_buffer_tb "${rtl[@]}" "$root/tb/unit/elastic_buffer_tb.sv" \
   > "$build/build.log" 2>&1
 
@@ -29,7 +30,7 @@ for run in "${runs[@]}"; do
   echo "run_elastic_buffer: run $run"
   # shellcheck disable=SC2086
   "$build/obj/elastic_buffer_tb" +verilator+quiet $run "$@" > "$build/$name.log" 2>&1 || true
-  grep -E "BENCH ERROR|FIGURE|words out" "$build/$name.log" | head -n 12 || true
+  grep -E "BENCH ERROR|FIGURE|words out|reported" "$build/$name.log" | head -n 12 || true
   if ! tail -n 1 "$build/$name.log" | grep -qx "BENCH PASS"; then
     echo "run_elastic_buffer: $run failed, see $build/$name.log"
     status=1
