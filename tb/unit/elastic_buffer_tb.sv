@@ -236,6 +236,22 @@ module elastic_buffer_tb;
     end
   end
 
+  // Check that the read address never meets or laps the write pointer
+  int distance_low = 99;
+  int distance_high = -1;
+
+  always @(posedge clk) begin
+    int distance;
+    if (rst_n === 1'b1 && dut.running && !dut.stop) begin
+      distance = int'(5'(dut.write_pointer - dut.read_address));
+      distance_low  = (distance < distance_low) ? distance : distance_low;
+      distance_high = (distance > distance_high) ? distance : distance_high;
+      if (distance == 0) begin
+        fail("read address met the write pointer");
+      end
+    end
+  end
+
   // Count the re-centre reports and their causes
   int recentres = 0;
   int causes [4] = '{0, 0, 0, 0};
@@ -439,6 +455,7 @@ module elastic_buffer_tb;
     wait_for_stream();
     core_cycles(40000);
     $display("elastic_buffer_tb: %0d restarts without units, %0d reported", restarts, recentres);
+    $display("FIGURE pointer_distance %0d to %0d", distance_low, distance_high);
     if (restarts < 2) begin
       fail("no re-centring when the level left its range");
     end

@@ -8,8 +8,8 @@ rtl=("$root/rtl/common/sync_bit.sv" "$root/rtl/lane/elastic_buffer.sv" "$root/rt
 runs=("+test=drift12 +seed=1" "+test=drift12 +ppm=-100 +seed=2" "+test=drift12 +ppm=2500 +ssc=0 +seed=3"
       "+test=drift12 +ppm=-2500 +ssc=0 +seed=4" "+test=drift22 +seed=5" "+test=drift22 +ppm=-100 +seed=6"
       "+test=drift22 +ppm=2500 +ssc=0 +seed=7" "+test=drift22 +ppm=-2500 +ssc=0 +seed=8"
-      "+test=resets +seed=9" "+test=switch +seed=10" "+test=range +seed=11"
-      "+test=range +ppm=-2400 +seed=12" "+test=jump +seed=13")
+      "+test=resets +seed=9" "+test=switch +seed=10" "+test=range +ppm=2500 +seed=11"
+      "+test=range +ppm=-2500 +seed=12" "+test=jump +seed=13")
 mkdir -p "$build"
 
 # lint the units alone
