@@ -377,3 +377,26 @@ the README, each with the figure of the named run.
 
 The known risk of the requirements, the words crossing the lane within the latency bound, is analysed in
 :doc:`known_risks`.
+
+Conditions on the link partner
+------------------------------
+
+Each receive direction's elastic buffer follows the link partner's clock by inserting and deleting whole
+deletable units, and it can act only when a unit passes its head. Between two units the stored occupancy
+drifts freely, by up to one word every 400 words at the specification's 2,500 ppm. The buffer holds the
+specification's 4 to 8 words at 12G, and 4 to 21 words at 22.5G, only while that drift stays within one word
+between units. Make sure that the link partner meets these densities under its largest offset and SSC:
+
+- at 12G, a deletable dword at least every 200 dwords (400 words);
+- at 22.5G, an idle codeword at least every 26 codewords (390 words).
+
+Both are the densities that the specification's section on the elastic buffer gives, and both keep the
+drift between units within one word at 2,500 ppm.
+
+With a sparser link partner the occupancy leaves the window, and a word's latency changes with it. At 12G
+with one deletable dword every 416 dwords, centre-spread SSC of ±2,300 ppm and offsets of +100, -100 and
++40 ppm, the stored occupancy was 3 to 8 words over 100,000 core cycles, against 4 to 7 words at one every
+200 dwords (runs B416L and B200L in the run record of the elastic buffer's occupancy at 12G). No word was
+lost there, and words passed at 1000 per 1000 cycles. When units are so rare that the level leaves
+1 to 27, the buffer re-centres and raises event 6, so software can tell a link partner that breaks these
+conditions.

@@ -218,16 +218,23 @@ Units are never split, so the far receiver keeps its framing.
      - 17
      - 4 to 21 words
 
+The level is the synchronized write pointer less the read pointer. The write pointer passes a two-stage
+synchronizer and a register before it is compared, so the level runs two words below the stored occupancy,
+and one or three words below it for a few cycles around each slip of the two clocks' phase. At 12G the read
+side therefore inserts at a stored occupancy of 4 words and deletes at 7.
+
 At 2,500 ppm the buffer gains or loses one word every 400 words, so a deletable dword every 400 dwords just
-keeps pace on average. The read side acts on a level that is two to three cycles old and only when a unit
-passes, so it needs units more often than that to hold its window: at 12G a deletable dword at least every
-200 dwords, and at 22.5G an idle codeword at least every 26 codewords. These densities are conditions on the
-link partner. With a deletable dword only every 416 dwords, the 12G occupancy was seen to reach 3 words
-under full SSC. At 22.5G the only unit that keeps the codeword framing without decoding is a whole idle
-codeword. A step of 15 words cannot be held in a window of 4 to 8 words, so at 22.5G the
-occupancy spans 4 to 21 words and a word can take up to 5 + 21 = 26 cycles against the 6 + 8 = 14 of the
-latency target. That conflict between the latency and framing requirements is kept as a listed miss: the
-design keeps the framing.
+keeps pace on average. The read side acts only when a unit passes its head, and between two units the
+occupancy drifts freely. It holds its window only while that drift stays within one word, so it needs units
+twice as often: at 12G a deletable dword at least every 200 dwords, and at 22.5G an idle codeword at least
+every 26 codewords. These densities are conditions on the link partner. With a deletable dword only every
+416 dwords the drift between units reaches two words, and the 12G occupancy falls to 3 words under full SSC
+(run B416L in the run record of the elastic buffer's occupancy).
+
+At 22.5G the only unit that keeps the codeword framing without decoding is a whole idle codeword. A step of
+15 words cannot be held in a window of 4 to 8 words, so at 22.5G the occupancy spans 4 to 21 words and a
+word can take up to 5 + 21 = 26 cycles against the 6 + 8 = 14 of the latency target. That conflict between
+the latency and framing requirements is kept as a listed miss: the design keeps the framing.
 
 If the level leaves 1 to 27 (units too rare), or the seen write pointer steps by more than two words, the
 read side re-centres, and the receive direction that writes the buffer raises event 6 (see the interface),
