@@ -111,16 +111,57 @@ sample of a pointer in another clock. A3 would also need a falling-edge synchron
 synchronizer wrappers do not offer, and half-cycle paths at 1.125 GHz. The link partner conditions in the
 integration notes carry the densities and run B416L's figure.
 
-Run B200L and run B416L were made on the commit that adds event 6, whose read-side thresholds are those of B.
-The 22.5G workload and the bench's other runs on that commit are in the final figures below.
+Runs B200L and B416L gave the same figures on the commit before event 6, on the attempts' build set to B,
+and on commit 70e3765, which adds event 6 and keeps B's thresholds. The 22.5G workload and the bench's other
+runs on that commit are in the final figures below.
 
 Final figures
 -------------
 
-Not yet measured.
+The bench's nine default runs were built on commit 70e3765 from the probe's copy of the testbench, with the
+bench script's loop and three compile jobs. Three runs fail, each at the first event 6 that the reference
+model does not yet expect:
+
+.. code-block:: text
+
+   test=workload22    BENCH FAIL: t=6318.667 ns log 6 unexpected entry 0000693060000000 (code 6 payload 0000000 ts 26928)
+   test=ratestep      BENCH FAIL: t=17575.837 ns log 1 unexpected entry 000183a760000000 (code 6 payload 0000000 ts 99239)
+   test=cdr           BENCH FAIL: t=5125.834 ns log 0 unexpected entry 00003eee60000000 (code 6 payload 0000000 ts 16110)
+
+A second copy prints each event 6 that it reads from a log and checks every other entry as before. With it
+all nine runs end in BENCH PASS.
+
+.. list-table:: Runs on commit 70e3765 with event 6 passed over
+   :header-rows: 1
+
+   * - run
+     - event 6 entries (all with payload 0)
+     - other figures
+   * - workload22
+     - 2, both before the measured traffic, while the buffers wait for the first idle codeword after lock
+     - stored 4 to 20 words (bench estimate 3 to 20), 1000 words per 1000 cycles, latency at most 25 cycles
+   * - workload12
+     - 0
+     - as run B200 above
+   * - ratestep
+     - 4
+     -
+   * - cdr
+     - 7, where a recovered clock stops before its CDR lock falls
+     -
+   * - oob, train, fec, resets, regs
+     - 0
+     -
+
+Each of these events follows a level that left 1 to 27 while the mux passed the recovered clock, which is
+what the specification reports as event 6. The reference model and the testbench still have to learn them.
+
+The event queue's bench and the elastic buffer's bench (13 runs) pass on the same commit. The lane's bench
+(``tb/unit/run_snt_lane.sh``) fails with 282 errors, as it does on the commit before event 6.
 
 Not checked
 -----------
 
 The attempts were measured in simulation only. None was synthesized, so A3's timing was not checked. The
-probe and the attempts' plusarg are in the build folder, not in the repository.
+probe and the attempts' plusarg are in the build folder, not in the repository. Sign-off was not run on
+this commit, and event 6 adds logic that the lane's synthesis, timing and mutants have not yet seen.
