@@ -24,8 +24,8 @@ keep the bench's random gaps of 16 to 200 dwords. Each run is the bench's worklo
    snt_quad_tb +test=workload12 +gap=415 +cycles=100000 +watchdog_us=400 ...  (B416L)
 
 The bench's own 14,000 cycles cover about two SSC periods. The runs marked L measure 100,000 cycles (about
-14 periods), because two attempts held 4 words in the short run and lost it in the long one. Every run
-below ends in BENCH PASS, with 1000 words per 1000 cycles and no word lost.
+14 periods), because two attempts held 4 words in the short run and lost it in the long one. Every run in
+the table below ends in BENCH PASS, with 1000 words per 1000 cycles and no word lost.
 
 Cause
 -----
@@ -92,24 +92,25 @@ attempt by a plusarg. The 22.5G thresholds stay as they are in every attempt.
      - 3 to 8 (2 to 8)
      - 129 to 132
 
-In the bench's 14,000 cycles A3 and A4 held 4 to 8 words at one per 416 (B416: 3 to 8). Over 100,000 cycles
-A3 fell to 3 on two of the four B-to-A directions and A4 on three. A1 leaves a dead band of a single level, so
-nearly every unit is inserted or deleted. An insert at 6 words takes the occupancy to 8, and a fast writer
-then takes it to 9 before the next unit. A2 helps only while the drift keeps its direction. At each turn of the SSC the first unit
-is judged with the old direction's thresholds. A3 narrows the level's error to half a word, but a phase slip
-just after a unit still costs a word before the next one.
+In the bench's 14,000 cycles, at one per 200 and one per 416, B held 4 to 7 and 3 to 8 words, A1 4 to 8 and 3
+to 8, A2 4 to 7 and 3 to 8, and A3 and A4 4 to 8 at both. Over 100,000 cycles A3 fell to 3 on two of the four
+B-to-A directions and A4 on three. A1 leaves a dead band of a single level, so nearly every unit is inserted
+or deleted. An insert at 6 words takes the occupancy to 8, and a fast writer then takes it to 9 before the
+next unit. A2 helps only while the drift keeps its direction. At each turn of the SSC the first unit is judged
+with the old direction's thresholds. A3 narrows the level's error to half a word, but a phase slip just after
+a unit still costs a word before the next one.
 
 Outcome
 -------
 
 No attempt raised the minimum. At one per 200 each already holds 4 words, and at one per 416 each falls to 3.
-Three of them also raise the maximum to 8 and compensate far more often. The read side keeps its thresholds
-(insert below 3, delete above 4 at 12G), so the specification's table is unchanged. Its text now states the
-level's offset and the cause above. What limits the minimum is the unit's size against the drift between
-units. At one per 416 a 2-word unit must be placed within a word, from a level that is itself one cycle's
-sample of a pointer in another clock. A3 would also need a falling-edge synchronizer, which the lane's
-synchronizer wrappers do not offer, and half-cycle paths at 1.125 GHz. The link partner conditions in the
-integration notes carry the densities and run B416L's figure.
+Every attempt raises the maximum at one per 200 from 7 to 8 words and compensates more often, and A1 reaches 9
+at one per 416. The read side keeps its thresholds (insert below 3, delete above 4 at 12G), so the
+specification's table is unchanged. Its text now states the level's offset and the cause above. What limits
+the minimum is the unit's size against the drift between units. At one per 416 a 2-word unit must be placed
+within a word, from a level that is itself one cycle's sample of a pointer in another clock. A3 would also
+need a falling-edge synchronizer, which the lane's synchronizer wrappers do not offer, and half-cycle paths at
+1.125 GHz. The link partner conditions in the integration notes carry the densities and run B416L's figure.
 
 Runs B200L and B416L gave the same figures on the commit before event 6, on the attempts' build set to B,
 and on commit 70e3765, which adds event 6 and keeps B's thresholds. The 22.5G workload and the bench's other
