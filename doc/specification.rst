@@ -171,7 +171,8 @@ The table follows one word from side A to side B. B to A is the mirror image.
      - east output register ``b_tx_word``
 
 A word's cycle 0 is the input register that receives its last bit, because the aligned word combines the
-current and previous input words. *Occupancy* is the number of words stored in the buffer when the word is written, counted by the writer,
+current and previous input words. *Occupancy* is the number of words stored in the buffer when the word is
+written, counted by the writer,
 not the count that the read side sees. The read side sees the write pointer two to three core cycles late
 through a Gray-coded register and a two-flop synchronizer, so its own count (the level) runs 2 below the
 stored occupancy.
@@ -308,7 +309,8 @@ once, and the detector re-arms after a gap longer than ``oob_idle_max``.
 Speed-negotiation window timers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sn_timers`` of a side starts window 0 whenever that side's OOB detector classifies COMSAS. Window 0 begins with the
+``sn_timers`` of a side starts window 0 whenever that side's OOB detector classifies COMSAS. Window 0 begins
+with the
 RCDT phase (``rcdt_limit`` ticks), followed by the SNTT phase (``sntt_limit`` ticks). The window is locked if
 ``align_lock`` is 1 when ``snlt_limit`` ticks of the SNTT phase have passed. At the end of the SNTT phase an
 event of code 2 is raised. A locked window ends the negotiation (state done). Otherwise the next window
@@ -324,11 +326,13 @@ Event queues
 ~~~~~~~~~~~~
 
 Each receive direction has a queue of ``EVQ_DEPTH`` 64-bit entries on core_clk, drained over the north edge
-by valid and ready. The event sources of a side (OOB, window, CDR lock, alignment, request) each hold one
+by valid and ready. The event sources of a side (OOB, window, CDR lock, alignment, request, re-centre) each
+hold one
 pending event, and the lowest code is queued first, one a cycle. An event that finds the queue full is
 dropped and counted, and so is a pending event that a newer one of the same source replaces. The lane
 registers ``lane_ctrl``, ``rate_22g`` and ``timestamp`` at its input. The top feeds each lane's timestamp
-through one register of its own, so an event's timestamp trails the top's counter by two cycles. ``EVQ_DEPTH`` is 8.
+through one register of its own, so an event's timestamp trails the top's counter by two cycles. ``EVQ_DEPTH``
+is 4.
 
 An event enters the queue two core cycles after its source changes in the core_clk domain, if the queue has
 room, and one cycle later for each pending event of a lower code.
@@ -341,12 +345,11 @@ the request before the reset. OOB, window and CDR lock events go on as usual, be
 reset.
 
 The requirements plan a depth of 8, accept 4 to 16, and ask for the depth that brings four lanes and the top
-nearest 119,000 placed cells. Placed at 8, the quad held 135,895 cells (four lanes of 30,338 and 14,543 in
-the top). At 4 a trial placement gave 28,504 cells a lane and 15,330 in the top, 129,346 in all, so 4 comes
-nearer. The depth stays at 8 for now, because that trial's quad missed setup by 351 ps on the access path
-from the bridge to band23, which crosses two lanes and the centre channel, while the placement at 8 met it
-with 124 ps to spare. The path's margin depends on where repair puts the repeaters between the bands; the
-depth is to move to 4 once that path has a margin that does not depend on the placement.
+nearest 119,000 placed cells. Every depth in that range gives more, so the depth is 4, the smallest. Routed at
+8, the quad held 145,138 logic cells, and at 4 it holds about 140,700 (see Size). A depth of 4 was first held
+back because the access path from the bridge to band23, which crosses two lanes and the centre channel in one
+core cycle, missed setup by 351 ps there. That path now has a register stage in the centre channel each way
+(see Top), which does not depend on the placement.
 
 Top
 ---
@@ -366,6 +369,56 @@ status words. ``timestamp`` counts ticks and feeds each lane through one registe
 ``event_arbiter`` drains each lane direction's queue into its own ``sram_log``, one event a cycle while the
 log is enabled, and shares each SRAM's single port with AXI reads as :doc:`interface` states. A log is a
 circular buffer of 256 entries, with a write pointer, a count that saturates at 256 and a lost-entry count.
+
+Size
+----
+
+The requirements plan the quad at about 119,000 placed cells: 26,000 in each lane and 15,000 in the top. The
+first layout at depth 4 (run 39, commit 16d5e80) holds 140,651 logic cells, with taps, fillers and decaps left
+out: 30,844 in each lane and 17,275 in the top, so the lane is 4,844 cells (19%) over its estimate and the top
+2,275 (15%). Synthesis alone stays within the plan (25,942 cells a lane, 10,089 in the top), and the excess is
+what placement, the clock tree and repair add. In the lane they add 5,094 cells and remove 192: 1,653 setup
+buffers and 122 rebuilt gates, 1,534 slew and fanout buffers, 800 hold buffers, 518 port buffers and split
+outputs, 445 clock-tree buffers and 22 tie cells and lockup latches. In the top they add 7,333 cells to the
+9,942 synthesized cells that remain: 3,304 slew, fanout and wire buffers, 1,801 hold buffers, 1,109 setup
+buffers and 205 rebuilt gates, 458 port buffers, 445 clock-tree buffers and 11 tie cells and lockup latches.
+
+The plan gives no estimate below the level, and the table shows where the cells go. The two FEC decoders take
+43% of a lane's synthesized cells, because each holds the received words for 36 cycles in 720 flops while the
+syndromes, the Peterson solution and the Chien search run over GF(2^10). The two elastic buffers follow, each
+with 32 words of 20 bits and two tags in 704 flops and the 32-way read selection behind them. Hold buffers
+gather where the lane's inputs meet a clock that arrives after its tree, because the minimum input delay is 0:
+407 stand in the two receive fronts, nearly all on the receive words, and 325 at the lane's own input
+registers, most on ``lane_ctrl`` and ``timestamp``. In the top, 977 hold buffers stand in the eight logs, most
+before the SRAMs' data, address and enable pins, 372 in ``axi_slave``, most on the captured AXI4-Lite
+requests, and 263 in ``lane_regs``, nearly all on the lanes' status words.
+
+The planned size is therefore about 141,000 placed cells at ``EVQ_DEPTH`` 4: 31,000 in each lane and 17,300 in
+the top. A numbered synthesized cell is counted in the unit of the named cells that it feeds, and a cell that
+the layout adds in the unit of the synthesized cells that it drives through buffers, so logic shared by two
+units is counted in one of them. The level totals are exact. You can repeat the count on any routed build with
+``make cell-budget``.
+
+==============================================  ===================  ============  ============
+Unit (instances)                                Synthesized (flops)  Routed cells  Hold buffers
+==============================================  ===================  ============  ============
+FEC decoder with syndrome and Chien search (2)  11,243 (3,124)       12,830        31
+Elastic buffer (2)                              5,961 (1,582)        6,876         10
+Receive front (2)                               1,588 (306)          2,207         407
+Event queue, depth 4 (2)                        1,754 (440)          2,153         2
+Gearbox (2)                                     1,157 (360)          1,321         11
+Other lane units (20)                           3,638 (774)          3,914         14
+Lane top module and port buffers                601 (322)            1,543         325
+**Lane, planned 26,000**                        **25,942 (6,908)**   **30,844**    **800**
+Lane registers, ``lane_regs`` (4)               3,430 (1,312)        4,660         263
+Event log, ``sram_log`` (8)                     1,861 (1,104)        4,148         977
+Event arbiter (4)                               2,199 (572)          2,667         26
+AXI slave and bridge (2)                        1,117 (327)          2,361         448
+Timestamp, quad registers and clock root (5)    791 (265)            1,034         9
+Top module and port buffers                     691 (339)            2,405         78
+**Top, planned 15,000**                         **10,089 (3,919)**   **17,275**    **1,801**
+**Quad, planned 119,000**                       **113,857**          **140,651**   **5,001**
+==============================================  ===================  ============  ============
 
 Floorplan
 ---------
