@@ -28,7 +28,7 @@ reason = "lockup latches hold each chain's last bit for half a scan clock where 
 [[allow]]
 what = "constant_output"
 names = ["evt_a_data[8]", "evt_a_data[9]", "evt_a_data[10]", "evt_a_data[11]", "evt_a_data[12]", "evt_a_data[13]", "evt_a_data[14]", "evt_a_data[15]", "evt_a_data[16]", "evt_a_data[17]", "evt_a_data[18]", "evt_a_data[19]", "evt_a_data[20]", "evt_a_data[21]", "evt_a_data[22]", "evt_a_data[23]", "evt_a_data[24]", "evt_a_data[25]", "evt_a_data[26]", "evt_a_data[27]", "evt_a_data[31]", "evt_b_data[8]", "evt_b_data[9]", "evt_b_data[10]", "evt_b_data[11]", "evt_b_data[12]", "evt_b_data[13]", "evt_b_data[14]", "evt_b_data[15]", "evt_b_data[16]", "evt_b_data[17]", "evt_b_data[18]", "evt_b_data[19]", "evt_b_data[20]", "evt_b_data[21]", "evt_b_data[22]", "evt_b_data[23]", "evt_b_data[24]", "evt_b_data[25]", "evt_b_data[26]", "evt_b_data[27]", "evt_b_data[31]"]
-reason = "payload bits 27:8 are zero in every event code, and codes run from 1 to 5, so bit 31 is always zero"
+reason = "payload bits 27:8 are zero in every event code, and codes run from 1 to 6, so bit 31 is always zero"
 
 # The bench runs the lane where it stands in the quad, whose logs use this SRAM
 [[macro]]
