@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by readers who had no part in it
-and who worked concrete cases through it. A second reading of the plan added cases R1 and R2. Each row gives
+and who worked concrete cases through it. A second reading of the plan added cases R1 to R5. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench
 runs are named by their plusarg (``+test=NAME``) in ``tb/snt_quad_tb.sv``. A row whose cover is not built
 yet says so.
@@ -116,3 +116,32 @@ yet says so.
      - sign-off ``clocks`` and ``slack`` on the routed levels (``lane-final3``, ``quad-final4``). The lane
        counts its receive words from its clock pin and its transmit budget covers the quad's clock offset
        (see the run record on budgets between the levels).
+   * - R3
+     - ``cfg_rst_n`` is asserted 50 ps after a cfg_clk edge at which ``AWVALID`` and ``WVALID`` rise while
+       ``AWREADY`` and ``WREADY`` are high. The slave must accept nothing while it is in reset, and the
+       master must not hang when cfg_clk stops.
+     - major
+     - Every AXI ready and valid output is gated by the cfg_clk domain's reset, which asserts at once. The
+       divider is cleared synchronously to core_clk, so cfg_clk completes the high phase that the edge began
+       and then stays low. After the reset the slave answers the held request as a new one.
+     - ``cfgreset`` (write and read, cfg_clk's high and low times around the reset, an access in the first
+       cycle after it)
+   * - R4
+     - A stream with no deletable unit (a TRAIN_Tx pattern, or any stream before lock) at 2,500 ppm fast or
+       slow for 60,000 core cycles. The read pointer could meet the write pointer, and words could be
+       repeated or lost without software seeing it.
+     - major
+     - The read side re-centres when the level leaves 1 to 27 or the write pointer jumps, before the pointers
+       meet, and each such re-centre raises event 6 with its cause.
+     - ``nodelete`` (both offsets, every re-centre against event 6, no stale or repeated word except across
+       a re-centre); elastic buffer unit bench (the read address never meets the write pointer)
+   * - R5
+     - At 12G a deletable dword (2 words) every 416 dwords lets the occupancy drift by 2 words between units,
+       so with centre-spread SSC it falls to 3 words against 4.
+     - major
+     - The specification asks the link partner for a deletable dword at least every 200 dwords at 12G and an
+       idle codeword at least every 26 codewords at 22.5G, stated as conditions in the integration notes.
+       Three changes of the 12G thresholds (a wider insert threshold, drift-direction tracking, a half-word
+       level) did not raise the minimum at one per 416, so the thresholds stay.
+     - ``workload12`` with the lower bound of the stored occupancy; the runs in
+       :doc:`../runs/010-elastic-buffer-occupancy`
