@@ -53,6 +53,7 @@ quad_FINAL_STAGE := 10_eco
 include tools/tools.mk
 include tools/netsim.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Make the build folder where the link points, even where the link is dangling
 $(shell mkdir -p $$(readlink -m $(BUILD))/lane $$(readlink -m $(BUILD))/quad)
