@@ -23,6 +23,7 @@ CHECK_LANE_VIEW  ?= $(BUILD)/lane/final
 CHECK_QUAD_VIEW  ?= $(BUILD)/quad/final
 CHECK_VIEW_NEEDS  =
 CHECK_TREE_BUILT := 1
+CHECK_TRANSMIT   := 1
 else ifeq ($(CHECK_FROM),placed)
 CHECK_LANE_DEF   ?= $(BUILD)/lane/6_stitch.def
 CHECK_QUAD_DEF   ?= $(BUILD)/quad/6_stitch.def
@@ -30,6 +31,7 @@ CHECK_LANE_VIEW   = $(CHECKS)/lane/placed
 CHECK_QUAD_VIEW   = $(CHECKS)/quad/placed
 CHECK_VIEW_NEEDS  = $(CHECKS)/lane/placed.v $(CHECKS)/quad/placed.v
 CHECK_TREE_BUILT := 0
+CHECK_TRANSMIT   := 0
 else
 $(error CHECK_FROM must be final or placed)
 endif
@@ -61,6 +63,19 @@ CHECK_FLAT_TIMING = LEVEL=quad TOP=snt_quad PLATFORM_DIR=$(PLATFORM_DIR) MACRO_L
   SPEFS="- $(CHECK_QUAD_VIEW).spef $(foreach lane,$(CHECK_LANES),$(lane) $(CHECK_LANE_VIEW).spef)" \
   FLAT_LANES="$(CHECK_LANES)"
 
+# Time the transmit ports against the PHY's clock in the functional modes
+# The PHY's clock takes the insertion that the quad's timing view of the
+# corner publishes for the mode's PLL, so flat timing of a routed layout reads
+# the hand-off views. The output delay is the specification's.
+CHECK_TX_PORTS        := lane*_tx_*
+CHECK_TX_OUTPUT_DELAY := 400
+check_tx_clock   = $(if $(filter func22,$(call check_mode,$(1))),pll22_clk,pll12_clk)
+check_tx_library = $(if $(filter 1,$(CHECK_TRANSMIT)),$(if $(filter func22 func12,$(call check_mode,$(1))),$(BUILD)/handoff/quad/snt_quad_$(1).lib))
+ifeq ($(CHECK_TRANSMIT),1)
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(eval $(CHECK_PARTS)/flat_$(mode)_$(corner).txt: $(BUILD)/handoff/quad/snt_quad_$(mode)_$(corner).lib)))
+endif
+
 # Run one check in one mode at one corner
 # A run that stops early leaves its report without the closing count, and
 # the collected report fails it, so the run's own status is not needed here.
@@ -79,7 +94,8 @@ $(CHECK_PARTS)/quad_clocks_%.txt: $(CHECK_VIEW_NEEDS) FORCE
 $(CHECK_PARTS)/flat_%.txt: $(CHECK_VIEW_NEEDS) FORCE
 	@mkdir -p $(@D) && rm -f $@ $(basename $@).paths
 	-$(CHECK_FLAT_TIMING) MODE=$(call check_mode,$*) CORNER=$(call check_corner,$*) CLOCK_TREE_BUILT=$(CHECK_TREE_BUILT) \
-	  SDC=constraints/quad/$(call check_mode,$*).sdc PART=$@ \
+	  SDC=constraints/quad/$(call check_mode,$*).sdc PART=$@ TX_LIBRARY=$(call check_tx_library,$*) \
+	  TX_CLOCK=$(call check_tx_clock,$*) TX_PORTS='$(CHECK_TX_PORTS)' TX_OUTPUT_DELAY=$(CHECK_TX_OUTPUT_DELAY) \
 	  $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | tee $(basename $@).log | $(CHECK_PROGRESS)
 $(CHECK_PARTS)/lane_layout.txt: FORCE
 	@mkdir -p $(@D) && rm -f $@
@@ -173,6 +189,16 @@ check-bad-flat-parasitics:
 	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
 	$(call expect_failure,$@,FAIL  parasitics)
 
+check-bad-tx-clock:
+	@mkdir -p $(CHECK_BAD) && rm -f $(CHECK_BAD)/$@.*
+	@echo "$@: two blocks in a chain, their view publishing a clock insertion 300 ps late"
+	-$(CHECK_SMALL_TIMING) LEVEL=test TOP=chain NETLISTS="tests/checks/flat_top.v tests/checks/flat_block.v" \
+	  SPEFS="- tests/checks/flat_top.spef u_leaf0 tests/checks/flat_block.spef u_leaf1 tests/checks/flat_block.spef" \
+	  SDC=tests/checks/flat.sdc TX_LIBRARY=tests/checks/chain_tx_late.lib TX_CLOCK=clk TX_PORTS=dout \
+	  TX_OUTPUT_DELAY=$(CHECK_TX_OUTPUT_DELAY) PART=$(CHECK_BAD)/$@.txt \
+	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
+	$(call expect_failure,$@,FAIL  transmit hold)
+
 check-bad-layout-lane:
 	@mkdir -p $(CHECK_BAD) && rm -f $(CHECK_BAD)/$@.*
 	@echo "$@: a square lane, sparsely filled with SLVT cells"
@@ -205,10 +231,10 @@ check-bad-known-risk:
 	  CORNER=SS PART=$(CHECK_BAD)/$@.txt $(CHECK_OPENROAD) scripts/known_risk.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
 	$(call expect_failure,$@,have no routed wire)
 
-check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-layout-lane check-bad-layout-quad \
-  check-bad-known-risk
-.PHONY: check-bad check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-layout-lane check-bad-layout-quad \
-  check-bad-known-risk
+check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-tx-clock \
+  check-bad-layout-lane check-bad-layout-quad check-bad-known-risk check-bad-cell-budget
+.PHONY: check-bad check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-tx-clock \
+  check-bad-layout-lane check-bad-layout-quad check-bad-known-risk
 
 # Cells of each level by unit and by kind
 # The lane runs first, and the quad adds its four lanes from the lane's report.

@@ -69,7 +69,82 @@ report_checks -path_delay min -group_path_count 3 -digits 1 -format end >> $path
 report_checks -path_delay max -digits 1 >> $paths_file
 report_checks -path_delay min -digits 1 >> $paths_file
 
-set failures [expr {$failing_total + ([llength $unannotated] > 0)}]
+# Read a clock pin's published insertion from a timing view
+# The view must give exactly one min and one max clock tree path on the pin,
+# each a single value for the rising edge.
+proc published_insertion {library pin} {
+  set channel [open $library]
+  set text [regsub -all -line {^\s+} [read $channel] ""]
+  close $channel
+  set pattern [string map [list PIN $pin] {\npin\("?PIN"?\)\s*\{}]
+  if {![regexp -indices $pattern $text found]} {
+    error "flat: $library has no pin $pin"
+  }
+  set start [lindex $found 1]
+  set end [string first "\npin(" $text $start]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set insertion {}
+  foreach bound {min max} {
+    set pattern [string map [list BOUND $bound] {timing_type\s*:\s*BOUND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+    set values [regexp -all -inline $pattern $body]
+    if {[llength $values] != 2} {
+      error "flat: $library gives [expr {[llength $values] / 2}] single $bound clock tree paths on $pin, not one"
+    }
+    dict set insertion $bound [lindex $values 1]
+  }
+  return $insertion
+}
+
+# Time the transmit ports against the PHY's clock, balanced to the published insertion
+# The PHY's transmit clock comes from the die's tree on the PLL of this mode,
+# balanced to the insertion that the quad's timing view publishes for that
+# PLL pin. A virtual clock with that insertion as its latency captures the
+# ports, so that setup meets the earliest and hold the latest PHY edge. The
+# output delays are the specification's, and the uncertainty is 3% of the
+# period for setup and 8 ps for hold, as for every clock.
+set transmit_failing 0
+if {[info exists ::env(TX_LIBRARY)] && $::env(TX_LIBRARY) ne ""} {
+  set pll $::env(TX_CLOCK)
+  set insertion [published_insertion $::env(TX_LIBRARY) $pll]
+  set period [get_property [get_clocks $pll] period]
+  set ports [get_ports $::env(TX_PORTS)]
+  create_clock -name phy_tx_clk -period $period
+  set_clock_latency -min [dict get $insertion min] [get_clocks phy_tx_clk]
+  set_clock_latency -max [dict get $insertion max] [get_clocks phy_tx_clk]
+  set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks phy_tx_clk]
+  set_clock_uncertainty -hold 8 [get_clocks phy_tx_clk]
+  unset_output_delay $ports
+  set_output_delay -clock phy_tx_clk -max $::env(TX_OUTPUT_DELAY) $ports
+  set_output_delay -clock phy_tx_clk -min 0 $ports
+  puts $report [format "flat: transmit ports %d, PHY clock on %s, published insertion %.1f to %.1f ps from %s" \
+    [llength $ports] $pll [dict get $insertion min] [dict get $insertion max] [file tail $::env(TX_LIBRARY)]]
+
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -to $ports -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "flat: no transmit $check path in $mode"
+    }
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    incr transmit_failing $failing
+    puts $report [format "%-5s transmit %-6s wns %9.1f ps  tns %11.1f ps  failing %6d" \
+      [expr {$failing ? "FAIL" : "pass"}] $check $worst $total $failing]
+    puts [format "flat: %s %s transmit %s wns %.1f ps tns %.1f ps over %d ports" $mode $corner $check $worst $total $failing]
+  }
+  report_checks -to $ports -path_delay max -digits 1 >> $paths_file
+  report_checks -to $ports -path_delay min -digits 1 >> $paths_file
+}
+
+set failures [expr {$failing_total + $transmit_failing + ([llength $unannotated] > 0)}]
 puts $report "flat: $failures failed"
 close $report
 puts "flat: $::env(TOP) $mode $corner, $failures failed"
