@@ -44,3 +44,28 @@ reason = "a full steady count with single steps is a restart, which the chain ta
 module = "rclk_mux"
 text = ["default: begin"]
 reason = "the state register holds one of its seven named states from reset on, so the eighth code never occurs"
+
+# Hand-off views, committed by make handoff-commit and built again by make handoff
+[[rebuilt]]
+committed = "views/lane/snt_lane.lef"
+built = "$build/handoff/lane/snt_lane.lef"
+
+[[rebuilt]]
+committed = "views/lane/snt_lane_*.lib"
+built = "$build/handoff/lane/snt_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/lane/snt_lane_*.sdc"
+built = "$build/handoff/lane/snt_lane_*.sdc"
+
+[[rebuilt]]
+committed = "views/lane/snt_lane.pins"
+built = "$build/handoff/lane/snt_lane.pins"
+
+[[rebuilt]]
+committed = "views/lane/snt_lane.scan"
+built = "$build/handoff/lane/snt_lane.scan"
+
+[[rebuilt]]
+committed = "views/lane/manifest.txt"
+built = "$build/handoff/lane/manifest.txt"

@@ -70,3 +70,28 @@ reason = "the state register holds one of its five named states from reset on, s
 module = "axi_slave"
 text = ["default: state <= IDLE;"]
 reason = "the state register holds one of its five named states from reset on, so the other codes never occur"
+
+# Hand-off views, committed by make handoff-commit and built again by make handoff
+[[rebuilt]]
+committed = "views/quad/snt_quad.lef"
+built = "$build/handoff/quad/snt_quad.lef"
+
+[[rebuilt]]
+committed = "views/quad/snt_quad_*.lib"
+built = "$build/handoff/quad/snt_quad_*.lib"
+
+[[rebuilt]]
+committed = "views/quad/snt_quad_*.sdc"
+built = "$build/handoff/quad/snt_quad_*.sdc"
+
+[[rebuilt]]
+committed = "views/quad/snt_quad.pins"
+built = "$build/handoff/quad/snt_quad.pins"
+
+[[rebuilt]]
+committed = "views/quad/snt_quad.scan"
+built = "$build/handoff/quad/snt_quad.scan"
+
+[[rebuilt]]
+committed = "views/quad/manifest.txt"
+built = "$build/handoff/quad/manifest.txt"
