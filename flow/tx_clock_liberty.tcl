@@ -58,9 +58,9 @@ set indent [string range $text {*}$indent]
 set pin_body [string range $text [expr {$open + 1}] [expr {$close - 1}]]
 
 # Drop the model's own clock tree paths
-# The model takes them over the quad's own registers, which include the core
-# mux's handshake flops next to the PLL pins. The PHY's transmit clock must
-# be balanced to the lanes' transmit registers, so these groups give those.
+# The model takes them over the quad's own registers, but the PHY's transmit
+# clock must be balanced to the lanes' transmit registers, so the new groups
+# give those alone.
 set kept ""
 set dropped 0
 set start 0
