@@ -110,12 +110,13 @@ yet says so.
      - With the transmit words timed from the core mux, 889 - 27 - 400 ps leaves 462 ps for up to 595 ps of
        clock insertion, so the transmit ports fail once the trees are built.
      - major
-     - Transmit and receive budgets count from the mean clock arrival at the port registers, and the PHY
-       takes its transmit clock from a core_clk tree point matched to the lane's transmit registers, as the
-       integration notes say.
-     - sign-off ``clocks`` and ``slack`` on the routed levels (``lane-final3``, ``quad-final4``). The lane
-       counts its receive words from its clock pin and its transmit budget covers the quad's clock offset
-       (see the run record on budgets between the levels).
+     - Transmit and receive budgets count from the mean clock arrival at the port registers. The quad's
+       timing views publish, on ``pll22_clk`` and ``pll12_clk``, the earliest and latest insertion to the
+       lanes' transmit registers per corner as clock tree paths, and the integration notes ask for the PHY's
+       transmit clock to be balanced to them.
+     - ``make flat-timing`` times every transmit port against a PHY clock with that insertion and the 400 ps
+       output delay, at SS and FF in both rates, and fails on negative slack (``check-bad-tx-clock`` shows it
+       failing); sign-off ``clocks`` and ``slack`` on the routed levels
    * - R3
      - ``cfg_rst_n`` is asserted 50 ps after a cfg_clk edge at which ``AWVALID`` and ``WVALID`` rise while
        ``AWREADY`` and ``WREADY`` are high. The slave must accept nothing while it is in reset, and the

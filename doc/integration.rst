@@ -167,7 +167,107 @@ The hold margin at the lane's input registers is small, so the words must not ch
 the quad's pin. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
 because that leg runs while the CDR is unlocked and the words are not used then.
 
-The transmit words, idle flags and coefficient requests are covered in "Transmit clock at the PHY".
+Transmit clock at the PHY
+-------------------------
+
+The transmit words, idle flags and coefficient requests (``laneN_a_tx_*`` and ``laneN_b_tx_*``) leave from
+registers inside each lane, clocked by core_clk. core_clk is the PLL output of the rate mode, passed by the
+quad's core mux and its tree, and then by the lane's own tree. Take the PHY's transmit clock from the same PLL
+output on the die, and balance its tree to the insertion that the quad's timing views publish on the PLL
+pin: ``pll22_clk`` in the func22 views (``snt_quad_func22_SS.lib`` and so on) and ``pll12_clk`` in the func12
+views. On that pin each view has one ``min_clock_tree_path`` and one ``max_clock_tree_path`` group. They give
+the earliest and the latest arrival of the clock at the 232 transmit registers of the four lanes, counted
+from the edge at the pin. Your clock tree tool can read them as the pin's insertion.
+
+.. list-table:: Clock insertion to the transmit registers (ps), lane run 35 and quad run 38
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - rising, min
+     - rising, max
+     - falling, min
+     - falling, max
+   * - func22
+     - SS
+     - 377.7
+     - 450.6
+     - 388.0
+     - 461.7
+   * - func22
+     - TT
+     - 274.7
+     - 326.0
+     - 281.6
+     - 335.3
+   * - func22
+     - FF
+     - 216.5
+     - 256.8
+     - 221.3
+     - 263.7
+   * - func12
+     - SS
+     - 374.8
+     - 448.2
+     - 386.3
+     - 460.6
+   * - func12
+     - TT
+     - 273.1
+     - 324.9
+     - 280.9
+     - 335.2
+   * - func12
+     - FF
+     - 215.6
+     - 256.3
+     - 221.1
+     - 264.2
+
+The figures are measured on the flat quad with its four lanes and their extracted parasitics, with the
+constraints' 5% on-chip variation and their port driver (BUFx4) on the PLL pin. The earliest register is a
+bit of ``u_lane2``'s transmit word and the latest one of ``u_lane1``'s. The timing model writer puts its own
+clock tree paths on the pin, taken over the quad's own registers (from about 100 to 430 ps at SS in
+func22). They are replaced by the figures above, because the PHY must be balanced to the transmit
+registers. ``make handoff`` measures and writes them again from every new layout, so do not edit them by
+hand.
+
+With the PHY's rising edge inside that window, every transmit bit leaves at least 400 ps before the PHY's
+next edge and changes no earlier than the edge itself. This is checked by ``make flat-timing``. In each
+functional mode at SS and FF it captures the transmit ports on a clock with the published insertion as its
+latency, the earliest for setup and the latest for hold, with 3% of the period and 8 ps of uncertainty, and
+it fails on negative slack (the ``transmit setup`` and ``transmit hold`` lines of its report).
+``make check-bad-tx-clock`` shows it failing on a view whose insertion is 300 ps too late. On the layouts of
+lane run 35 and quad run 38 every transmit port met both checks:
+
+.. list-table:: Transmit ports against the PHY's clock, ``make flat-timing`` on lane run 35 and quad run 38
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack (ps)
+     - hold slack (ps)
+   * - func22
+     - SS
+     - 131.3
+     - 71.2
+   * - func22
+     - FF
+     - 293.5
+     - 29.3
+   * - func12
+     - SS
+     - 885.2
+     - 70.7
+   * - func12
+     - FF
+     - 1047.5
+     - 28.8
+
+These slacks are the margin that remains for the die's own tree. The PHY's edge may come up to about 29 ps
+later than the published maximum (hold at FF) or 131 ps earlier than the published minimum (setup in func22
+at SS) before a transmit bit fails.
 
 Resets
 ------
