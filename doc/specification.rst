@@ -61,8 +61,9 @@ Port timing
 Port budgets count from the mean arrival of the clock at the port registers. The receive words are timed to
 each side's recovered clock at the lane's input registers. The transmit words, idle flags and coefficient
 requests are timed to core_clk as it arrives at the lane's transmit registers, up to 595 ps after the core
-mux, so the PHY must take its transmit clock from a core_clk point matched to those registers (see
-:doc:`integration`). Timed from the mux instead, the 889 ps period less 27 ps of uncertainty and 400 ps of
+mux, so the PHY must take its transmit clock from the mode's PLL on the die, with a tree balanced to the
+insertion to those registers that the quad's timing views publish as clock tree paths on ``pll22_clk`` and
+``pll12_clk`` (see :doc:`integration`). Timed from the mux instead, the 889 ps period less 27 ps of uncertainty and 400 ps of
 output delay would leave 462 ps for that insertion and the output path, which cannot be met.
 
 Recovered-clock muxes
