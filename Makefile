@@ -219,9 +219,10 @@ ci:
 .PHONY: ci signoff-early-lane signoff-early-quad
 
 # Full sign-off of each level, from the routed layouts
-signoff-lane: lane-final lane-views
+# Each level's hand-off views come first, because sign-off compares the committed ones with them.
+signoff-lane: lane-final lane-views lane-handoff
 	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane
-signoff-quad: quad-final
+signoff-quad: quad-final quad-handoff
 	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/quad
 
 # Every level to GDS, its sign-off, and the project's own checks and netlist simulations

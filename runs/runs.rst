@@ -444,6 +444,50 @@ record beside this table.
      - 0
      - 3,016
      - :doc:`008-quad-clock-steps`
+   * - 39
+     - ab4c0bf
+     - lane / quad
+     - routed ECO
+     - -13.7 / +34.2
+     - -143.4 / 0
+     - +3.1 / +8.4
+     - n/r
+     - 0
+     - 4,868 / 2,998
+     - :doc:`009-event-queue-depth-four`
+   * - 40
+     - 16d5e80
+     - lane / quad
+     - routed ECO
+     - +15.0 / +54.2
+     - 0
+     - +5.9 / +6.2
+     - n/r
+     - 0
+     - 4,869 / n/r
+     - :doc:`009-event-queue-depth-four`
+   * - 41
+     - 9f5281b
+     - quad
+     - routed ECO
+     - +74.8
+     - 0
+     - +6.3
+     - n/r
+     - 0
+     - 2,986
+     - :doc:`009-event-queue-depth-four`
+   * - 42
+     - cc7c662
+     - lane / quad
+     - routed ECO
+     - +11.9 / +60.5
+     - 0
+     - +9.9 / +10.4
+     - n/r
+     - 0
+     - 4,939 / 3,137
+     - :doc:`009-event-queue-depth-four`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -472,3 +516,7 @@ stages after it at 8 threads on a scratch copy of run 35's stitched quad, with c
 before they were committed; run 37 did the same with the flow of its commit, and ``make quad-final`` on that
 commit gave the same bytes. Run 38 is ``make quad-final`` in ``build/`` at 8 threads, the layout of
 ``quad-pre10`` and ``quad-final10``.
+
+Runs 39 to 42 are ``make lane-final lane-views quad-final`` at 8 threads: run 39 in ``build/``, runs 40 to 42
+in scratch build folders, run 41 the quad alone on run 40's lane. Run 39's commit column names the commit
+whose RTL it built (the band23 stage is in 06ee7cf, the commit before).
