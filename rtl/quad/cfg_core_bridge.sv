@@ -304,6 +304,36 @@ module cfg_core_bridge (
   end
 
   cfg_phase_aligned: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen) cfg_phase == !cfg_clk);
+
+  // Check every load enable of the crossing registers against cfg_phase
+  // In zero-delay simulation a capture one core cycle early or late still takes the right value, so the
+  // enables are checked directly, and each register may change only after a cfg_phase cycle.
+  capture_phase_copies: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    capture_phase == {2{cfg_phase}});
+
+  response_update_phase: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    response_update |-> cfg_phase);
+
+  response_load_phase: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    response_load != '0 |-> cfg_phase);
+
+  request_valid_loaded: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    !$stable(core_request_valid) |-> $past(cfg_phase));
+
+  request_block_lifted: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    $fell(core_request_blocked) |-> $past(cfg_phase));
+
+  request_fields_loaded: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    !$stable({core_request_write, core_request_address, core_request_strobe}) |-> $past(cfg_phase));
+
+  request_data_loaded: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    !$stable(core_request_data) |-> $past(cfg_phase));
+
+  response_valid_loaded: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    !$stable(core_response_valid) |-> $past(cfg_phase));
+
+  response_fields_loaded: assert property (@(posedge core_clk) disable iff (!divider_rst_n || !divider_reset_seen)
+    !$stable({core_response_error, core_response_data}) |-> $past(cfg_phase));
 `endif
 
 endmodule
