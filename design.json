@@ -130,7 +130,8 @@
       "+test=train",
       "+test=fec",
       "+test=resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=cfgreset"
     ]
   },
   "spec": "doc/specification.rst",
