@@ -95,3 +95,28 @@ built = "$build/handoff/quad/snt_quad.scan"
 [[rebuilt]]
 committed = "views/quad/manifest.txt"
 built = "$build/handoff/quad/manifest.txt"
+
+# Faults that the bench must catch
+[[fault]]
+patch = "tests/faults/bridge_data_capture_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_ignores_ready.patch"
+fails = "bench:test=regs"
+
+[[fault]]
+patch = "tests/faults/drop_count_wraps.patch"
+fails = "bench:test=regs"
+
+[[fault]]
+patch = "tests/faults/block_lock_kept.patch"
+fails = "bench:test=fec"
+
+[[fault]]
+patch = "tests/faults/divider_cleared_at_once.patch"
+fails = "bench:test=cfgreset"
+
+[[fault]]
+patch = "tests/faults/cfgreset_stimulus_late.patch"
+fails = "bench:test=cfgreset"
