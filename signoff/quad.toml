@@ -120,3 +120,11 @@ fails = "bench:test=cfgreset"
 [[fault]]
 patch = "tests/faults/cfgreset_stimulus_late.patch"
 fails = "bench:test=cfgreset"
+
+[[fault]]
+patch = "tests/faults/divider_frozen_in_reset.patch"
+fails = "bench:test=cfgreset"
+
+[[fault]]
+patch = "tests/faults/cfgreset_stimulus_wrong.patch"
+fails = "bench:test=cfgreset"
