@@ -4,7 +4,9 @@ Floorplan and clocking
 The quad is built in two levels. The lane partition ``snt_lane`` is laid out once and placed four times in
 the top ``snt_quad``, which stacks the four lanes from north to south with a band of SRAMs and top logic
 facing each pair of lane north edges. Every size below is derived by the floorplan stage from the netlist it
-is given, so the figures here are those of the current RTL and move with it. You build a level through
+is given, so the figures move with the RTL. The figures here are those of run 42, the layouts of commit cc7c662
+at event-queue depth 4, read from its floorplan logs, its routed DEFs and ``make check-lane check-quad``. You
+build a level through
 placement with ``make lane-place`` or ``make quad-place``, and ``tools/README.rst`` lists the stages.
 
 Lane
@@ -25,19 +27,20 @@ the utilization. The core is then rounded up to whole sites (0.054 um) and to an
    * - quantity
      - value
    * - synthesized cells
-     - 27,480 cells, 7,256 flops, 4,066 um2
+     - 25,993 cells, 6,922 flops, 3,873 um2
    * - scan flops over plain flops
-     - 526 um2
+     - 502 um2 (6,882 flops)
    * - planned cell area, with 10% for the tree and repair
-     - (4,066 + 526) x 1.10 = 5,052 um2
+     - (3,873 + 502) x 1.10 = 4,812 um2
    * - core at 58%
-     - 8,710 um2, built as 132.030 x 66.420 um (2,445 sites, 246 rows)
+     - 8,297 um2, built as 128.844 x 64.800 um (2,386 sites, 240 rows), 8,349 um2
    * - die, 1.08 um margin on each side
-     - 134.190 x 68.580 um
+     - 131.004 x 66.960 um
 
 The cells and scan flops alone fill 52.4% of the core. Placement repair takes most of the allowance, and the
-placed lane stands at about 56%, which leaves some 2% for the clock tree. The floorplan check accepts 49.7%
-to 58% at placement.
+placed lane stands at 56.0%. The floorplan check accepts 49.7% to 58% at placement. The clock tree and the
+routed repair take the routed lane to 59.2%, with a core of 1.988:1, which the layout check accepts within
+two points of 58%.
 
 Regions
 ~~~~~~~
@@ -75,7 +78,7 @@ and the top connection on the north edge on M5. Side A to B runs across the sout
 the west edge, ``b_tx_word`` low on the east edge) and B to A across the north half. Each recovered clock
 enters near the middle of its edge, next to its mux. The north edge carries, from west to east, the test
 pins and scan inputs, the A events, ``lane_status``, ``core_rst_n``, ``core_clk``, ``rate_22g``,
-``timestamp``, ``lane_ctrl``, the B events and the scan outputs. ``core_clk`` lands at x = 60.72 um.
+``timestamp``, ``lane_ctrl``, the B events and the scan outputs. ``core_clk`` lands at x = 59.29 um.
 
 Power grid
 ~~~~~~~~~~
@@ -117,17 +120,20 @@ chain and fails one that breaks, misses a lockup latch, or ends on another tree.
      - flops
      - trees
    * - 0
-     - 1,804
+     - 1,721 (1,398 + 323)
      - side A, core_clk
    * - 1
-     - 1,804
+     - 1,721 (1,398 + 323)
      - side A, core_clk
    * - 2
-     - 1,804
+     - 1,721 (1,398 + 323)
      - side B, core_clk
    * - 3
-     - 1,804
+     - 1,719 (1,398 + 321)
      - side B, core_clk
+
+The chains hold all 6,882 scan flops of the lane, each with one lockup latch (the scan description that
+``make handoff`` writes for run 42).
 
 Quad
 ----
@@ -147,34 +153,36 @@ router reaches no block pin that lies between tracks.
      - height (um)
      - contents
    * - ``u_lane0``
-     - 68.58
+     - 66.96
      - lane, MX
    * - ``band01``
      - 70.20
      - SRAMs of lanes 0 and 1, their arbiter slices and lane registers, the AXI slave, the bridge, the timestamp
    * - ``u_lane1``
-     - 68.58
+     - 66.96
      - lane, R0
    * - centre channel
      - 10.80
      - clock root and repeaters
    * - ``u_lane2``
-     - 68.58
+     - 66.96
      - lane, MX
    * - ``band23``
      - 70.20
      - SRAMs of lanes 2 and 3, their arbiter slices and lane registers, the second time base
    * - ``u_lane3``
-     - 68.58
+     - 66.96
      - lane, R0
 
-The core is 134.028 + 2 x 5.022 = 144.072 um wide and 4 x 68.58 + 2 x 70.20 + 10.80 = 425.520 um tall, and
-the die with its 1.08 um margins is 146.232 x 427.680 um. The edge channels are 93 sites (5.022 um) each, and
-the centre channel is 40 rows (10.80 um), within the 12 um that a plain channel may take.
+The core is 131.004 + 2 x 5.022 = 141.048 um wide and 4 x 66.96 + 2 x 70.20 + 10.80 = 419.040 um tall, and
+the die with its 1.08 um margins is 143.208 x 421.200 um. The edge channels are 93 sites (5.022 um) each, and
+the centre channel is 40 rows (10.80 um), within the 12 um that a plain channel may take. As placed, the edge
+channels are 5.064 um wide on the west and 4.980 um on the east, and the centre channel 10.776 um, because
+each lane sits on the routing tracks (``make check-quad``, run 42).
 
 A band must hold its four SRAMs, each with a 1.08 um halo all round and 4.32 um of room west of its pins,
-and half the top's logic at 55% density. With the top's 1,654 um2 of cells, scan and allowance (2,124 um2)
-that needs 41.7 um, so the SRAMs set the band. They block M1 to M4, so a wire that crosses a band from east
+and half the top's logic at 55% density. With the top's 1,690 um2 of cells, scan and allowance (2,173 um2)
+that needs 43.1 um, so the SRAMs set the band. They block M1 to M4, so a wire that crosses a band from east
 to west passes each SRAM column on M6 or in the rows above and below it. A band keeps 12.96 um (48 rows) of
 such rows on each side: 42.0 um plus two halos plus 2 x 12.96 um is 70.08 um, rounded to 260 rows
 (70.20 um). With 45.36 um bands and four rows, the first global route of the quad overflowed by about 50,000
@@ -184,10 +192,13 @@ SRAMs
 ~~~~~
 
 The eight ``fakeram_256x64`` macros (16.72 x 42.0 um) are found by their master, numbered by the log that
-each serves, and spread evenly over each band, all R0 with their pins on the west edge, flush with the core's east edge. Each has 19.34 um to its
-west, of which the 4.32 um next to the halo is a soft blockage that keeps logic out during placement and
-leaves room for the hold buffers that come later. Each SRAM has 75 inputs, and five buffers an input take
-27.3 um2. The floorplan check measures the free area there (130 to 150 um2 at placement).
+each serves, and spread evenly over each band, all R0 with their pins on the west edge, the last one flush
+with the core's east edge. Each has 18.52 to 18.54 um to its west, of which the 4.32 um next to the halo is a
+soft blockage that keeps logic out during placement and leaves room for the hold buffers that come later. Each SRAM has 75 inputs, and five buffers an input take
+27.3 um2. The floorplan check measures the free area there, 156.8 to 175.1 um2 on the placed quad of run 42.
+On that placement the same check fails its grid test on all twelve blocks, because the lanes and SRAMs are
+placed on the routing tracks, up to 42 nm off the site and row grid that the check expects. Every other item
+of the check passes there.
 
 .. list-table::
    :header-rows: 1
@@ -195,23 +206,46 @@ leaves room for the hold buffers that come later. Each SRAM has 75 inputs, and f
    * - band
      - SRAMs from west to east
      - x of their west edges (um)
+     - y of their south edges (um)
    * - ``band01``
      - ``u_log0``, ``u_log2``, ``u_log1``, ``u_log3``
-     - 20.358, 56.376, 92.394, 128.412
+     - 19.602, 54.864, 90.126, 125.388
+     - 297.024
    * - ``band23``
      - ``u_log4``, ``u_log6``, ``u_log5``, ``u_log7``
      - the same
+     - 82.128
 
-The A-direction logs of a band sit west of the B-direction logs, under the lanes' A and B event pins.
+The A-direction logs of a band sit west of the B-direction logs, under the lanes' A and B event pins. Each
+SRAM leaves 14.064 um to the lane south of it and 14.136 um to the lane north of it (run 42, from
+``build/quad/final.def``).
 
 Regions
 ~~~~~~~
 
-``centre`` holds the clock root, ``band01`` the AXI slave, bridge, quad registers, timestamp and the slices of
-lanes 0 and 1, and ``band23`` the slices of lanes 2 and 3 and the second time base (``u_timestamp23``). The
-registers that carry the accesses, read data and resets into each band (``band01_*``, ``band23_*``) belong
-to its region. Each region spans its slot across the core, and the centre region also takes the repeaters
-between the bands (see Placement and repair).
+``centre`` holds the clock root and the register stage of band23's accesses (``centre23_*``), ``band01`` the
+AXI slave, bridge, quad registers, timestamp and the slices of lanes 0 and 1, and ``band23`` the slices of
+lanes 2 and 3 and the second time base (``u_timestamp23``). The registers that carry the accesses, read data
+and resets into each band (``band01_*``, ``band23_*``) belong to its region. Each region spans the core from
+west to east and reaches the placed edges of the lanes beside it, so that no strip between a band and a lane
+counts as a plain channel. The centre region also takes the repeaters between the bands (see Placement and
+repair).
+
+.. list-table:: Regions of run 42 (``build/quad/final.def``)
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - ``band01``
+     - 1.080 to 142.128
+     - 282.960 to 353.160
+   * - ``centre``
+     - 1.080 to 142.128
+     - 205.224 to 216.000
+   * - ``band23``
+     - 1.080 to 142.128
+     - 68.064 to 138.264
 
 Pins
 ~~~~
@@ -236,13 +270,16 @@ Clocking plan
 
 The core mux sits in the centre channel. A trunk of its own runs north and south from a buffer there to a
 tap at the middle of each band, and each tap feeds the two lane ``core_clk`` pins beside it. Because every
-lane is placed at the same x, the four lane clock pins share one x (67.07 um), and each tap lies half a band
+lane is placed at the same x, the four lane clock pins share one x (65.44 um), and each tap lies half a band
 (35.10 um) north or south of its two pins. The taps stand on the column between the second and third SRAMs
-of their band (x = 83.1 um), the nearest column free of SRAMs, so each branch is 16.0 + 35.1 um long and the
-trunk from the centre buffer to each tap about 109 um: the four pins are equally far from the mux. The
+of their band (x = 83.1 um), the nearest column free of SRAMs, so each branch is 17.7 + 35.1 um long and the
+trunk from the centre buffer to each tap about 107.5 um: the four pins are equally far from the mux. The
 clock-tree stage builds this trunk itself (``flow/clock_quad.tcl``) and delays it until the lanes'
 registers arrive with the mean of the top's registers; the tree builder clocks the top's registers, and
-each SRAM takes a buffer of its own fed like the register leaf nearest to it.
+each SRAM takes a buffer of its own fed like the register leaf nearest to it. The column (``lane_trunk_x``,
+83.1 um) and the lane's insertion that the delay aims at (``lane_clock_insertion``, 226 ps at SS) are
+settings. On run 42 the column still lies between the SRAMs (71.58 to 90.13 um), and the lane's core_clk
+registers lie 209.4 to 241.5 ps after its pin at SS (``make check-lane``).
 
 .. list-table::
    :header-rows: 1
@@ -250,12 +287,15 @@ each SRAM takes a buffer of its own fed like the register leaf nearest to it.
    * - budget at SS
      - lane
      - quad
+     - run 42 at SS
    * - core_clk insertion
      - 300 ps from the lane pin
      - 295 ps from the mux to the lane pins, within 20 ps of each other
+     - lane 260.5 ps, lane pins 135.1 ps and 0.9 ps apart
    * - core_clk skew
      - 50 ps
      - top sinks balanced to the lanes' mean, 100 ps across the quad
+     - lane 32.1 ps, quad 67.1 ps
 
 Inside the lane each recovered-clock mux sits near its west or east pins, and its tree covers that side's
 region. The cfg_clk divider stays on an unbalanced branch at the root: it stands with the cfg_clk buffer
