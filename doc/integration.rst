@@ -2,10 +2,10 @@ Integration guide
 =================
 
 ``snt_quad`` is one quad of the retimer: four lane partitions and a top with the clock root, the AXI4-Lite
-slave and eight log SRAMs, on a die of 146.232 x 427.680 um. You place four of them on the die, drive their
+slave and eight log SRAMs, on a die of 143.208 x 421.200 um. You place four of them on the die, drive their
 clocks, resets and PHY ports, and reach their registers over AXI4-Lite. The ports are listed in
 :doc:`interface`, section "Quad ports". This guide says how to drive them and gives the figures of the
-current layout.
+current layouts.
 
 Where the figures come from
 ---------------------------
@@ -17,23 +17,30 @@ Every figure below names the run that made it, and each run has its row in the t
 
    * - name
      - what it is
-   * - lane run 35
-     - the lane's routed layout, ``make lane-final lane-views`` on commit f466c94
-   * - quad run 38
-     - the quad's routed layout, ``make quad-final`` on commit 1757a01, with the lane of run 35 in every slot
+   * - run 42
+     - the routed lane and quad at event-queue depth 4, with the register stage of band23's accesses and
+       event 6 of the elastic buffer: ``make lane-final lane-views quad-final`` on commit cc7c662
+   * - checks of run 42
+     - ``make check-lane check-quad flat-timing known-risk`` and the netlist simulations on those layouts,
+       with their reports in ``runs/checks/``
+   * - views of run 42
+     - ``make handoff`` on those layouts
    * - ``lane-final9``, ``quad-final10``
-     - the sign-off runs on those two layouts, both SIGNOFF PASS
-   * - checks of runs 35 and 38
-     - ``make check-lane check-quad flat-timing`` and the netlist simulations on the same layouts
+     - the sign-off runs on the earlier layouts at depth 8 (lane run 35, quad run 38), both SIGNOFF PASS
 
-The layouts will be built again from a changed RTL (event-queue depth 4, a register stage on the access path
-into ``band23``, changes to the elastic buffer). The figures here are those of runs 35 and 38, and will be
-refreshed from the new layout's runs.
+Run 42 has not yet been through the sign-off. The power and IR-drop figures below therefore come from the
+sign-off of the depth-8 layouts, and will be replaced by the sign-off of the new layout. Every other figure is
+that of run 42.
 
-The views of the quad come from ``make lane-final lane-views quad-final``: ``build/quad/final.gds``,
-``final.def``, ``final.v`` (and ``final_pg.v`` with supplies) and ``final.spef``, with the SDC of each mode in
-``constraints/quad/``. No abstract or timing model of the quad is written, so time the quad at the die level
-flat, from its netlist and SPEF and each lane's (``make flat-timing`` shows how).
+``make handoff`` writes the views of each level into ``build/handoff/lane/`` and ``build/handoff/quad/``:
+GDS, DEF, LEF, the netlist (``_pg.v`` with supplies), SPEF, the SDC of each mode, a timing view of each
+functional mode at SS, TT and FF, the pin order, the scan description and a manifest with the checksum of
+every file. You can also time the quad flat at the die level, from its netlist and SPEF and each lane's
+(``make flat-timing`` shows how).
+
+The quad holds 144,568 logic cells (4 x 31,496 in the lanes and 18,584 in the top, with taps, fill and decaps
+left out). SLVT cells make up 3.9% of the lane's, 3.0% of the top's and 3.8% of the whole, against the
+specification's 35%, and the routed lane fills 59.2% of its core (``make check-lane check-quad``, run 42).
 
 Clock pins
 ----------
@@ -66,10 +73,11 @@ The two PLL clocks are exclusive as core_clk sources, and the recovered clocks a
 A recovered clock is timed at the nominal period less 2,400 ppm (886.7 ps at 22.5G, 1,662.6 ps at 12G), so
 it may run up to 2,400 ppm fast against core_clk.
 
-Inside the quad, core_clk reaches its registers 374.8 ps after the core mux at SS (235.8 ps at FF) with
-44.6 ps of skew, the four lane clock pins lie within 1.2 ps of each other, and each lane's receive clocks
-reach its registers within 303.0 ps of the lane pin (``make check-quad check-lane``, runs 38 and 35). These
-are inside the specification's 595 ps, 100 ps and 350 ps, so you need not balance anything against them.
+Inside the quad, core_clk reaches its registers 387.7 ps after the core mux at SS (228.0 ps at FF) with
+67.1 ps of skew (48.3 ps at FF), the four lane clock pins lie within 0.9 ps of each other, and each lane's
+receive clocks reach its registers within 347.5 ps of the lane pin at SS (``make check-quad check-lane``,
+run 42). These are inside the specification's 595 ps, 100 ps and 350 ps, so you need not balance anything
+against them. Note that the receive clock of side B keeps only 2.5 ps of the 350 ps.
 
 Rate selection
 --------------
@@ -79,7 +87,7 @@ so you may change it at any time. The core mux disables the running leg, waits f
 synchronizer on the new clock, and then enables the new leg, so core_clk stops low for a few cycles and
 never gives a short pulse. Read ``QUAD_STATUS`` bit 0 (``rate_22g``) to see which leg runs.
 
-.. list-table:: Rate steps in the switch simulation on the routed netlists of runs 35 and 38
+.. list-table:: Rate steps in the switch simulation on the routed netlists of run 42
    :header-rows: 1
 
    * - figure
@@ -124,13 +132,13 @@ master must launch and capture on that clock, not on a copy of its own.
      - 797.8 ps less 53.3 ps of uncertainty (2,353.3 ps less 100 ps at 12G)
 
 ``cfg_clk_out`` stops while ``cfg_rst_n`` is low and restarts with a full first pulse, so reset the AXI
-master with the same reset. cfg_clk reaches its registers 385.0 ps after the core mux at SS and 218.4 ps at
-FF (limit 420 ps, ``make check-quad``, run 38). In scan shift ``cfg_clk_out`` carries ``scan_clk``.
+master with the same reset. cfg_clk reaches its registers 376.8 ps after the core mux at SS and 207.9 ps at
+FF (limit 420 ps, ``make check-quad``, run 42). In scan shift ``cfg_clk_out`` carries ``scan_clk``.
 
-In shift the port budgets count from the mean arrival of scan_clk at the registers. The flat timing finds
-that mean over every register of the flat quad about 20 ps later than the quad's own run does, and the flow
-gives the AXI outputs 30 ps of extra hold for it, so either mean may be the one that your tester times
-against.
+In shift the port budgets count from the mean arrival of scan_clk at the registers. On the depth-8 layouts
+the flat timing found that mean over every register of the flat quad about 20 ps later than the quad's own
+run did, and the flow gives the AXI outputs 30 ps of extra hold for it, so either mean may be the one that
+your tester times against. The difference was not measured again on run 42.
 
 Receive budgets
 ---------------
@@ -147,24 +155,26 @@ the quad's: one port buffer beside each port and the wire to the lane pin.
    * - figure
      - measured
      - source
+   * - flat setup of the receive words, func22 at SS
+     - +94.0 ps (``lane1_b_rx_word`` into ``u_lane1``)
+     - ``make flat-timing``, run 42
    * - flat setup, func22 at SS, worst of the quad
-     - +9.3 ps
-     - ``make flat-timing``, runs 35 and 38
+     - +43.8 ps (a window timer register, not a receive word)
+     - ``make flat-timing``, run 42
    * - flat hold, func22 at FF, worst of the quad
-     - +12.1 ps
-     - ``make flat-timing``, runs 35 and 38
+     - +10.3 ps (an SRAM's write data, not a receive word)
+     - ``make flat-timing``, run 42
    * - lane input registers, setup at SS, recovered leg
-     - +217.8 ps (side A), +217.1 ps (side B)
-     - ``make known-risk``, lane run 35
+     - +89.0 ps (side A), +83.1 ps (side B)
+     - ``make known-risk``, lane run 42
    * - lane input registers, hold at FF
-     - +3.0 ps (side A), +4.5 ps (side B)
-     - ``make known-risk``, lane run 35
+     - +40.7 ps (side A), +53.3 ps (side B)
+     - ``make known-risk``, lane run 42
    * - receive clock insertion from the lane pin
-     - 303.0 ps at SS
-     - ``make check-lane``, run 35
+     - 325.0 ps (side A), 347.5 ps (side B) at SS
+     - ``make check-lane``, run 42
 
-The hold margin at the lane's input registers is small, so the words must not change before the clock edge at
-the quad's pin. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
+Keep the words stable until the clock edge at the quad's pin, as the hold of 0 above states. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
 because that leg runs while the CDR is unlocked and the words are not used then.
 
 Transmit clock at the PHY
@@ -179,7 +189,7 @@ views. On that pin each view has one ``min_clock_tree_path`` and one ``max_clock
 the earliest and the latest arrival of the clock at the 232 transmit registers of the four lanes, counted
 from the edge at the pin. Your clock tree tool can read them as the pin's insertion.
 
-.. list-table:: Clock insertion to the transmit registers (ps), lane run 35 and quad run 38
+.. list-table:: Clock insertion to the transmit registers (ps), run 42
    :header-rows: 1
 
    * - mode
@@ -190,48 +200,48 @@ from the edge at the pin. Your clock tree tool can read them as the pin's insert
      - falling, max
    * - func22
      - SS
-     - 377.7
-     - 450.6
-     - 388.0
-     - 461.7
+     - 387.5
+     - 462.5
+     - 402.1
+     - 479.9
    * - func22
      - TT
-     - 274.7
-     - 326.0
-     - 281.6
-     - 335.3
+     - 281.3
+     - 335.7
+     - 290.3
+     - 346.8
    * - func22
      - FF
-     - 216.5
-     - 256.8
-     - 221.3
-     - 263.7
+     - 221.6
+     - 264.5
+     - 226.8
+     - 271.4
    * - func12
      - SS
-     - 374.8
-     - 448.2
-     - 386.3
-     - 460.6
+     - 385.7
+     - 461.4
+     - 401.5
+     - 480.0
    * - func12
      - TT
-     - 273.1
-     - 324.9
-     - 280.9
-     - 335.2
+     - 280.6
+     - 335.5
+     - 290.4
+     - 347.7
    * - func12
      - FF
-     - 215.6
-     - 256.3
-     - 221.1
-     - 264.2
+     - 221.5
+     - 265.0
+     - 227.6
+     - 273.0
 
 The figures are measured on the flat quad with its four lanes and their extracted parasitics, with the
 constraints' 5% on-chip variation and their port driver (BUFx4) on the PLL pin. The earliest register is a
-bit of ``u_lane2``'s transmit word and the latest one of ``u_lane1``'s. The timing model writer puts its own
-clock tree paths on the pin, taken over the quad's own registers (from about 100 to 430 ps at SS in
-func22). They are replaced by the figures above, because the PHY must be balanced to the transmit
-registers. ``make handoff`` measures and writes them again from every new layout, so do not edit them by
-hand.
+coefficient request bit of ``u_lane2`` (``u_coef_mirror_a.tx_coef[1]``) and the latest one of ``u_lane1``
+(``u_coef_mirror_a.tx_coef[3]``), in both modes at every corner. The timing model writer puts its own clock
+tree paths on the pin, taken over the quad's own registers. They are replaced by the figures above,
+because the PHY must be balanced to the transmit registers. ``make handoff`` measures and writes them again
+from every new layout, so do not edit them by hand.
 
 With the PHY's rising edge inside that window, every transmit bit leaves at least 400 ps before the PHY's
 next edge and changes no earlier than the edge itself. This is checked by ``make flat-timing``. In each
@@ -239,9 +249,9 @@ functional mode at SS and FF it captures the transmit ports on a clock with the 
 latency, the earliest for setup and the latest for hold, with 3% of the period and 8 ps of uncertainty, and
 it fails on negative slack (the ``transmit setup`` and ``transmit hold`` lines of its report).
 ``make check-bad-tx-clock`` shows it failing on a view whose insertion is 300 ps too late. On the layouts of
-lane run 35 and quad run 38 every transmit port met both checks:
+run 42 every transmit port met both checks:
 
-.. list-table:: Transmit ports against the PHY's clock, ``make flat-timing`` on lane run 35 and quad run 38
+.. list-table:: Transmit ports against the PHY's clock, ``make flat-timing`` on run 42
    :header-rows: 1
 
    * - mode
@@ -250,23 +260,23 @@ lane run 35 and quad run 38 every transmit port met both checks:
      - hold slack (ps)
    * - func22
      - SS
-     - 131.3
-     - 71.2
+     - 124.4
+     - 115.7
    * - func22
      - FF
-     - 293.5
-     - 29.3
+     - 291.0
+     - 51.4
    * - func12
      - SS
-     - 885.2
-     - 70.7
+     - 878.2
+     - 115.0
    * - func12
      - FF
-     - 1047.5
-     - 28.8
+     - 1044.9
+     - 50.8
 
-These slacks are the margin that remains for the die's own tree. The PHY's edge may come up to about 29 ps
-later than the published maximum (hold at FF) or 131 ps earlier than the published minimum (setup in func22
+These slacks are the margin that remains for the die's own tree. The PHY's edge may come up to about 51 ps
+later than the published maximum (hold at FF) or 124 ps earlier than the published minimum (setup in func22
 at SS) before a transmit bit fails.
 
 Resets
@@ -337,7 +347,7 @@ Hold ``test_mode`` and ``scan_en`` at 0 in both functional modes. For scan, set 
 passes ``scan_clk`` to the core and configuration trees and to every lane, hold ``core_rst_n`` and
 ``cfg_rst_n`` high and the PLL and recovered clocks low, and shift with ``scan_en`` at 1.
 
-.. list-table:: Scan chains, from the scan simulation on the routed netlists of runs 35 and 38
+.. list-table:: Scan chains, from the scan simulation on the routed netlists of run 42
    :header-rows: 1
 
    * - chains
@@ -346,17 +356,17 @@ passes ``scan_clk`` to the core and configuration trees and to every lane, hold 
      - output
    * - 4 in each lane
      - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]`` for lane N
-     - 1,805
+     - 1,721, 1,721, 1,721, 1,719
      - inverted
    * - 4 in the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 947, 947, 947, 946
-     - inverted on bits 16 to 18, true on bit 19
+     - 974, 974, 974, 973
+     - true on bits 16 to 18, inverted on bit 19
 
 Every chain holds one lockup latch where it passes from one clock tree to the next.
 
 Only shift is timed. Outside the quad each scan port takes 30% of the 10 ns period, and the flat shift hold
-is +10.1 ps at FF (``make flat-timing``). Flops with an asynchronous clear, the reset synchronizers, the clock
+is +10.0 ps at FF (``make flat-timing``, run 42). Flops with an asynchronous clear, the reset synchronizers, the clock
 muxes' enable and handshake flops and the cfg_clk divider are left out of the chains, so a scan test does
 not reach them.
 
@@ -376,10 +386,15 @@ Power grid
      - M1 to M7
      - M7 0.544 um wide, pairs every 10.8 um across the die, joined to each lane's M6 straps
 
-The quad's supply pins are its M7 straps: 14 shapes of VDD and 14 of VSS. Feed every one of them from the
-die's grid, at the same 10.8 um pitch, because the IR-drop figure below takes all 28 as ideal supplies.
+The quad's supply pins are its M7 straps. In run 42 each supply has 17 shapes: 13 straps across the die and
+four shorter ones near the east edge, over the lanes, which stop short of the bands' easternmost SRAMs. Feed every one of them from the die's grid, at the
+same 10.8 um pitch, because the sign-off's IR-drop analysis takes every pin shape as an ideal supply.
 
-.. list-table:: Static IR drop at 0.7 V, from the sign-off (``lane-final9``, ``quad-final10``)
+The IR-drop and power figures below come from the sign-off of the depth-8 layouts (``lane-final9`` on lane
+run 35, ``quad-final10`` on quad run 38, a quad die of 146.232 x 427.680 um with 14 shapes of each supply).
+The sign-off of run 42 has not been run, and its figures will replace these.
+
+.. list-table:: Static IR drop at 0.7 V, from the sign-off of the depth-8 layouts (``lane-final9``, ``quad-final10``)
    :header-rows: 1
 
    * - level
@@ -403,7 +418,7 @@ the quad's figure is an estimate.
 Power
 -----
 
-.. list-table:: Power from the sign-off's workload run at TT, activity without cell delays
+.. list-table:: Power from the sign-off's workload run at TT on the depth-8 layouts, activity without cell delays
    :header-rows: 1
 
    * - mode
@@ -426,8 +441,9 @@ and the 3 mW per SRAM give, so the quad's figure is an estimate.
 Listed misses and open items
 ----------------------------
 
-Both levels passed sign-off. These misses stand in the sign-off's pending list and among the open items of
-the README, each with the figure of the named run.
+The depth-8 layouts passed sign-off at both levels, and run 42 has not been signed off yet. The misses below
+stand in the sign-off's pending list or among the open items of the README, each with the figure of the
+named run.
 
 .. list-table::
    :header-rows: 1
@@ -437,43 +453,56 @@ the README, each with the figure of the named run.
      - measured
      - specification
      - source and cause
+   * - sign-off of run 42
+     - not run
+     - SIGNOFF PASS at both levels
+     - the sign-off of ``lane-final9`` and ``quad-final10`` is of the depth-8 layouts of runs 35 and 38
    * - latency at 22.5G
      - up to 25 cycles
      - 6 + 8 = 14 cycles
-     - sign-off bench (``latency22``): only a whole 15-word idle codeword keeps the far receiver's framing
-   * - placed cells, ``EVQ_DEPTH`` 8
-     - 145,138 logic cells (4 x 31,948 + 17,346)
-     - about 119,000
-     - ``make check-quad``, runs 35 and 38 (``evq_depth``): depth 4 missed setup by 351 ps on the bridge to
-       ``band23`` path in a trial placement
+     - sign-off bench (``latency22``), and 25 cycles again in the workload22 run of the record "Elastic
+       buffer occupancy at 12G": only a whole 15-word idle codeword keeps the far receiver's framing
    * - stored occupancy at 12G
-     - dips to 3 words
+     - 4 to 7 words from the buffer's pointers, at one deletable dword per 200; the bench's estimate dips
+       to 3
      - 4 to 8 words
-     - sign-off bench (``occupancy12``), estimated as latency less 5; see "Conditions on the link partner"
+     - record "Elastic buffer occupancy at 12G" (run B200L, 100,000 cycles). The sign-off bench
+       (``occupancy12``) estimates the occupancy as latency less 5, and that offset, not the buffer, gives
+       the 3, so the row stays in the pending list while the bench reads 3. See "Conditions on the link
+       partner"
    * - per-word latency at 12G
-     - down to 8.25 cycles, about 3 stored words
+     - down to 8.25 cycles
      - 6 plus 4 to 8
-     - sign-off bench; the bench checks no lower bound
+     - sign-off bench, which checks no lower bound. In run B200L the word with the lowest latency (8.10
+       cycles) had at least 4 words stored ahead of it
    * - surviving mutants
      - lane 17, 18, 19, 109; quad 21, 97, 105, 107
      - bars met at both levels
-     - sign-off ``mutants``: no short test reaches them
+     - sign-off ``mutants`` (``lane-final9``, ``quad-final10``): no short test reaches them
    * - bench checks not yet seen to fail
      - AXI backpressure holds, a drop count of 127, the ``STATUS`` read after a block-lock loss
      -
      - README
    * - mean clock arrival in shift
-     - about 20 ps later flat than in the quad's own run
+     - about 20 ps later flat than in the quad's own run, on the depth-8 layouts
      -
      - ``make flat-timing``: 30 ps of extra hold on the AXI outputs cover it
    * - lane clock trunk settings
-     - ``lane_trunk_x`` and ``lane_clock_insertion`` are settings
+     - ``lane_trunk_x`` (83.1 um) and ``lane_clock_insertion`` (226 ps) are settings
      -
-     - a change of the floorplan or of the lane's tree needs them checked again
+     - on run 42 the column still lies between the second and third SRAMs of each band, the lane's core_clk
+       registers lie 209.4 to 241.5 ps after its pin at SS, and the four lane pins are 0.9 ps apart
+       (``make check-lane check-quad``). A change of the floorplan or of the lane's tree needs them checked
+       again
    * - lane clock report on run 35
      - core_clk 234.2 ps and 15.2 ps of skew at SS
      - 300 ps, 50 ps
      - 1 ps from the figure committed for run 25, the same layout; the cause was not found
+   * - floorplan check of the quad on run 42's placement
+     - the grid test fails on all four lanes and eight SRAMs
+     - every block on the site and row grid
+     - the blocks are placed on the routing tracks, up to 42 nm off that grid (see :doc:`floorplan`,
+       section "SRAMs"). Every other item of the check passes
 
 The known risk of the requirements, the words crossing the lane within the latency bound, is analysed in
 :doc:`known_risks`.
