@@ -229,7 +229,7 @@ signoff-quad: quad-final quad-handoff
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-quad
-	$(MAKE) check-lane check-quad flat-timing
+	$(MAKE) lane-check quad-check check-lane check-quad flat-timing
 	$(MAKE) switch-sim xprop-sim scan-sim NETSIM_STAGE=final
 	@echo "signoff: every level signed off and checked"
 .PHONY: signoff signoff-lane signoff-quad

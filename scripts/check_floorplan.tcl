@@ -88,15 +88,51 @@ if {$level eq "lane"} {
   }
 }
 
-# Macros: inside the core, on the row grid, apart, and turned as planned and as their LEF allows
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# Tell whether every signal pin of a macro lies on its layer's routing tracks
+# The floorplan moves each block onto the tracks, off the row grid by up to a
+# track pitch, because the router finds no access to a pin between tracks.
+proc pins_on_tracks {inst} {
+  set block [ord::get_db_block]
+  set missed 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    # Take the pin's layer from its first shape and its place from the instance
+    set layer "NULL"
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$layer eq "NULL" && [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getType] eq "ROUTING"} {
+          set layer [$box getTechLayer]
+        }
+      }
+    }
+    if {$layer eq "NULL"} {
+      continue
+    }
+    set grid [$block findTrackGrid $layer]
+    set shape [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      set tracks [expr {$grid eq "NULL" ? {} : [$grid getGridY]}]
+    } else {
+      set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set tracks [expr {$grid eq "NULL" ? {} : [$grid getGridX]}]
+    }
+    if {[lsearch -exact -integer $tracks $centre] < 0} {
+      incr missed
+    }
+  }
+  return $missed
+}
+
+# Macros: inside the core, pins on the tracks, apart, and turned as planned and as their LEF allows
 foreach inst $macros {
   set box [$inst getBBox]
   set name [plain_name $inst]
   set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && \
                     [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
-  set on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0}]
+  set off_track [pins_on_tracks $inst]
   set orientation [$inst getOrient]
   set master [$inst getMaster]
   set allowed [expr {$orientation eq "R0" || \
@@ -116,8 +152,8 @@ foreach inst $macros {
       lappend overlaps [plain_name $other]
     }
   }
-  result [expr {$inside && $on_grid && $allowed && $orientation eq $planned && [llength $overlaps] == 0 && [$inst isFixed]}] \
-    "macro $name" "$orientation, planned $planned, inside $inside, on the row grid $on_grid, fixed [$inst isFixed], overlaps {$overlaps}"
+  result [expr {$inside && $off_track == 0 && $allowed && $orientation eq $planned && [llength $overlaps] == 0 && [$inst isFixed]}] \
+    "macro $name" "$orientation, planned $planned, inside $inside, pin shapes off their tracks $off_track, fixed [$inst isFixed], overlaps {$overlaps}"
 }
 
 # Keep-outs around the SRAMs: no cell in the halo, room for hold buffers west of the pins

@@ -216,6 +216,14 @@ check-bad-layout-quad:
 	  $(CHECK_OPENROAD) scripts/check_layout.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
 	$(call expect_failure,$@,FAIL  channel u_loose_ram west)
 
+check-bad-floorplan-quad:
+	@mkdir -p $(CHECK_BAD) && rm -f $(CHECK_BAD)/$@.*
+	@echo "$@: the placed quad with one SRAM moved 9 nm north, off its pins' tracks"
+	awk '$$2 == "u_log0.u_ram" && $$5 == "FIXED" { $$8 = $$8 + 9 } { print }' $(BUILD)/quad/6_stitch.def > $(CHECK_BAD)/$@.def
+	-$(quad_ENV) DEF=$(CHECK_BAD)/$@.def openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_BAD)/$@.txt 2>&1 \
+	  && touch $(CHECK_BAD)/$@.ok
+	$(call expect_failure,$@,FAIL  macro u_log0.u_ram)
+
 check-bad-report:
 	@mkdir -p $(CHECK_BAD) && rm -f $(CHECK_BAD)/$@.*
 	@echo "$@: one run that stopped before its end and one that never wrote its report"
@@ -232,9 +240,9 @@ check-bad-known-risk:
 	$(call expect_failure,$@,have no routed wire)
 
 check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-tx-clock \
-  check-bad-layout-lane check-bad-layout-quad check-bad-known-risk check-bad-cell-budget
+  check-bad-layout-lane check-bad-layout-quad check-bad-known-risk check-bad-cell-budget check-bad-floorplan-quad
 .PHONY: check-bad check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-tx-clock \
-  check-bad-layout-lane check-bad-layout-quad check-bad-known-risk
+  check-bad-layout-lane check-bad-layout-quad check-bad-known-risk check-bad-cell-budget check-bad-floorplan-quad
 
 # Cells of each level by unit and by kind
 # The lane runs first, and the quad adds its four lanes from the lane's report.
