@@ -87,6 +87,7 @@
     "plusargs": [
       "+test=workload22",
       "+test=workload12",
+      "+test=nodelete",
       "+test=ratestep",
       "+test=cdr",
       "+test=oob",
