@@ -69,3 +69,16 @@ built = "$build/handoff/lane/snt_lane.scan"
 [[rebuilt]]
 committed = "views/lane/manifest.txt"
 built = "$build/handoff/lane/manifest.txt"
+
+# Faults that the elastic-buffer checks of the bench must catch
+[[fault]]
+patch = "tests/faults/restart_one_behind.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_logged_as_recentre.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/level_limit_low.patch"
+fails = "bench"
