@@ -11,6 +11,8 @@ CLOCK_GATING ?= 0
 SLVT_MAX_PCT ?= 35
 # Parallel tools of each sign-off run; the ASAP7 runs need about 36 GB at 90,000 cells with four
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 CORNERS      := SS TT FF
 MODES        := func22 func12
 
@@ -221,9 +223,9 @@ ci:
 # Full sign-off of each level, from the routed layouts
 # Each level's hand-off views come first, because sign-off compares the committed ones with them.
 signoff-lane: lane-final lane-views lane-handoff
-	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lane
 signoff-quad: quad-final quad-handoff
-	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/quad
+	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/quad
 
 # Every level to GDS, its sign-off, and the project's own checks and netlist simulations
 signoff:
