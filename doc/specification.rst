@@ -375,26 +375,28 @@ Size
 ----
 
 The requirements plan the quad at about 119,000 placed cells: 26,000 in each lane and 15,000 in the top. The
-first layout at depth 4 (run 39, commit 16d5e80) holds 140,651 logic cells, with taps, fillers and decaps left
-out: 30,844 in each lane and 17,275 in the top, so the lane is 4,844 cells (19%) over its estimate and the top
-2,275 (15%). Synthesis alone stays within the plan (25,942 cells a lane, 10,089 in the top), and the excess is
-what placement, the clock tree and repair add. In the lane they add 5,094 cells and remove 192: 1,653 setup
-buffers and 122 rebuilt gates, 1,534 slew and fanout buffers, 800 hold buffers, 518 port buffers and split
-outputs, 445 clock-tree buffers and 22 tie cells and lockup latches. In the top they add 7,333 cells to the
-9,942 synthesized cells that remain: 3,304 slew, fanout and wire buffers, 1,801 hold buffers, 1,109 setup
-buffers and 205 rebuilt gates, 458 port buffers, 445 clock-tree buffers and 11 tie cells and lockup latches.
+layout at depth 4 of run 42 (commit cc7c662), rebuilt byte for byte as run 43, holds 144,568 logic cells, with
+taps, fillers and decaps left out: 31,496 in each lane and 18,584 in the top, so the lane is 5,496 cells (21%)
+over its estimate and the top 3,584 (24%). Synthesis alone stays within the plan (25,993 cells a lane, 10,089
+in the top), and the excess is what placement, the clock tree and repair add. In the lane they add 6,072 cells
+and remove 569: 1,628 setup buffers and 742 rebuilt gates, 1,581 slew and fanout buffers, 1,071 hold buffers,
+513 port buffers and split outputs, 515 clock-tree buffers and 22 tie cells and lockup latches. In the top
+they add 8,707 cells to the 9,877 synthesized cells that remain: 4,113 slew, fanout and wire buffers, 2,661
+hold buffers, 749 setup buffers and 247 rebuilt gates, 459 port buffers, 466 clock-tree buffers and 12 tie
+cells and lockup latches.
 
 The plan gives no estimate below the level, and the table shows where the cells go. The two FEC decoders take
 43% of a lane's synthesized cells, because each holds the received words for 36 cycles in 720 flops while the
 syndromes, the Peterson solution and the Chien search run over GF(2^10). The two elastic buffers follow, each
 with 32 words of 20 bits and two tags in 704 flops and the 32-way read selection behind them. Hold buffers
 gather where the lane's inputs meet a clock that arrives after its tree, because the minimum input delay is 0:
-407 stand in the two receive fronts, nearly all on the receive words, and 325 at the lane's own input
-registers, most on ``lane_ctrl`` and ``timestamp``. In the top, 977 hold buffers stand in the eight logs, most
-before the SRAMs' data, address and enable pins, 372 in ``axi_slave``, most on the captured AXI4-Lite
-requests, and 263 in ``lane_regs``, nearly all on the lanes' status words.
+575 stand in the two receive fronts, nearly all on the receive words, and 239 at the lane's own input
+registers, most on ``lane_ctrl`` and ``timestamp``. In the top, 1,158 hold buffers stand in the eight logs,
+most before the SRAMs' data, address and enable pins, 364 in ``axi_slave``, most on the captured AXI4-Lite
+requests, and 538 in ``lane_regs``, nearly all on the lanes' status words. The top module holds 528 more,
+nearly all on the transmit words and coefficients and the AXI4-Lite read data at the quad's ports.
 
-The planned size is therefore about 141,000 placed cells at ``EVQ_DEPTH`` 4: 31,000 in each lane and 17,300 in
+The planned size is therefore about 145,000 placed cells at ``EVQ_DEPTH`` 4: 31,500 in each lane and 18,600 in
 the top. A numbered synthesized cell is counted in the unit of the named cells that it feeds, and a cell that
 the layout adds in the unit of the synthesized cells that it drives through buffers, so logic shared by two
 units is counted in one of them. The level totals are exact. You can repeat the count on any routed build with
@@ -403,22 +405,22 @@ units is counted in one of them. The level totals are exact. You can repeat the 
 ==============================================  ===================  ============  ============
 Unit (instances)                                Synthesized (flops)  Routed cells  Hold buffers
 ==============================================  ===================  ============  ============
-FEC decoder with syndrome and Chien search (2)  11,243 (3,124)       12,830        31
-Elastic buffer (2)                              5,961 (1,582)        6,876         10
-Receive front (2)                               1,588 (306)          2,207         407
-Event queue, depth 4 (2)                        1,754 (440)          2,153         2
-Gearbox (2)                                     1,157 (360)          1,321         11
-Other lane units (20)                           3,638 (774)          3,914         14
-Lane top module and port buffers                601 (322)            1,543         325
-**Lane, planned 26,000**                        **25,942 (6,908)**   **30,844**    **800**
-Lane registers, ``lane_regs`` (4)               3,430 (1,312)        4,660         263
-Event log, ``sram_log`` (8)                     1,861 (1,104)        4,148         977
-Event arbiter (4)                               2,199 (572)          2,667         26
-AXI slave and bridge (2)                        1,117 (327)          2,361         448
-Timestamp, quad registers and clock root (5)    791 (265)            1,034         9
-Top module and port buffers                     691 (339)            2,405         78
-**Top, planned 15,000**                         **10,089 (3,919)**   **17,275**    **1,801**
-**Quad, planned 119,000**                       **113,857**          **140,651**   **5,001**
+FEC decoder with syndrome and Chien search (2)  11,263 (3,124)       13,183        211
+Elastic buffer (2)                              5,946 (1,590)        6,825         7
+Receive front (2)                               1,596 (306)          2,390         575
+Event queue, depth 4 (2)                        1,780 (446)          2,195         13
+Gearbox (2)                                     1,163 (360)          1,325         8
+Other lane units (20)                           3,644 (774)          3,916         18
+Lane top module and port buffers                601 (322)            1,662         239
+**Lane, planned 26,000**                        **25,993 (6,922)**   **31,496**    **1,071**
+Lane registers, ``lane_regs`` (4)               3,430 (1,312)        4,880         538
+Event log, ``sram_log`` (8)                     1,861 (1,104)        4,637         1,158
+Event arbiter (4)                               2,199 (572)          2,665         4
+AXI slave and bridge (2)                        1,117 (327)          2,421         432
+Timestamp, quad registers and clock root (5)    791 (265)            1,008         1
+Top module and port buffers                     691 (339)            2,973         528
+**Top, planned 15,000**                         **10,089 (3,919)**   **18,584**    **2,661**
+**Quad, planned 119,000**                       **114,061**          **144,568**   **6,945**
 ==============================================  ===================  ============  ============
 
 Floorplan
