@@ -89,7 +89,7 @@ scratch build folder at 8 threads.
      - +11.9 / +60.5
      - +9.9 / +10.4
      - 131.004 x 66.960 / 143.208 x 421.200
-     - see the README
+     - 31,496 / 18,584
 
 Setup is at SS and hold at FF, as the routed ECO stage reports them in the flow's constraints. The die
 areas are 8,772 um2 for the lane and 60,316 um2 for the quad in run 42, against the outline goals of 9,250
