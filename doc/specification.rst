@@ -347,7 +347,7 @@ reset.
 
 The requirements plan a depth of 8, accept 4 to 16, and ask for the depth that brings four lanes and the top
 nearest 119,000 placed cells. Every depth in that range gives more, so the depth is 4, the smallest. Routed at
-8, the quad held 145,138 logic cells, and at 4 it holds about 140,700 (see Size). A depth of 4 was first held
+8, the quad held 145,138 logic cells, and at 4 it holds 144,568 (see Size). A depth of 4 was first held
 back because the access path from the bridge to band23, which crosses two lanes and the centre channel in one
 core cycle, missed setup by 351 ps there. That path now has a register stage in the centre channel each way
 (see Top), which does not depend on the placement.
