@@ -7,6 +7,7 @@ build="${BENCH_BUILD:-$root/build/bench}"
 runs=(
   "+test=workload22"
   "+test=workload12"
+  "+test=nodelete"
   "+test=ratestep"
   "+test=cdr"
   "+test=oob"
@@ -14,6 +15,7 @@ runs=(
   "+test=fec"
   "+test=resets"
   "+test=regs"
+  "+test=cfgreset"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")
