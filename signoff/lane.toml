@@ -82,3 +82,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/level_limit_low.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/deletable_spacing_sparse.patch"
+fails = "bench:test=workload12"
