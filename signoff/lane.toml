@@ -85,4 +85,4 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/deletable_spacing_sparse.patch"
-fails = "bench:test=workload12"
+fails = "bench:run/test=workload12"

@@ -103,28 +103,28 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/response_ignores_ready.patch"
-fails = "bench:test=regs"
+fails = "bench:run/test=regs"
 
 [[fault]]
 patch = "tests/faults/drop_count_wraps.patch"
-fails = "bench:test=regs"
+fails = "bench:run/test=regs"
 
 [[fault]]
 patch = "tests/faults/block_lock_kept.patch"
-fails = "bench:test=fec"
+fails = "bench:run/test=fec"
 
 [[fault]]
 patch = "tests/faults/divider_cleared_at_once.patch"
-fails = "bench:test=cfgreset"
+fails = "bench:run/test=cfgreset"
 
 [[fault]]
 patch = "tests/faults/cfgreset_stimulus_late.patch"
-fails = "bench:test=cfgreset"
+fails = "bench:run/test=cfgreset"
 
 [[fault]]
 patch = "tests/faults/divider_frozen_in_reset.patch"
-fails = "bench:test=cfgreset"
+fails = "bench:run/test=cfgreset"
 
 [[fault]]
 patch = "tests/faults/cfgreset_stimulus_wrong.patch"
-fails = "bench:test=cfgreset"
+fails = "bench:run/test=cfgreset"
