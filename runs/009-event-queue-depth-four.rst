@@ -95,4 +95,29 @@ Setup is at SS and hold at FF, as the routed ECO stage reports them in the flow'
 areas are 8,772 um2 for the lane and 60,316 um2 for the quad in run 42, against the outline goals of 9,250
 and 62,800 um2.
 
-Not checked here: the sign-off of these runs. Runs 39 to 41 had no switch, four-state or scan simulation.
+The sign-off build (run 43)
+---------------------------
+
+Run 43 is ``make lane-final lane-views lane-handoff quad-final quad-handoff`` at 8 threads in an empty
+``build/``, on the layout inputs of commit 777855a (the RTL differs from run 42's only by the bridge's
+assertions, which synthesis does not read). Both levels' DEF and GDS are run 42's byte for byte. ``make
+signoff SIGNOFF_ARGS=--record`` then ran in the same folder on commit c19b617, where it found the layouts
+and views up to date. The project's checks and netlist simulations ran beside the lane's sign-off and gave
+run 42's reports again (``runs/checks/``).
+
+That lane sign-off failed one check, ``faults``: with ``deletable_spacing_sparse`` planted, the bench
+failed as it must (``stored occupancy 3 words (latency 8.00 cycles), below 4`` in ``workload12``), but the
+entry named the item ``bench:test=workload12``, which matches no item of the bench check, whose items are
+named ``run/test=NAME``. Every other check passed. The quad's entries had the same fault. With the names
+mended (commit 59407ea), ``make signoff-lane`` and ``make signoff-quad`` (the sign-off steps of ``make
+signoff``) ran again side by side in the same folder, with ``SIGNOFF_ARGS=--record``.
+
+In the lane the worst setup paths are still the receive words, now those of side B into the core_clk leg of
+their mux (+11.8 ps at SS in the flow's constraints, ``b_rx_word[12]``). Counted from that leg's clock, which
+reaches the input registers 219 ps after the pin, the bound leaves room for the 640 ps of hold and port
+buffers that the words pass. The recovered leg has +82.9 ps on the same path at SS and +59.0 ps of hold at
+FF. The lane's sign-off gave SIGNOFF PASS (29 checks), with setup +27.4 ps (func22 at SS) and hold
++9.4 ps (shift at FF), IR drop 0.38% and 22.30 mW. The quad's run had not ended when this record was
+committed.
+
+Not checked here: the sign-off of runs 39 to 42. Runs 39 to 41 had no switch, four-state or scan simulation.

@@ -1,23 +1,28 @@
 name,figure,value
-lane,bench_cycles,33531
+lane,bench_cycles,33553
 lane,bench_latency12_max_cycles,12
 lane,bench_latency22_max_cycles,25
-lane,bench_traffic_end_ns,29289
-lane,bench_traffic_start_ns,7762
+lane,bench_nodelete_fast_recentres,6
+lane,bench_nodelete_recentre_events,45
+lane,bench_nodelete_slow_recentres,39
+lane,bench_occupancy12_min_words,4
+lane,bench_occupancy22_min_words,4
+lane,bench_traffic_end_ns,29280
+lane,bench_traffic_start_ns,7746
 lane,bench_words_per_kcycle,1000
-lane,cell_area_um2,5099.19
-lane,core_area_um2,8794.54
-lane,die_area_um2,9228.67
+lane,cell_area_um2,4906.87
+lane,core_area_um2,8349.09
+lane,die_area_um2,8772.03
 lane,excepted_endpoints,12192
 lane,exceptions,25
-lane,hold_slack_ns,0.004158
+lane,hold_slack_ns,0.009414
 lane,max_delays_ns,15.1049
 lane,period_ns,0.888889
-lane,power_mw,22.5066
-lane,setup_slack_ns,0.002812
-lane,synth_cells,27686
-lane,timed_endpoints,29909
-lane,wire_length_um,155532
+lane,power_mw,22.304
+lane,setup_slack_ns,0.027431
+lane,synth_cells,25993
+lane,timed_endpoints,28557
+lane,wire_length_um,175216
 quad,bench_cycles,33531
 quad,bench_latency12_max_cycles,12
 quad,bench_latency22_max_cycles,25

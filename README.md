@@ -8,93 +8,125 @@ TRAIN_Tx requests and mirrors them to the far transmitter. Events are logged in 
 AXI4-Lite. The quad is four copies of one hardened lane partition (`snt_lane`) and a top (`snt_quad`) with
 the SRAMs and the clock root.
 
-![Routed quad, 146.2 x 427.7 um](doc/images/quad_routed.png)
+![Routed quad, 143.2 x 421.2 um](doc/images/quad_routed.png)
 
 ## Status
 
-Both levels are routed to GDS with no router marker and have been through the full sign-off in func22,
-func12 and shift.
+Both levels are routed to GDS with no router marker at event-queue depth 4, the size that the requirements
+ask for, and go through the full sign-off in func22, func12 and shift.
 
-- Lane: **SIGNOFF PASS** (run `lane-final9` on the layout of run 35, which is run 25 rebuilt byte for byte
-  from an empty build folder; `runs/signoff/lane.txt`).
-- Quad: **SIGNOFF PASS** (run `quad-final10` on the layout of run 38; `runs/signoff/quad.txt`), 29 checks
-  passed, `levels` among them against the lane's run `lane-final9` on the same build folder.
+- Lane: **SIGNOFF PASS** (`make signoff-lane` on the layout of run 43, commit 59407ea; 29 checks passed, `runs/signoff/lane.txt`).
+- Quad: the full sign-off of run 43 (`make signoff-quad`, started beside the lane's on commit 59407ea) had
+  not ended when this state was committed; the checks that had ended had all passed (lock, rebuilt, design,
+  structure, crossings, equiv, rtl, lvs, routing, macros, grid, placement, size, parasitics, electrical,
+  slack, corners, clocks, sdc, constrained, exceptions, power, ir, bench, coverage, gatesim), and mutants,
+  drc, levels, goals and faults were still running. The quad is therefore not yet
+  signed off at depth 4. Its last SIGNOFF PASS is `quad-final10` on the depth-8 layout of run 38.
 
-The RTL is frozen at commit f63117a.
+The RTL is frozen at commit 777855a. It changed after the previous freeze (f63117a) for four reasons: the
+depth went from 8 to 4 by the specification's size rule, band23's accesses got a register stage in the centre
+channel (the path that had kept the depth at 8), the elastic buffer reports every re-centre as event 6
+(design review case R4), and the bridge's assertions check every crossing register's load against
+`cfg_phase`.
 
-Closed since the last state: the quad's clock targets. The tree builder had left the four lane `core_clk`
-pins 55.6 ps apart at SS, the quad's skew at 106.3 ps against 100 and cfg_clk 490.2 ps from the mux against
-420 (the previous state of this file gave other figures for that layout, which the check's own report does
-not show). The clock stage now gives the lane pins a trunk of their own, delayed to the top's mean, gives
-each SRAM a buffer of its own, and places cfg_clk's divider, buffer and test mux beside the core root:
-every clock target of the plan is met (run 38). See `runs/008-quad-clock-steps.rst`.
+Closed since the last state:
+
+- `EVQ_DEPTH` is 4. The bridge-to-band23 path, which missed setup by 351 ps in the earlier trial at depth 4,
+  now passes a register stage in the centre channel each way, with hundreds of picoseconds to spare. The
+  lane's die is 131.004 x 66.960 um (8,772 um2 against the goal of 9,250) and the quad's 143.208 x 421.200
+  um (60,316 um2 against 62,800).
+- The planned size is corrected in the specification (section Size): the routed quad holds 144,568 logic
+  cells (4 x 31,496 + 18,584), against the requirements' 119,000. Synthesis alone gives 25,993 cells a lane
+  and 10,089 in the top, within the plan's 26,000 and 15,000; placement, the clock tree and repair add the
+  rest, hold buffers most of all. `make cell-budget` gives the count by unit and kind.
+- The lane's setup margin no longer depends on its receive tree. The receive words' bound into each
+  receive mux's core_clk leg ignored the clock's insertion, while the words' hold delay on the recovered leg
+  follows it, so the lane read +2.8 ps at the last sign-off and -13.7 ps in the first layout at depth 4. The
+  bound now counts the capture clock's arrival, as the recovered leg's own check does (run 40).
+- The PHY's transmit clock: the quad's timing views publish the insertion from `pll22_clk` and `pll12_clk`
+  to the lanes' transmit registers as clock tree paths, and `make flat-timing` times every transmit port
+  against a PHY clock at that insertion (review row R2).
+- Design review cases R3 to R5 are in `doc/design_review.rst` with their tests (`cfgreset`, `nodelete`,
+  the occupancy lower bound).
+- Hand-off views: `make handoff` writes both levels' GDS, DEF, LEF, Liberty per mode and corner, netlists,
+  SPEF, SDC per mode, pin orders, scan description and manifest; the text views are committed in `views/`
+  and compared by sign-off's `rebuilt` check.
+- The quad's floorplan check held its blocks to the row grid, which the floorplan leaves on purpose to put
+  their pins on the routing tracks; it failed on every block and was not run by `make signoff`. It now
+  checks the pins against their tracks and runs in `make signoff`.
 
 Open items, each in `signoff/pending` or below:
 
 - At 22.5G a word takes up to 25 cycles against the 14 of the latency target, because only a whole idle
   codeword keeps the far receiver's framing (see the specification). This conflict between the requirements
-  is carried as a listed miss.
-- `EVQ_DEPTH` stays at 8. The routed quad holds 145,138 logic cells (4 x 31,948 in the lanes and 17,346 in
-  the top; taps, fill and decaps left out) against the planned 119,000.
-- At 12G the stored elastic-buffer occupancy, as the bench estimates it, dips to 3 words against 4 to 8.
-- Survivors of the mutant check that no short test reaches: lane 17, 18, 19 and 109, quad 21, 97, 105 and
-  107 (bars met at both levels). These bench checks have not been seen to fail yet: AXI backpressure holds,
-  a drop count of 127, and the STATUS read after a block-lock loss.
-- The 12G bench measures per-word latency down to 8.25 cycles, which by its own estimate is about 3 stored
-  words, one below the specification's 4; the bench checks no lower bound.
+  is carried as a listed miss (`latency22`).
+- Survivors of the mutant check, each described in `tests/cases/mutant_notes.rst` and
+  `tests/cases/mutant_notes_quad.rst`. In the lane (run 43): the force on a recovered clock that stalls
+  while its leg is being withdrawn (`rclk_mux`, no test yet), the status resend term, the mux's reset
+  synchronizer stage, and side B's unit tags from an all-ones start. In the quad (a `--only bench,mutants`
+  run before the exact occupancy count; run 43's own result comes with its full run): the status resend, a window-timer mutant proved equivalent,
+  and the bridge's capture phase, which the bridge's assertions catch on the RTL bench (a `[[fault]]` keeps it
+  so) but the sign-off's mutant runs, which simulate a netlist without assertions, do not.
+- The bench's runs take about 51 s together, over the 40 s that the sign-off command asks for, which makes
+  its netlist simulations and mutant runs slow (`nodelete` alone takes 7 s, `fec` 11 s).
 - The flat timing check counts the quad's port budgets from the mean clock arrival over all registers of
-  the flat design, the lanes' included, where the quad's own run sees the lanes as blocks. In shift that
-  mean lies about 20 ps later; the flow gives the AXI outputs 30 ps of extra hold for it. Which of the two
+  the flat design, the lanes' included, where the quad's own run sees the lanes as blocks. Which of the two
   means the integrator times against is an assumption of this check.
 - The lane trunk's column (`lane_trunk_x`) and its delay come from the floorplan and from the lane's
-  insertion as the lane check gives it (`lane_clock_insertion`); both are settings, and a change of the
-  floorplan or of the lane's tree needs them checked.
-- The lane's clock check on run 35 gives core_clk insertion 234.2 ps and skew 15.2 ps at SS, where the
-  report committed for run 25, the same layout, gave 233.2 ps and 15.4 ps; the cause of the 1 ps was not
-  found.
+  insertion (`lane_clock_insertion`); both are settings, and a change of the floorplan or of the lane's tree
+  needs them checked.
+- The lane's side B receive clock arrives 347.5 ps after its pin at SS, against 350 (run 42).
+- The published transmit insertion already holds the constraints' 5% on-chip variation and is a single
+  value at the port driver's slew; a die tool that adds its own variation counts it twice.
+- The lane's unit testbench `tb/unit/run_snt_lane.sh` fails with 282 errors, on this RTL and on the RTL
+  before event 6; the quad testbench, which the sign-off runs, passes.
+- The 12G occupancy holds 4 words only while the link partner sends a deletable dword at least every 200
+  dwords; at one every 416 it falls to 3 (`runs/010-elastic-buffer-occupancy.rst`). The specification and
+  the integration notes state the density as a condition on the link partner.
+- Release 1.0 is not made: `signoff run --release` has not been run, and there are no release notes yet.
+- CI (`.ci/run`) was not run on the final commit; the last full CI pass was on commit 644a193 of the
+  depth-8 design, in about 27 minutes. The bench now takes longer, so CI will too.
 
-Layout figures come from `make lane-final lane-views quad-final` (lane: run 35, commit f466c94, in an empty
-build folder, the same bytes as run 25; quad: run 38, `make quad-final` on commit 1757a01 from run 35's
-stitched database; `runs/runs.rst`), sign-off figures
-from `signoff run` on those layouts in `build/` (`lane-final9`, `quad-final10`; excerpts in
-`runs/signoff/`, figures in `runs/signoff.csv`), and the project's checks (`make check-lane check-quad
-flat-timing`) and netlist simulations (`make switch-sim xprop-sim scan-sim NETSIM_STAGE=final`) from the
-same layouts, with their reports in `runs/checks/`.
+Layout figures come from run 42 (`make lane-final lane-views quad-final` at 8 threads on commit cc7c662 in a
+scratch build folder), rebuilt byte for byte by run 43 (`make lane-final lane-views lane-handoff quad-final
+quad-handoff` in an empty `build/` on commit c30e58a, then `make signoff SIGNOFF_ARGS=--record` in
+the same folder, which found the layouts up to date; its lane sign-off failed only the `faults` check, on a
+misnamed item, and after the fix `make signoff-lane` and `make signoff-quad` ran again side by side). Sign-off figures come from that `make signoff`
+(`build/signoff/lane` and `build/signoff/quad`; the lane's excerpt in `runs/signoff/lane.txt`, figures in
+`runs/signoff.csv`), and the project's checks and netlist simulations from the same layouts, with their
+reports in `runs/checks/`.
 
 ## Targets and measured figures
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met (+2.8 ps worst); quad met (+26.4 ps worst, func22 at SS) | sign-off `slack` (`lane-final9`, `quad-final10`) |
-| hold, every mode | slack at least 0 at SS, TT and FF | lane met (+4.2 ps worst); quad met (+10.1 ps worst, shift at FF) | sign-off `slack` |
-| flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | met: func22 setup +9.3 ps at SS, hold +12.1 ps at FF; func12 +341.0 / +12.1 ps; shift hold +21.8 ps at SS, +10.1 ps at FF | `make flat-timing`, runs 35 and 38 |
-| lane core_clk | within 300 ps of the pin, 50 ps of skew | 234.2 ps, 15.2 ps at SS | `make check-lane`, run 35 |
-| lane receive clocks | within 350 ps of the pin, 80 ps of skew | 303.0 ps, 23.0 ps at SS | `make check-lane`, run 35 |
-| quad core_clk | 595 ps from the mux, 100 ps of skew with the lanes | 374.8 ps, 44.6 ps at SS; 235.8 ps, 49.6 ps at FF | `make check-quad`, run 38 |
-| lane clock pins | within 20 ps of each other, 295 ps of the mux | 1.2 ps apart and 133.8 ps at SS, 1.1 ps and 80.7 ps at FF | `make check-quad`, run 38 |
-| cfg_clk | within 420 ps of the mux | 385.0 ps at SS, 218.4 ps at FF | `make check-quad`, run 38 |
-| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met; quad met (15 of 15 items) | sign-off `clocks` |
-| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` |
-| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` |
-| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` |
-| coverage | 90% of lines and of branches | lane 100% and 100%, quad 100% and 99.7% | sign-off `coverage` |
-| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 and 19, quad 29 and 17 | sign-off `mutants` |
-| IR drop | lane 1%, top 2% of the supply | lane 0.45%, quad 1.19% (VDD) and 1.20% (VSS) | sign-off `ir` |
-| DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` |
-| routing layers | lane up to M6, quad up to M7 | met | sign-off `routing` |
-| SLVT share | 35% at most | lane 4.9%, top 3.2%, quad with its lanes 4.7% | `make check-lane check-quad`, runs 35 and 38 |
-| lane utilization and outline | 58%, 2:1 | 58.4%, core 132.408 x 66.420 um (1.993:1) | `make check-lane`, run 35 |
-| top channels | 12 um at most | 4.98 to 10.82 um | `make check-quad`, run 38 |
-| placed cells | about 119,000 | 145,138 logic cells (4 x 31,948 + 17,346), `EVQ_DEPTH` 8: listed | `make check-quad`, runs 35 and 38 |
-| mux pulses | none under 400 ps over 1,000 switches a side and 1,000 rate steps | shortest 443.3 ps (receive), 444.4 ps (core_clk), on the routed netlists of runs 35 and 38 | switch simulation (`runs/checks/netsim.txt`) |
-| control outputs after reset | never unknown | none unknown, RTL and routed netlists | four-state simulation |
-| scan shift | every chain flushes | lane 4 x 1,805 flops, quad's own 947, 947, 947, 946, all 20 quad chains pass; a broken chain fails | scan simulation |
-
-## RTL freeze
-
-The RTL was frozen at commit f63117a, the last RTL change (OOB forwarding), once coverage had passed at both
-levels. Later RTL changes need a reason from a report, a review or a failing test. Coverage and the mutant
-check run in CI from then on.
+| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst (func22 at SS), from an `--only` run on run 42's bytes (`quad-pre1`) | sign-off `slack` (run 43) |
+| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst (FF), from `quad-pre1` | sign-off `slack` (run 43) |
+| flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | met: func22 setup +43.8 ps at SS, hold +10.3 ps at FF; func12 +347.1 / +10.3 ps; shift hold +28.8 ps at SS, +10.0 ps at FF | `make flat-timing`, run 42 |
+| transmit ports against the PHY's clock at the published insertion | 400 ps output delay, setup and hold at least 0 | func22 setup +124.4 ps at SS, hold +51.4 ps at FF; func12 +878.2 / +50.8 ps | `make flat-timing`, run 42 |
+| lane core_clk | within 300 ps of the pin, 50 ps of skew | 260.5 ps, 32.1 ps at SS | `make check-lane`, run 42 |
+| lane receive clocks | within 350 ps of the pin, 80 ps of skew | 347.5 ps (side B), 27.7 ps at SS | `make check-lane`, run 42 |
+| quad core_clk | 595 ps from the mux, 100 ps of skew with the lanes | 387.7 ps, 67.1 ps at SS; 228.0 ps, 48.3 ps at FF | `make check-quad`, run 42 |
+| lane clock pins | within 20 ps of each other, 295 ps of the mux | 0.9 ps apart and 135.1 ps at SS, 0.8 ps and 81.6 ps at FF | `make check-quad`, run 42 |
+| cfg_clk | within 420 ps of the mux | 376.8 ps at SS, 207.9 ps at FF | `make check-quad`, run 42 |
+| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met (15 of 15 in `quad-pre1`) | sign-off `clocks` (run 43) |
+| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` (run 43) |
+| stored occupancy, counted as the specification defines it | 4 to 8 words at 12G, 4 to 21 at 22.5G | at least 4 words at 12G and at 22.5G in every run; a fault with one deletable dword per 416 at 12G reads 3 and fails | sign-off `bench` (run 43) |
+| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` (run 43) |
+| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` (run 43) |
+| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches | sign-off `coverage` (run 43) |
+| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 of 30 and 19 of 20 | sign-off `mutants` (run 43) |
+| IR drop | lane 1%, top 2% of the supply | lane 0.38%; the quad's figure on this layout comes with its full run | sign-off `ir` (run 43) |
+| DRC and LVS | no marker, no open or short | lane met (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 43) |
+| routing layers | lane up to M6, quad up to M7 | lane met | sign-off `routing` (run 43) |
+| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (lane, run 43); `make check-quad`, run 42 |
+| SLVT share | 35% at most | lane 3.9%, top 3.0%, quad with its lanes 3.8% | `make check-lane check-quad`, run 42 |
+| lane utilization and outline | 58%, 2:1 | 59.2%, core 128.844 x 64.800 um (1.988:1) | `make check-lane`, run 42 |
+| top channels | 12 um at most | 4.98 to 10.78 um | `make check-quad`, run 42 |
+| placed cells | about 119,000 as planned; the specification's Size section corrects it | 144,568 logic cells (4 x 31,496 + 18,584) at `EVQ_DEPTH` 4; synthesis 25,993 a lane and 10,089 in the top | `make check-quad cell-budget`, run 42 |
+| mux pulses | none under 400 ps over 1,000 switches a side and 1,000 rate steps | shortest 443.3 ps (receive), 444.4 ps (core_clk), routed netlists | switch simulation, run 42 (`runs/checks/netsim.txt`) |
+| control outputs after reset | never unknown | none unknown, RTL and routed netlists | four-state simulation, run 42 |
+| scan shift | every chain flushes | lane 1,721, 1,721, 1,721 and 1,719 flops, quad's own 974, 974, 974 and 973, all 20 quad chains pass; a broken chain fails | scan simulation, run 42 |
 
 ## Layout of the repository
 
@@ -106,10 +138,11 @@ check run in CI from then on.
 | `constraints/` | one SDC set per level and mode (`func22`, `func12`, `shift`) and the flow's SDC |
 | `flow/` | layout stages in OpenROAD Tcl, from floorplan to the routed ECO and GDS, pin orders, settings per level |
 | `signoff/` | sign-off configurations and the pending list; `*.limits.toml` are the locked limits |
-| `scripts/` | the project's own checks: floorplan and scan, clock skew and insertion, flat timing, layout figures |
+| `scripts/` | the project's own checks: floorplan and scan, clock skew and insertion, flat timing, layout figures, the known-risk analysis and the cell count by unit |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | specification, interface, floorplan, design review, integration notes |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures and report excerpts |
+| `views/` | the hand-off text views of both levels (LEF, Liberty per mode and corner, SDC per mode, pin order, scan chains, manifest), written by `make handoff-commit` |
 
 ## Tools
 
@@ -125,12 +158,16 @@ This is what `.ci/run` calls. It runs the sign-off command's lock, design, bench
 checks on both levels, side by side with the lane flow through global placement and scan stitch and its
 floorplan and scan checks, then equivalence of the placed lane netlist against the RTL, and the sign-off
 command's early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist). A
-fresh clone of commit 644a193, run through `.ci/run` with an empty HOME and nothing else running, passed
-every step in about 27 minutes, over the 20 that were aimed at; the commits after it change only this file.
+fresh clone of commit 644a193 (the depth-8 design), run through `.ci/run` with an empty HOME and nothing else
+running, passed every step in about 27 minutes, over the 20 that were aimed at. CI has not been run on the
+present commit, whose bench runs take longer.
 
-`make signoff` builds both levels from the RTL to GDS, runs the full sign-off of each, the project's checks
-(`check-lane`, `check-quad`, `flat-timing`) and the netlist simulations (`switch-sim`, `xprop-sim`,
-`scan-sim`). `make check-bad` and `make scan-sim-broken` feed the checks wrong inputs and pass only when each
+`make signoff` builds both levels from the RTL to GDS with their hand-off views, runs the full sign-off of
+each (add `SIGNOFF_ARGS=--record` after a change that moves the main figures), the project's checks
+(`lane-check`, `quad-check`, `check-lane`, `check-quad`, `flat-timing`) and the netlist simulations
+(`switch-sim`, `xprop-sim`, `scan-sim`). `make handoff` writes every hand-off view of both levels into
+`build/handoff/`, and `make known-risk` and `make cell-budget` give the analysis of the word paths and the
+cell count by unit. `make check-bad` and `make scan-sim-broken` feed the checks wrong inputs and pass only when each
 check fails on them. The flow is deterministic at a pinned thread count: both levels rebuilt from an empty
 build folder at 8 threads, on another machine of the same kind, gave the same DEF, GDS and views byte for
-byte (run 35).
+byte (run 35), and run 43 gave run 42's layouts byte for byte.
