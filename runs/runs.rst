@@ -488,6 +488,17 @@ record beside this table.
      - 0
      - 4,939 / 3,137
      - :doc:`009-event-queue-depth-four`
+   * - 43
+     - c30e58a
+     - lane / quad
+     - routed ECO
+     - +11.9 / +60.5
+     - 0
+     - +9.9 / +10.4
+     - n/r
+     - 0
+     - 4,939 / 3,137
+     - :doc:`009-event-queue-depth-four`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -520,3 +531,5 @@ commit gave the same bytes. Run 38 is ``make quad-final`` in ``build/`` at 8 thr
 Runs 39 to 42 are ``make lane-final lane-views quad-final`` at 8 threads: run 39 in ``build/``, runs 40 to 42
 in scratch build folders, run 41 the quad alone on run 40's lane. Run 39's commit column names the commit
 whose RTL it built (the band23 stage is in 06ee7cf, the commit before).
+Run 43 is ``make lane-final lane-views lane-handoff quad-final quad-handoff`` at 8 threads in an empty
+``build/``, the layout of the sign-off runs; its DEF and GDS are run 42's byte for byte.
