@@ -83,6 +83,9 @@ Open items, each in `signoff/pending` or below:
 - The 12G occupancy holds 4 words only while the link partner sends a deletable dword at least every 200
   dwords; at one every 416 it falls to 3 (`runs/010-elastic-buffer-occupancy.rst`). The specification and
   the integration notes state the density as a condition on the link partner.
+- The committed hand-off views in `views/` keep the first line that the layout tool writes into each file,
+  which names the tool; `make handoff` should replace it with the project's own header, as the files of
+  `tools/` alone may name the tools.
 - Release 1.0 is not made: `signoff run --release` has not been run, and there are no release notes yet.
 - CI (`.ci/run`) was not run on the final commit; the last full CI pass was on commit 644a193 of the
   depth-8 design, in about 27 minutes. The bench now takes longer, so CI will too.
