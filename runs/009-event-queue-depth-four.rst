@@ -117,7 +117,8 @@ their mux (+11.8 ps at SS in the flow's constraints, ``b_rx_word[12]``). Counted
 reaches the input registers 219 ps after the pin, the bound leaves room for the 640 ps of hold and port
 buffers that the words pass. The recovered leg has +82.9 ps on the same path at SS and +59.0 ps of hold at
 FF. The lane's sign-off gave SIGNOFF PASS (29 checks), with setup +27.4 ps (func22 at SS) and hold
-+9.4 ps (shift at FF), IR drop 0.38% and 22.30 mW. The quad's run had not ended when this record was
-committed.
++9.4 ps (shift at FF), IR drop 0.38% and 22.30 mW. The quad's run beside it passed every check that it
+reached but ``levels`` (the lane's run had not yet written a passing report when the quad's began) and was
+stopped in ``faults``; a quad run on its own followed.
 
 Not checked here: the sign-off of runs 39 to 42. Runs 39 to 41 had no switch, four-state or scan simulation.

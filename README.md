@@ -16,12 +16,14 @@ Both levels are routed to GDS with no router marker at event-queue depth 4, the 
 ask for, and go through the full sign-off in func22, func12 and shift.
 
 - Lane: **SIGNOFF PASS** (`make signoff-lane` on the layout of run 43, commit 59407ea; 29 checks passed, `runs/signoff/lane.txt`).
-- Quad: the full sign-off of run 43 (`make signoff-quad`, started beside the lane's on commit 59407ea) had
-  not ended when this state was committed; the checks that had ended had all passed (lock, rebuilt, design,
-  structure, crossings, equiv, rtl, lvs, routing, macros, grid, placement, size, parasitics, electrical,
-  slack, corners, clocks, sdc, constrained, exceptions, power, ir, bench, coverage, gatesim), and mutants,
-  drc, levels, goals and faults were still running. The quad is therefore not yet
-  signed off at depth 4. Its last SIGNOFF PASS is `quad-final10` on the depth-8 layout of run 38.
+- Quad: not yet signed off at depth 4. Its full sign-off of run 43, run beside the lane's, passed every
+  check that it reached (lock, rebuilt, design, structure, crossings, equiv, rtl, lvs, routing, macros,
+  grid, placement, size, parasitics, electrical, slack, corners, clocks, sdc, constrained, exceptions,
+  power, ir, bench, coverage, gatesim, mutants, drc, goals) but failed `levels` ("no run of its own has
+  judged this GDS"), because the lane's run, which passed later on the same GDS, had not yet written its
+  report when the quad's began; it was stopped in `faults`. A quad run on its own was started again after
+  the lane's had passed, and had not ended when this state was committed. The quad's last SIGNOFF PASS is
+  `quad-final10` on the depth-8 layout of run 38.
 
 The RTL is frozen at commit 777855a. It changed after the previous freeze (f63117a) for four reasons: the
 depth went from 8 to 4 by the specification's size rule, band23's accesses got a register stage in the centre
