@@ -441,9 +441,10 @@ and the 3 mW per SRAM give, so the quad's figure is an estimate.
 Listed misses and open items
 ----------------------------
 
-The depth-8 layouts passed sign-off at both levels, and run 42 has not been signed off yet. The misses below
-stand in the sign-off's pending list or among the open items of the README, each with the figure of the
-named run.
+The lane of run 43 (run 42 rebuilt byte for byte) passed sign-off. The quad's sign-off of that layout had
+not ended when these notes were last written, so the quad is not yet signed off at depth 4 (see the README).
+The misses below stand in the sign-off's pending list or among the open items of the README, each with the
+figure of the named run.
 
 .. list-table::
    :header-rows: 1
@@ -453,36 +454,25 @@ named run.
      - measured
      - specification
      - source and cause
-   * - sign-off of run 42
-     - not run
-     - SIGNOFF PASS at both levels
-     - the sign-off of ``lane-final9`` and ``quad-final10`` is of the depth-8 layouts of runs 35 and 38
+   * - sign-off of the quad at depth 4
+     - not ended
+     - SIGNOFF PASS
+     - the lane's run passed; the quad's last SIGNOFF PASS, ``quad-final10``, is of the depth-8 layout of run
+       38
    * - latency at 22.5G
      - up to 25 cycles
      - 6 + 8 = 14 cycles
-     - sign-off bench (``latency22``), and 25 cycles again in the workload22 run of the record "Elastic
-       buffer occupancy at 12G": only a whole 15-word idle codeword keeps the far receiver's framing
-   * - stored occupancy at 12G
-     - 4 to 7 words from the buffer's pointers, at one deletable dword per 200; the bench's estimate dips
-       to 3
+     - sign-off bench (``latency22``): only a whole 15-word idle codeword keeps the far receiver's framing
+   * - stored occupancy at 12G with a sparse link partner
+     - 3 words at one deletable dword every 416 dwords
      - 4 to 8 words
-     - record "Elastic buffer occupancy at 12G" (run B200L, 100,000 cycles). The sign-off bench
-       (``occupancy12``) estimates the occupancy as latency less 5, and that offset, not the buffer, gives
-       the 3, so the row stays in the pending list while the bench reads 3. See "Conditions on the link
-       partner"
-   * - per-word latency at 12G
-     - down to 8.25 cycles
-     - 6 plus 4 to 8
-     - sign-off bench, which checks no lower bound. In run B200L the word with the lowest latency (8.10
-       cycles) had at least 4 words stored ahead of it
+     - the bench counts the occupancy as the specification defines it and reads at least 4 words at both
+       rates at the stated densities (sign-off of the lane, run 43). See "Conditions on the link partner"
    * - surviving mutants
-     - lane 17, 18, 19, 109; quad 21, 97, 105, 107
-     - bars met at both levels
-     - sign-off ``mutants`` (``lane-final9``, ``quad-final10``): no short test reaches them
-   * - bench checks not yet seen to fail
-     - AXI backpressure holds, a drop count of 127, the ``STATUS`` read after a block-lock loss
-     -
-     - README
+     - lane: the rclk_mux stall force, the status resend, the mux's reset stage, side B's unit tags; quad:
+       the status resend, a window-timer mutant proved equivalent, the bridge's capture phase
+     - bars met (lane 27 of 30 and 19 of 20)
+     - ``tests/cases/mutant_notes.rst`` and ``tests/cases/mutant_notes_quad.rst``
    * - mean clock arrival in shift
      - about 20 ps later flat than in the quad's own run, on the depth-8 layouts
      -
@@ -494,15 +484,10 @@ named run.
        registers lie 209.4 to 241.5 ps after its pin at SS, and the four lane pins are 0.9 ps apart
        (``make check-lane check-quad``). A change of the floorplan or of the lane's tree needs them checked
        again
-   * - lane clock report on run 35
-     - core_clk 234.2 ps and 15.2 ps of skew at SS
-     - 300 ps, 50 ps
-     - 1 ps from the figure committed for run 25, the same layout; the cause was not found
-   * - floorplan check of the quad on run 42's placement
-     - the grid test fails on all four lanes and eight SRAMs
-     - every block on the site and row grid
-     - the blocks are placed on the routing tracks, up to 42 nm off that grid (see :doc:`floorplan`,
-       section "SRAMs"). Every other item of the check passes
+   * - receive clock of side B
+     - 347.5 ps from the pin at SS
+     - 350 ps
+     - ``make check-lane``, run 42: met, with 2.5 ps to spare
 
 The known risk of the requirements, the words crossing the lane within the latency bound, is analysed in
 :doc:`known_risks`.
