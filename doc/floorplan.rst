@@ -194,11 +194,11 @@ SRAMs
 The eight ``fakeram_256x64`` macros (16.72 x 42.0 um) are found by their master, numbered by the log that
 each serves, and spread evenly over each band, all R0 with their pins on the west edge, the last one flush
 with the core's east edge. Each has 18.52 to 18.54 um to its west, of which the 4.32 um next to the halo is a
-soft blockage that keeps logic out during placement and leaves room for the hold buffers that come later. Each SRAM has 75 inputs, and five buffers an input take
-27.3 um2. The floorplan check measures the free area there, 156.8 to 175.1 um2 on the placed quad of run 42.
-On that placement the same check fails its grid test on all twelve blocks, because the lanes and SRAMs are
-placed on the routing tracks, up to 42 nm off the site and row grid that the check expects. Every other item
-of the check passes there.
+soft blockage that keeps logic out during placement and leaves room for the hold buffers that come later.
+Each SRAM has 75 inputs, and five buffers an input take 27.3 um2. The floorplan check measures the free area
+there, 156.8 to 175.1 um2 on the placed quad of run 42. The lanes and SRAMs are placed on the routing tracks,
+up to 42 nm off the site and row grid, so the check holds each block's signal pins to their layers' tracks
+instead of its corner to the grid. Every item of the check passes on run 42's placement.
 
 .. list-table::
    :header-rows: 1
