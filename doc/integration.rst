@@ -441,9 +441,7 @@ and the 3 mW per SRAM give, so the quad's figure is an estimate.
 Listed misses and open items
 ----------------------------
 
-The lane of run 43 (run 42 rebuilt byte for byte) passed sign-off. The quad's sign-off of that layout had
-not ended when these notes were last written, so the quad is not yet signed off at depth 4 (see the README).
-The misses below stand in the sign-off's pending list or among the open items of the README, each with the
+Both levels of run 43 (run 42 rebuilt byte for byte) passed sign-off. The misses below stand in the sign-off's pending list or among the open items of the README, each with the
 figure of the named run.
 
 .. list-table::
@@ -454,11 +452,6 @@ figure of the named run.
      - measured
      - specification
      - source and cause
-   * - sign-off of the quad at depth 4
-     - not ended
-     - SIGNOFF PASS
-     - the lane's run passed; the quad's last SIGNOFF PASS, ``quad-final10``, is of the depth-8 layout of run
-       38
    * - latency at 22.5G
      - up to 25 cycles
      - 6 + 8 = 14 cycles

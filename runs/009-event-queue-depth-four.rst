@@ -119,6 +119,7 @@ buffers that the words pass. The recovered leg has +82.9 ps on the same path at 
 FF. The lane's sign-off gave SIGNOFF PASS (29 checks), with setup +27.4 ps (func22 at SS) and hold
 +9.4 ps (shift at FF), IR drop 0.38% and 22.30 mW. The quad's run beside it passed every check that it
 reached but ``levels`` (the lane's run had not yet written a passing report when the quad's began) and was
-stopped in ``faults``; a quad run on its own followed.
+stopped in ``faults``. The quad's run on its own, started after the lane's had passed, gave SIGNOFF PASS
+(31 checks, ``levels`` among them), with setup +64.9 ps and hold +9.2 ps, IR drop 1.17% and 148.1 mW.
 
 Not checked here: the sign-off of runs 39 to 42. Runs 39 to 41 had no switch, four-state or scan simulation.

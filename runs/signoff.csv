@@ -23,23 +23,28 @@ lane,setup_slack_ns,0.027431
 lane,synth_cells,25993
 lane,timed_endpoints,28557
 lane,wire_length_um,175216
-quad,bench_cycles,33531
+quad,bench_cycles,33553
 quad,bench_latency12_max_cycles,12
 quad,bench_latency22_max_cycles,25
-quad,bench_traffic_end_ns,29289
-quad,bench_traffic_start_ns,7762
+quad,bench_nodelete_fast_recentres,6
+quad,bench_nodelete_recentre_events,45
+quad,bench_nodelete_slow_recentres,39
+quad,bench_occupancy12_min_words,4
+quad,bench_occupancy22_min_words,4
+quad,bench_traffic_end_ns,29280
+quad,bench_traffic_start_ns,7746
 quad,bench_words_per_kcycle,1000
-quad,cell_area_um2,2790.06
-quad,core_area_um2,61535.3
-quad,die_area_um2,62771.4
+quad,cell_area_um2,2913.89
+quad,core_area_um2,59104.8
+quad,die_area_um2,60319.2
 quad,excepted_endpoints,716
 quad,exceptions,22
-quad,hold_slack_ns,0.010081
+quad,hold_slack_ns,0.009159
 quad,max_delays_ns,11.3333
 quad,multicycles,3
 quad,period_ns,0.888889
-quad,power_mw,148.498
-quad,setup_slack_ns,0.026439
-quad,synth_cells,9903
-quad,timed_endpoints,19822
-quad,wire_length_um,258743
+quad,power_mw,148.123
+quad,setup_slack_ns,0.064878
+quad,synth_cells,10089
+quad,timed_endpoints,20253
+quad,wire_length_um,300852

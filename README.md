@@ -13,17 +13,13 @@ the SRAMs and the clock root.
 ## Status
 
 Both levels are routed to GDS with no router marker at event-queue depth 4, the size that the requirements
-ask for, and go through the full sign-off in func22, func12 and shift.
+ask for, and both are signed off in func22, func12 and shift.
 
 - Lane: **SIGNOFF PASS** (`make signoff-lane` on the layout of run 43, commit 59407ea; 29 checks passed, `runs/signoff/lane.txt`).
-- Quad: not yet signed off at depth 4. Its full sign-off of run 43, run beside the lane's, passed every
-  check that it reached (lock, rebuilt, design, structure, crossings, equiv, rtl, lvs, routing, macros,
-  grid, placement, size, parasitics, electrical, slack, corners, clocks, sdc, constrained, exceptions,
-  power, ir, bench, coverage, gatesim, mutants, drc, goals) but failed `levels` ("no run of its own has
-  judged this GDS"), because the lane's run, which passed later on the same GDS, had not yet written its
-  report when the quad's began; it was stopped in `faults`. A quad run on its own was started again after
-  the lane's had passed, and had not ended when this state was committed. The quad's last SIGNOFF PASS is
-  `quad-final10` on the depth-8 layout of run 38.
+- Quad: **SIGNOFF PASS** (`make signoff-quad` on the layout of run 43, run on its own on commit 59407ea
+  after the lane's had passed; 31 checks passed, `levels` among them against the lane's run,
+  `runs/signoff/quad.txt`). A first quad run beside the lane's had failed only `levels`, because the lane's
+  report was not yet written when it began.
 
 The RTL is frozen at commit 777855a. It changed after the previous freeze (f63117a) for four reasons: the
 depth went from 8 to 4 by the specification's size rule, band23's accesses got a register stage in the centre
@@ -65,8 +61,7 @@ Open items, each in `signoff/pending` or below:
 - Survivors of the mutant check, each described in `tests/cases/mutant_notes.rst` and
   `tests/cases/mutant_notes_quad.rst`. In the lane (run 43): the force on a recovered clock that stalls
   while its leg is being withdrawn (`rclk_mux`, no test yet), the status resend term, the mux's reset
-  synchronizer stage, and side B's unit tags from an all-ones start. In the quad (a `--only bench,mutants`
-  run before the exact occupancy count; run 43's own result comes with its full run): the status resend, a window-timer mutant proved equivalent,
+  synchronizer stage, and side B's unit tags from an all-ones start. In the quad (run 43): the status resend, a window-timer mutant proved equivalent,
   and the bridge's capture phase, which the bridge's assertions catch on the RTL bench (a `[[fault]]` keeps it
   so) but the sign-off's mutant runs, which simulate a netlist without assertions, do not.
 - The bench's runs take about 51 s together, over the 40 s that the sign-off command asks for, which makes
@@ -97,7 +92,7 @@ scratch build folder), rebuilt byte for byte by run 43 (`make lane-final lane-vi
 quad-handoff` in an empty `build/` on commit c30e58a, then `make signoff SIGNOFF_ARGS=--record` in
 the same folder, which found the layouts up to date; its lane sign-off failed only the `faults` check, on a
 misnamed item, and after the fix `make signoff-lane` and `make signoff-quad` ran again side by side). Sign-off figures come from that `make signoff`
-(`build/signoff/lane` and `build/signoff/quad`; the lane's excerpt in `runs/signoff/lane.txt`, figures in
+(`build/signoff/lane` and `build/signoff/quad`; excerpts in `runs/signoff/`, figures in
 `runs/signoff.csv`), and the project's checks and netlist simulations from the same layouts, with their
 reports in `runs/checks/`.
 
@@ -105,8 +100,8 @@ reports in `runs/checks/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst (func22 at SS), from an `--only` run on run 42's bytes (`quad-pre1`) | sign-off `slack` (run 43) |
-| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst (FF), from `quad-pre1` | sign-off `slack` (run 43) |
+| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst | sign-off `slack` (run 43) |
+| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst | sign-off `slack` (run 43) |
 | flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | met: func22 setup +43.8 ps at SS, hold +10.3 ps at FF; func12 +347.1 / +10.3 ps; shift hold +28.8 ps at SS, +10.0 ps at FF | `make flat-timing`, run 42 |
 | transmit ports against the PHY's clock at the published insertion | 400 ps output delay, setup and hold at least 0 | func22 setup +124.4 ps at SS, hold +51.4 ps at FF; func12 +878.2 / +50.8 ps | `make flat-timing`, run 42 |
 | lane core_clk | within 300 ps of the pin, 50 ps of skew | 260.5 ps, 32.1 ps at SS | `make check-lane`, run 42 |
@@ -114,17 +109,17 @@ reports in `runs/checks/`.
 | quad core_clk | 595 ps from the mux, 100 ps of skew with the lanes | 387.7 ps, 67.1 ps at SS; 228.0 ps, 48.3 ps at FF | `make check-quad`, run 42 |
 | lane clock pins | within 20 ps of each other, 295 ps of the mux | 0.9 ps apart and 135.1 ps at SS, 0.8 ps and 81.6 ps at FF | `make check-quad`, run 42 |
 | cfg_clk | within 420 ps of the mux | 376.8 ps at SS, 207.9 ps at FF | `make check-quad`, run 42 |
-| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met (15 of 15 in `quad-pre1`) | sign-off `clocks` (run 43) |
+| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met | sign-off `clocks` (run 43) |
 | throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` (run 43) |
 | stored occupancy, counted as the specification defines it | 4 to 8 words at 12G, 4 to 21 at 22.5G | at least 4 words at 12G and at 22.5G in every run; a fault with one deletable dword per 416 at 12G reads 3 and fails | sign-off `bench` (run 43) |
 | latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` (run 43) |
 | latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` (run 43) |
-| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches | sign-off `coverage` (run 43) |
-| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 of 30 and 19 of 20 | sign-off `mutants` (run 43) |
-| IR drop | lane 1%, top 2% of the supply | lane 0.38%; the quad's figure on this layout comes with its full run | sign-off `ir` (run 43) |
-| DRC and LVS | no marker, no open or short | lane met (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 43) |
-| routing layers | lane up to M6, quad up to M7 | lane met | sign-off `routing` (run 43) |
-| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (lane, run 43); `make check-quad`, run 42 |
+| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches; quad 100.0% and 99.7% | sign-off `coverage` (run 43) |
+| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 of 30 and 19 of 20; quad 29 of 30 (one more proved equivalent) and 18 of 20 | sign-off `mutants` (run 43) |
+| IR drop | lane 1%, top 2% of the supply | lane 0.38%, quad 1.17% | sign-off `ir` (run 43) |
+| DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 43) |
+| routing layers | lane up to M6, quad up to M7 | met at both levels | sign-off `routing` (run 43) |
+| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (both levels, run 43) |
 | SLVT share | 35% at most | lane 3.9%, top 3.0%, quad with its lanes 3.8% | `make check-lane check-quad`, run 42 |
 | lane utilization and outline | 58%, 2:1 | 59.2%, core 128.844 x 64.800 um (1.988:1) | `make check-lane`, run 42 |
 | top channels | 12 um at most | 4.98 to 10.78 um | `make check-quad`, run 42 |
