@@ -28,7 +28,7 @@ handoff_text = $(addprefix $(HANDOFF)/$(1)/$($(1)_TOP),.lef .pins .scan \
 # a layout stage.
 define handoff_rules
 $(1)_HANDOFF_ENV = $$($(1)_ENV) THREADS=1 HANDOFF_DIR=$(HANDOFF)/$(1)
-$(1)_HANDOFF_SOURCES = flow/common.tcl flow/settings/$(1).tcl flow/settings/$(1)_route.tcl \
+$(1)_HANDOFF_SOURCES = flow/common.tcl flow/retitle.tcl flow/settings/$(1).tcl flow/settings/$(1)_route.tcl \
   $$(sort $$(wildcard constraints/$(1)/*.sdc))
 $(1)_HANDOFF_LAYOUT = $$($(1)_B)/$$($(1)_FINAL_STAGE).odb $$(addprefix $$($(1)_B)/final,.gds .def .v _pg.v .spef) \
   $$($(1)_MACRO_LEFS) $$(foreach corner,$(CORNERS),$$($(1)_MACRO_LIBS_$$(corner)))

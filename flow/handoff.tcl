@@ -1,6 +1,7 @@
 # Hand-off abstract, pin order and scan chains
 
 source flow/common.tcl
+source flow/retitle.tcl
 set out $::env(HANDOFF_DIR)
 file mkdir $out
 read_corner SS
@@ -21,6 +22,7 @@ if {$level eq "lane"} {
   puts -nonewline $channel [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
   close $channel
 }
+retitle $out/$top.lef "# Abstract of $top, written by make handoff"
 puts "handoff: wrote $out/$top.lef"
 
 # Write the pin order, edge by edge

@@ -1,6 +1,7 @@
 # Hand-off timing views of one mode
 
 source flow/common.tcl
+source flow/retitle.tcl
 set out $::env(HANDOFF_DIR)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
@@ -17,6 +18,7 @@ if {$::env(VIEW) eq "sdc"} {
   read_constraints constraints/$level/$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/${top}_$mode.sdc
+  retitle $out/${top}_$mode.sdc "# Constraints of $top in mode $mode, written by make handoff"
   puts "handoff: wrote $out/${top}_$mode.sdc"
   exit
 }
@@ -55,4 +57,5 @@ set ::clock_tree_built 0
 read_constraints $stripped
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top}_${mode}_$corner $out/${top}_${mode}_$corner.lib
+retitle $out/${top}_${mode}_$corner.lib "/* Timing model of $top in mode $mode at $corner, written by make handoff */"
 puts "handoff: wrote $out/${top}_${mode}_$corner.lib"
