@@ -212,12 +212,14 @@ signoff-early-quad: $(BUILD)/quad/synth.v
 	signoff run signoff/quad.toml --early $< --out $(BUILD)/signoff/quad-early
 
 # The test command of the README and of CI
-# The two levels' bench, coverage and mutant runs go side by side with the lane's placement.
+# The two levels' bench, coverage and mutant runs take most of the time, so the
+# lane's placement, its equivalence proof and both levels' early checks run
+# beside them.
+CI_JOBS ?= 6
 ci:
-	$(MAKE) -j 3 signoff-fast-lane signoff-fast-quad ci-place
-	$(MAKE) equiv-lane
-	$(MAKE) signoff-early-lane signoff-early-quad
-	@echo "ci: every step passed"
+	@start=$$(date +%s); \
+	$(MAKE) -j $(CI_JOBS) signoff-fast-lane signoff-fast-quad ci-place equiv-lane signoff-early-lane signoff-early-quad && \
+	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
 .PHONY: ci signoff-early-lane signoff-early-quad
 
 # Full sign-off of each level, from the routed layouts
