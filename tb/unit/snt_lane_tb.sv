@@ -151,45 +151,127 @@ module snt_lane_tb;
     b_sent++;
   end
 
-  // Check each transmitted stream: counts in order, latency within six cycles plus
-  // the occupancy window, zero words while idle
+  // Core cycle count, stable at the falling edge where the checks sample
+  int cycle = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Find the phase of a word in the OOB square wave, runs of 8 line bits at 12G, or -1
+  function automatic int square_phase(logic [19:0] word);
+    logic [19:0] wave;
+    for (int phase = 0; phase < 16; phase++) begin
+      for (int i = 0; i < 20; i++) begin
+        wave[i] = ((phase + i) % 16) < 8;
+      end
+      if (word == wave) begin
+        return phase;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check each transmitted stream. Direction 0 is A to B and 1 is B to A. While the
+  // receiving side's mux passes core_clk a non-idle stream is the square wave, and once
+  // it passes the recovered clock the counts follow in order within the latency bound.
+  // Every idle word is zero.
   bit  checking = 1'b0;
   real latency_high = 0.0;
-  int  a_to_b_words = 0;
-  int  b_to_a_words = 0;
-  int  a_last = -1;
-  int  b_last = -1;
+  int  stream_words [2] = '{0, 0};
+  int  stream_last [2] = '{-1, -1};
+  int  wave_last [2] = '{-1, -1};
+  bit  lock_now [2] = '{1'b0, 1'b0};
+  int  handover_cycle [2] = '{-1, -1};
 
-  task automatic check_stream(input logic [19:0] word, input logic idle, ref int last, ref int words,
-                              input int offset, ref real sent_time [1024], input string name);
+  task automatic check_handover(int direction, bit word_passed, string name);
+    int since;
+    if (handover_cycle[direction] < 0) begin
+      return;
+    end
+    since = cycle - handover_cycle[direction];
+
+    // words start 19 to 28 cycles after cdr_lock rises
+    if (lock_now[direction] && word_passed) begin
+      $display("snt_lane_tb: %s passes words %0d cycles after CDR lock", name, since);
+      if (since < 19 || since > 28) begin
+        fail($sformatf("%s: words started %0d cycles after CDR lock rose, expected 19 to 28", name, since));
+      end
+      handover_cycle[direction] = -1;
+
+    // words stop 4 to 5 cycles after cdr_lock falls
+    end else if (!lock_now[direction] && !word_passed) begin
+      $display("snt_lane_tb: %s stops words %0d cycles after CDR lock fell", name, since);
+      if (since < 4 || since > 5) begin
+        fail($sformatf("%s: words stopped %0d cycles after CDR lock fell, expected 4 to 5", name, since));
+      end
+      handover_cycle[direction] = -1;
+
+    end else if (since > 40) begin
+      fail($sformatf("%s: no handover %0d cycles after CDR lock changed", name, since));
+      handover_cycle[direction] = -1;
+    end
+  endtask
+
+  task automatic check_stream(int direction, input logic [19:0] word, input logic idle, input int offset,
+                              ref real sent_time [1024], input string name);
     int  count;
+    int  phase;
     real latency;
+
+    // zero word while idle
     if (idle) begin
       if (word != 20'd0) begin
         fail($sformatf("%s: word %05h while idle", name, word));
       end
-      last = -1;
+      check_handover(direction, 1'b0, name);
+      stream_last[direction] = -1;
+      wave_last[direction] = -1;
       return;
     end
-    count = (line_count(word) - offset) & 1023;
-    if (last >= 0 && count != ((last + 1) & 1023)) begin
-      fail($sformatf("%s: count %0d follows %0d", name, count, last));
+
+    // square wave, continuous from the previous word
+    phase = square_phase(word);
+    if (phase >= 0) begin
+      check_handover(direction, 1'b0, name);
+      if (lock_now[direction] && handover_cycle[direction] < 0) begin
+        fail($sformatf("%s: square wave %05h while the recovered clock is passed", name, word));
+      end
+      if (wave_last[direction] >= 0 && phase != (wave_last[direction] + 4) % 16) begin
+        fail($sformatf("%s: square wave phase %0d follows %0d", name, phase, wave_last[direction]));
+      end
+      stream_last[direction] = -1;
+      wave_last[direction] = phase;
+      return;
     end
+    wave_last[direction] = -1;
+
+    // counts in order
+    check_handover(direction, 1'b1, name);
+    if (!lock_now[direction] && handover_cycle[direction] < 0) begin
+      fail($sformatf("%s: word %05h passed without CDR lock", name, word));
+    end
+    count = (line_count(word) - offset) & 1023;
+    if (stream_last[direction] >= 0 && count != ((stream_last[direction] + 1) & 1023)) begin
+      fail($sformatf("%s: count %0d follows %0d", name, count, stream_last[direction]));
+    end
+
+    // latency from the input register to the output register
     latency = ($realtime - CORE_PERIOD / 2.0 - sent_time[count]) / CORE_PERIOD;
-    if (last >= 0 && checking) begin
+    if (stream_last[direction] >= 0 && checking) begin
       latency_high = (latency > latency_high) ? latency : latency_high;
       if (latency > 14.0) begin
         fail($sformatf("%s: count %0d took %.2f cycles", name, count, latency));
       end
     end
-    last = count;
-    words++;
+    stream_last[direction] = count;
+    stream_words[direction]++;
   endtask
 
   always @(negedge core_clk) begin
     if (core_rst_n === 1'b1) begin
-      check_stream(b_tx_word, b_tx_idle, a_last, a_to_b_words, 0, a_time, "A to B");
-      check_stream(a_tx_word, a_tx_idle, b_last, b_to_a_words, 512, b_time, "B to A");
+      check_stream(0, b_tx_word, b_tx_idle, 0, a_time, "A to B");
+      check_stream(1, a_tx_word, a_tx_idle, 512, b_time, "B to A");
       if (scan_out !== 4'd0) begin
         fail("scan_out not zero");
       end
@@ -240,6 +322,20 @@ module snt_lane_tb;
     return lane_status[31:0];
   endfunction
 
+  // Drive side A's electrical idle and check that b_tx_idle follows 3 to 4 cycles later
+  task automatic follow_rx_idle(logic value);
+    int start;
+    a_rx_idle = value;
+    start = cycle;
+    while (b_tx_idle !== value && cycle - start < 10) begin
+      cycles(1);
+    end
+    if (b_tx_idle !== value || cycle - start < 3 || cycle - start > 4) begin
+      fail($sformatf("b_tx_idle %b %0d cycles after a_rx_idle became %b, expected 3 to 4",
+                     b_tx_idle, cycle - start, value));
+    end
+  endtask
+
   initial begin
     core_rst_n  = 1'b0;
     rate_22g    = 1'b0;
@@ -258,15 +354,25 @@ module snt_lane_tb;
     core_rst_n = 1'b1;
     cycles(40);
 
-    // no recovered clock passed yet: both transmitters idle
-    if (!a_tx_idle || !b_tx_idle) begin
-      fail("transmitter active before CDR lock");
+    // check the OOB square wave on both transmitters before CDR lock
+    $display("snt_lane_tb: OOB forwarding before CDR lock");
+    if (a_tx_idle || b_tx_idle || square_phase(a_tx_word) < 0 || square_phase(b_tx_word) < 0) begin
+      fail($sformatf("no square wave before CDR lock: idle %b %b, words %05h %05h",
+                     a_tx_idle, b_tx_idle, a_tx_word, b_tx_word));
     end
+
+    // step side A's electrical idle through to the B transmitter
+    follow_rx_idle(1'b1);
+    cycles(20);
+    follow_rx_idle(1'b0);
+    cycles(20);
 
     // lock both sides and wait for the streams
     $display("snt_lane_tb: CDR lock");
     a_cdr_lock = 1'b1;
     b_cdr_lock = 1'b1;
+    lock_now = '{1'b1, 1'b1};
+    handover_cycle = '{cycle, cycle};
     cycles(200);
     if (status_a()[1:0] != 2'b11 || lane_status[33:32] != 2'b11) begin
       fail($sformatf("status %08h %08h after lock", status_a(), lane_status[63:32]));
@@ -316,17 +422,20 @@ module snt_lane_tb;
     // CDR lock lost on side A
     $display("snt_lane_tb: CDR lock lost on side A");
     a_cdr_lock = 1'b0;
+    lock_now[0] = 1'b0;
+    handover_cycle[0] = cycle;
     cycles(100);
-    if (!b_tx_idle || status_a()[1:0] != 2'b00) begin
-      fail("side A still passed after losing lock");
+    if (b_tx_idle || square_phase(b_tx_word) < 0 || status_a()[1:0] != 2'b00) begin
+      fail($sformatf("side A after losing lock: status %08h, b_tx_idle %b, word %05h",
+                     status_a(), b_tx_idle, b_tx_word));
     end
     if (cdr_events != 2) begin
       fail($sformatf("%0d CDR lock events on side A, expected 2", cdr_events));
     end
 
-    $display("snt_lane_tb: %0d words A to B, %0d B to A", a_to_b_words, b_to_a_words);
+    $display("snt_lane_tb: %0d words A to B, %0d B to A", stream_words[0], stream_words[1]);
     $display("FIGURE lane_latency_cycles_max %.2f", latency_high);
-    if (a_to_b_words < 2000 || b_to_a_words < 2000) begin
+    if (stream_words[0] < 2000 || stream_words[1] < 2000) begin
       fail("too few words passed");
     end
     finished = 1'b1;
