@@ -23,14 +23,14 @@ Every figure below names the run that made it, and each run has its row in the t
    * - checks of run 42
      - ``make check-lane check-quad flat-timing known-risk`` and the netlist simulations on those layouts,
        with their reports in ``runs/checks/``
-   * - views of run 42
-     - ``make handoff`` on those layouts
-   * - ``lane-final9``, ``quad-final10``
-     - the sign-off runs on the earlier layouts at depth 8 (lane run 35, quad run 38), both SIGNOFF PASS
+   * - run 44
+     - the release build: ``make signoff`` in a clean checkout of commit 119ff7e with an empty build
+       folder, which rebuilt run 42's layouts byte for byte and signed off both levels
+   * - views of run 44
+     - ``make handoff`` within that ``make signoff``, equal to the committed copies in ``views/``
 
-Run 42 has not yet been through the sign-off. The power and IR-drop figures below therefore come from the
-sign-off of the depth-8 layouts, and will be replaced by the sign-off of the new layout. Every other figure is
-that of run 42.
+The power and IR-drop figures below come from the sign-off of run 44. Every other figure is that of run 42,
+whose layouts runs 43 and 44 rebuilt byte for byte.
 
 ``make handoff`` writes the views of each level into ``build/handoff/lane/`` and ``build/handoff/quad/``:
 GDS, DEF, LEF, the netlist (``_pg.v`` with supplies), SPEF, the SDC of each mode, a timing view of each
@@ -390,59 +390,61 @@ The quad's supply pins are its M7 straps. In run 42 each supply has 17 shapes: 1
 four shorter ones near the east edge, over the lanes, which stop short of the bands' easternmost SRAMs. Feed every one of them from the die's grid, at the
 same 10.8 um pitch, because the sign-off's IR-drop analysis takes every pin shape as an ideal supply.
 
-The IR-drop and power figures below come from the sign-off of the depth-8 layouts (``lane-final9`` on lane
-run 35, ``quad-final10`` on quad run 38, a quad die of 146.232 x 427.680 um with 14 shapes of each supply).
-The sign-off of run 42 has not been run, and its figures will replace these.
-
-.. list-table:: Static IR drop at 0.7 V, from the sign-off of the depth-8 layouts (``lane-final9``, ``quad-final10``)
+.. list-table:: Static IR drop at 0.7 V, from the sign-off of run 44
    :header-rows: 1
 
    * - level
      - limit
      - VDD
      - VSS
-   * - lane, over its 16 M6 pin shapes
+   * - lane, over its 15 M6 pin shapes of each supply
      - 1%
-     - 0.45%
-     - 0.44%
-   * - quad, over its 14 M7 pin shapes
+     - 0.38%
+     - 0.33%
+   * - quad, over its 17 M7 pin shapes of each supply
      - 2%
-     - 1.19%
-     - 1.20%
+     - 1.09%
+     - 1.17%
 
 The limits give the lane 1% and the quad 2%, the whole 3% of the specification. Measured, the two levels add
-to at most 1.65% at a lane's cell, so a drop of up to 1.35% in your grid above M7 keeps the total within 3%.
-The quad's figure counts each SRAM at 3 mW and each lane at 22.51 mW. The SRAM model is an abstract one, so
-the quad's figure is an estimate.
+to at most 1.55% at a lane's cell, so a drop of up to 1.45% in your grid above M7 keeps the total within 3%.
+The quad's figure counts each lane with the 22.30 mW of the lane's own sign-off and each SRAM at 3 mW. The
+SRAM model is an abstract one, so the quad's figure is an estimate.
 
 Power
 -----
 
-.. list-table:: Power from the sign-off's workload run at TT on the depth-8 layouts, activity without cell delays
+.. list-table:: Power at TT from the sign-off of run 44 (func22), and an estimate for func12
    :header-rows: 1
 
    * - mode
-     - lane (``lane-final9``)
-     - quad (``quad-final10``)
-   * - func22
-     - 22.51 mW, of which 5.02 mW in the clock trees and 0.03 mW leakage
-     - 148.5 mW, of which 90.0 mW in the four lanes
-   * - func12
-     - not measured
-     - not measured
+     - lane
+     - quad
+   * - func22, measured
+     - 22.30 mW, of which 5.05 mW in the clock trees and 0.02 mW leakage
+     - 148.1 mW, of which 89.2 mW in the four lanes and 1.05 mW leakage
+   * - func12, estimated
+     - 11.9 mW
+     - 79.5 to 90.7 mW
    * - shift
      - not measured
      - not measured
 
-The sign-off runs one sustained workload (``workload22``, 22.5G traffic on all eight directions) for power,
-so func12 and shift have no figure. Glitch power is left out, and the SRAMs count only what their Liberty
-and the 3 mW per SRAM give, so the quad's figure is an estimate.
+The sign-off runs one sustained workload (``workload22``, 22.5G traffic on all eight directions) at TT, with
+activity from a run without cell delays, so glitch power is left out. The SRAMs count only what their
+Liberty and the 3 mW per SRAM give, so the quad's figure is an estimate too.
+
+No workload was run at 12G for power. The func12 figures scale the dynamic power of func22 by the clock,
+600/1125, at the same activity per cycle, and keep the leakage. The quad's lower figure scales every SRAM's
+share as well, and the higher one keeps the 3 mW of each SRAM fixed. The 8b/10b path at 12G toggles
+differently from the FEC path at 22.5G, so take these as estimates. Shift runs only on the tester at
+``scan_clk`` (100 MHz), and no figure was made for it.
 
 Listed misses and open items
 ----------------------------
 
-Both levels of run 43 (run 42 rebuilt byte for byte) passed sign-off. The misses below stand in the sign-off's pending list or among the open items of the README, each with the
-figure of the named run.
+Both levels of run 44, the release build, passed sign-off. The misses below stand in the sign-off's pending
+list or among the open items of the README, each with the figure of the named run.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +462,11 @@ figure of the named run.
      - 3 words at one deletable dword every 416 dwords
      - 4 to 8 words
      - the bench counts the occupancy as the specification defines it and reads at least 4 words at both
-       rates at the stated densities (sign-off of the lane, run 43). See "Conditions on the link partner"
+       rates at the stated densities (sign-off of the lane, run 44). See "Conditions on the link partner"
    * - surviving mutants
      - lane: the rclk_mux stall force, the status resend, the mux's reset stage, side B's unit tags; quad:
        the status resend, a window-timer mutant proved equivalent, the bridge's capture phase
-     - bars met (lane 27 of 30 and 19 of 20)
+     - bars met (lane 27 of 30 and 19 of 20, run 44)
      - ``tests/cases/mutant_notes.rst`` and ``tests/cases/mutant_notes_quad.rst``
    * - mean clock arrival in shift
      - about 20 ps later flat than in the quad's own run, on the depth-8 layouts

@@ -499,6 +499,17 @@ record beside this table.
      - 0
      - 4,939 / 3,137
      - :doc:`009-event-queue-depth-four`
+   * - 44
+     - 119ff7e
+     - lane / quad
+     - routed ECO
+     - +11.9 / +60.5
+     - 0
+     - +9.9 / +10.4
+     - n/r
+     - 0
+     - 4,939 / 3,137
+     - :doc:`011-release`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -533,3 +544,5 @@ in scratch build folders, run 41 the quad alone on run 40's lane. Run 39's commi
 whose RTL it built (the band23 stage is in 06ee7cf, the commit before).
 Run 43 is ``make lane-final lane-views lane-handoff quad-final quad-handoff`` at 8 threads in an empty
 ``build/``, the layout of the sign-off runs; its DEF and GDS are run 42's byte for byte.
+Run 44 is ``make signoff`` in a clean checkout of commit 119ff7e with an empty build folder, the release
+build; its DEF, GDS, netlists and SPEF are run 42's byte for byte.

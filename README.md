@@ -10,62 +10,56 @@ the SRAMs and the clock root.
 
 ![Routed quad, 143.2 x 421.2 um](doc/images/quad_routed.png)
 
-## Status
+## Release 1.0
 
-Both levels are routed to GDS with no router marker at event-queue depth 4, the size that the requirements
-ask for, and both are signed off in func22, func12 and shift.
+Release 1.0 is not declared yet. Its RTL, testbench, constraints, flow and sign-off configurations are those
+of commit 119ff7e; the commit after it changed only the mutant notes.
 
-- Lane: **SIGNOFF PASS** (`make signoff-lane` on the layout of run 43, commit 59407ea; 29 checks passed, `runs/signoff/lane.txt`).
-- Quad: **SIGNOFF PASS** (`make signoff-quad` on the layout of run 43, run on its own on commit 59407ea
-  after the lane's had passed; 31 checks passed, `levels` among them against the lane's run,
-  `runs/signoff/quad.txt`). A first quad run beside the lane's had failed only `levels`, because the lane's
-  report was not yet written when it began.
+The first release build (run 44) was `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 119ff7e
+with an empty build folder. It synthesized both levels, laid them out to GDS with their ECOs and hand-off
+views, and ran the full sign-off of the lane and then of the quad, both of which passed; `signoff run
+--release` ran on each level beside it and passed. The machine was stopped while `make signoff` was running
+its last stage, the project's checks and netlist simulations, so that stage was not seen to end and the
+make's exit status is unknown. The same checks and simulations, run by hand in the same folder beside the
+quad's sign-off, had passed with reports equal to run 42's. Its layouts are those of run 42 byte for byte.
+A second release build (run 45) repeats `make signoff` in full.
 
-The RTL is frozen at commit 777855a. It changed after the previous freeze (f63117a) for four reasons: the
-depth went from 8 to 4 by the specification's size rule, band23's accesses got a register stage in the centre
-channel (the path that had kept the depth at 8), the elastic buffer reports every re-centre as event 6
-(design review case R4), and the bridge's assertions check every crossing register's load against
-`cfg_phase`.
+| run | verdict | checks | figures |
+|---|---|---|---|
+| lane, `make signoff-lane` | **SIGNOFF PASS** | 29 passed; frozen, macros, antenna and levels not applicable | setup +27.4 ps, hold +9.4 ps, IR 0.38%, 22.30 mW |
+| lane, `signoff run signoff/lane.toml --release` | **SIGNOFF PASS** | 30 passed, `record` among them | as above |
+| quad, `make signoff-quad` | **SIGNOFF PASS** | 31 passed, `levels` against the lane's run among them; frozen and antenna not applicable | setup +64.9 ps, hold +9.2 ps, IR 1.17%, 148.1 mW |
+| quad, `signoff run signoff/quad.toml --release` | **SIGNOFF PASS** | 32 passed, `levels` and `record` among them | as above |
+| project checks and netlist simulations, run by hand beside the quad's sign-off | passed, reports equal to run 42's | `lane-check quad-check check-lane check-quad flat-timing`, `switch-sim xprop-sim scan-sim` | `runs/checks/` |
 
-Closed since the last state:
+Excerpts of the sign-off reports are in `runs/signoff/` and their figures in `runs/signoff.csv`. The record
+of the release build is `runs/011-release.rst`.
 
-- `EVQ_DEPTH` is 4. The bridge-to-band23 path, which missed setup by 351 ps in the earlier trial at depth 4,
-  now passes a register stage in the centre channel each way, with hundreds of picoseconds to spare. The
-  lane's die is 131.004 x 66.960 um (8,772 um2 against the goal of 9,250) and the quad's 143.208 x 421.200
-  um (60,316 um2 against 62,800).
-- The planned size is corrected in the specification (section Size): the routed quad holds 144,568 logic
-  cells (4 x 31,496 + 18,584), against the requirements' 119,000. Synthesis alone gives 25,993 cells a lane
-  and 10,089 in the top, within the plan's 26,000 and 15,000; placement, the clock tree and repair add the
-  rest, hold buffers most of all. `make cell-budget` gives the count by unit and kind.
-- The lane's setup margin no longer depends on its receive tree. The receive words' bound into each
-  receive mux's core_clk leg ignored the clock's insertion, while the words' hold delay on the recovered leg
-  follows it, so the lane read +2.8 ps at the last sign-off and -13.7 ps in the first layout at depth 4. The
-  bound now counts the capture clock's arrival, as the recovered leg's own check does (run 40).
-- The PHY's transmit clock: the quad's timing views publish the insertion from `pll22_clk` and `pll12_clk`
-  to the lanes' transmit registers as clock tree paths, and `make flat-timing` times every transmit port
-  against a PHY clock at that insertion (review row R2).
-- Design review cases R3 to R5 are in `doc/design_review.rst` with their tests (`cfgreset`, `nodelete`,
-  the occupancy lower bound).
-- Hand-off views: `make handoff` writes both levels' GDS, DEF, LEF, Liberty per mode and corner, netlists,
-  SPEF, SDC per mode, pin orders, scan description and manifest; the text views are committed in `views/`
-  and compared by sign-off's `rebuilt` check.
-- The quad's floorplan check held its blocks to the row grid, which the floorplan leaves on purpose to put
-  their pins on the routing tracks; it failed on every block and was not run by `make signoff`. It now
-  checks the pins against their tracks and runs in `make signoff`.
+Hand-off views come from `make handoff` on the layouts of run 44 and are listed in `doc/release_notes.rst`.
+The text views (LEF, Liberty per mode and corner, SDC per mode, pin order, scan description and manifest)
+are kept in `views/`, and each level's sign-off found them equal to the ones it had just built. GDS, DEF,
+netlists and SPEF are rebuilt by `make handoff` and named by checksum in `views/*/manifest.txt`.
+`doc/integration.rst` tells the integrator how to place and drive the quad.
 
-Open items, each in `signoff/pending` or below:
+Open items, each in `signoff/pending` or listed here:
 
 - At 22.5G a word takes up to 25 cycles against the 14 of the latency target, because only a whole idle
   codeword keeps the far receiver's framing (see the specification). This conflict between the requirements
-  is carried as a listed miss (`latency22`).
+  is carried as a listed miss (`latency22`, bench figure of run 44).
 - Survivors of the mutant check, each described in `tests/cases/mutant_notes.rst` and
-  `tests/cases/mutant_notes_quad.rst`. In the lane (run 43): the force on a recovered clock that stalls
-  while its leg is being withdrawn (`rclk_mux`, no test yet), the status resend term, the mux's reset
-  synchronizer stage, and side B's unit tags from an all-ones start. In the quad (run 43): the status resend, a window-timer mutant proved equivalent,
-  and the bridge's capture phase, which the bridge's assertions catch on the RTL bench (a `[[fault]]` keeps it
-  so) but the sign-off's mutant runs, which simulate a netlist without assertions, do not.
-- The bench's runs take about 51 s together, over the 40 s that the sign-off command asks for, which makes
-  its netlist simulations and mutant runs slow (`nodelete` alone takes 7 s, `fec` 11 s).
+  `tests/cases/mutant_notes_quad.rst`. In the lane (run 44, 27 of 30): the force on a recovered clock that
+  stalls while its leg is withdrawn (`rclk_mux`), the status resend term, the mux's reset synchronizer
+  stage, and side B's unit tags from an all-ones start. The `cdr` run's new last phase kills the `rclk_mux`
+  mutation when it is applied by hand to the RTL in `u_lane0.u_rclk_mux_b`, but the sign-off's own mutant
+  of that draw survives the same run, and why was not found. In the quad (run 44, 29 of 30 with one more proved equivalent): the status
+  resend, a window-timer mutant proved equivalent, and the bridge's capture phase, which the bridge's
+  assertions catch on the RTL bench (a `[[fault]]` keeps it so) but the sign-off's mutant runs, which
+  simulate a netlist without assertions, do not.
+- The bench's runs take 54 s together in the lane's sign-off of run 44, over the 40 s that the sign-off
+  command asks for, which makes its netlist simulations and mutant runs slow.
+- CI takes about 28 minutes, over the 20 aimed at (see "Test command").
+- Power is measured in func22 only. The func12 figures in `doc/integration.rst` are estimates scaled by
+  the clock, and shift has no figure.
 - The flat timing check counts the quad's port budgets from the mean clock arrival over all registers of
   the flat design, the lanes' included, where the quad's own run sees the lanes as blocks. Which of the two
   means the integrator times against is an assumption of this check.
@@ -75,33 +69,25 @@ Open items, each in `signoff/pending` or below:
 - The lane's side B receive clock arrives 347.5 ps after its pin at SS, against 350 (run 42).
 - The published transmit insertion already holds the constraints' 5% on-chip variation and is a single
   value at the port driver's slew; a die tool that adds its own variation counts it twice.
-- The lane's unit testbench `tb/unit/run_snt_lane.sh` fails with 282 errors, on this RTL and on the RTL
-  before event 6; the quad testbench, which the sign-off runs, passes.
 - The 12G occupancy holds 4 words only while the link partner sends a deletable dword at least every 200
   dwords; at one every 416 it falls to 3 (`runs/010-elastic-buffer-occupancy.rst`). The specification and
   the integration notes state the density as a condition on the link partner.
-- The committed hand-off views in `views/` keep the first line that the layout tool writes into each file,
-  which names the tool; `make handoff` should replace it with the project's own header, as the files of
-  `tools/` alone may name the tools.
-- Release 1.0 is not made: `signoff run --release` has not been run, and there are no release notes yet.
-- CI (`.ci/run`) was not run on the final commit; the last full CI pass was on commit 644a193 of the
-  depth-8 design, in about 27 minutes. The bench now takes longer, so CI will too.
 
-Layout figures come from run 42 (`make lane-final lane-views quad-final` at 8 threads on commit cc7c662 in a
-scratch build folder), rebuilt byte for byte by run 43 (`make lane-final lane-views lane-handoff quad-final
-quad-handoff` in an empty `build/` on commit c30e58a, then `make signoff SIGNOFF_ARGS=--record` in
-the same folder, which found the layouts up to date; its lane sign-off failed only the `faults` check, on a
-misnamed item, and after the fix `make signoff-lane` and `make signoff-quad` ran again side by side). Sign-off figures come from that `make signoff`
-(`build/signoff/lane` and `build/signoff/quad`; excerpts in `runs/signoff/`, figures in
-`runs/signoff.csv`), and the project's checks and netlist simulations from the same layouts, with their
-reports in `runs/checks/`.
+Closed since the last state: the hand-off views carry the project's title line instead of the layout
+program's own; the lane's unit testbench `tb/unit/run_snt_lane.sh` passes, after its expectations were
+brought to the present specification (all 282 of its errors were out of date, none a fault of the RTL); the
+`cdr` run has the phase above; CI runs its equivalence proof and early checks beside the mutant runs.
 
-## Targets and measured figures
+The RTL is frozen at commit 777855a. Layout figures below come from run 42 (`make lane-final lane-views
+quad-final` at 8 threads on commit cc7c662), which runs 43 and 44 rebuilt byte for byte, and the project's
+check reports in `runs/checks/` from the same layouts. Sign-off figures come from run 44.
+
+### Targets and measured figures
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst | sign-off `slack` (run 43) |
-| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst | sign-off `slack` (run 43) |
+| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst | sign-off `slack` (run 44) |
+| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst | sign-off `slack` (run 44) |
 | flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | met: func22 setup +43.8 ps at SS, hold +10.3 ps at FF; func12 +347.1 / +10.3 ps; shift hold +28.8 ps at SS, +10.0 ps at FF | `make flat-timing`, run 42 |
 | transmit ports against the PHY's clock at the published insertion | 400 ps output delay, setup and hold at least 0 | func22 setup +124.4 ps at SS, hold +51.4 ps at FF; func12 +878.2 / +50.8 ps | `make flat-timing`, run 42 |
 | lane core_clk | within 300 ps of the pin, 50 ps of skew | 260.5 ps, 32.1 ps at SS | `make check-lane`, run 42 |
@@ -109,17 +95,17 @@ reports in `runs/checks/`.
 | quad core_clk | 595 ps from the mux, 100 ps of skew with the lanes | 387.7 ps, 67.1 ps at SS; 228.0 ps, 48.3 ps at FF | `make check-quad`, run 42 |
 | lane clock pins | within 20 ps of each other, 295 ps of the mux | 0.9 ps apart and 135.1 ps at SS, 0.8 ps and 81.6 ps at FF | `make check-quad`, run 42 |
 | cfg_clk | within 420 ps of the mux | 376.8 ps at SS, 207.9 ps at FF | `make check-quad`, run 42 |
-| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met | sign-off `clocks` (run 43) |
-| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` (run 43) |
-| stored occupancy, counted as the specification defines it | 4 to 8 words at 12G, 4 to 21 at 22.5G | at least 4 words at 12G and at 22.5G in every run; a fault with one deletable dword per 416 at 12G reads 3 and fails | sign-off `bench` (run 43) |
-| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` (run 43) |
-| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` (run 43) |
-| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches; quad 100.0% and 99.7% | sign-off `coverage` (run 43) |
-| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 of 30 and 19 of 20; quad 29 of 30 (one more proved equivalent) and 18 of 20 | sign-off `mutants` (run 43) |
-| IR drop | lane 1%, top 2% of the supply | lane 0.38%, quad 1.17% | sign-off `ir` (run 43) |
-| DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 43) |
-| routing layers | lane up to M6, quad up to M7 | met at both levels | sign-off `routing` (run 43) |
-| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (both levels, run 43) |
+| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met | sign-off `clocks` (run 44) |
+| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` (run 44) |
+| stored occupancy, counted as the specification defines it | 4 to 8 words at 12G, 4 to 21 at 22.5G | at least 4 words at 12G and at 22.5G in every run; a fault with one deletable dword per 416 at 12G reads 3 and fails | sign-off `bench` (run 44) |
+| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` (run 44) |
+| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` (run 44) |
+| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches; quad 100.0% and 99.7% | sign-off `coverage` (run 44) |
+| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 of 30 and 19 of 20; quad 29 of 30 (one more proved equivalent) and 18 of 20 | sign-off `mutants` (run 44) |
+| IR drop | lane 1%, top 2% of the supply | lane 0.38%, quad 1.17% | sign-off `ir` (run 44) |
+| DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 44) |
+| routing layers | lane up to M6, quad up to M7 | met at both levels | sign-off `routing` (run 44) |
+| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (both levels, run 44) |
 | SLVT share | 35% at most | lane 3.9%, top 3.0%, quad with its lanes 3.8% | `make check-lane check-quad`, run 42 |
 | lane utilization and outline | 58%, 2:1 | 59.2%, core 128.844 x 64.800 um (1.988:1) | `make check-lane`, run 42 |
 | top channels | 12 um at most | 4.98 to 10.78 um | `make check-quad`, run 42 |
@@ -140,7 +126,7 @@ reports in `runs/checks/`.
 | `signoff/` | sign-off configurations and the pending list; `*.limits.toml` are the locked limits |
 | `scripts/` | the project's own checks: floorplan and scan, clock skew and insertion, flat timing, layout figures, the known-risk analysis and the cell count by unit |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `doc/` | specification, interface, floorplan, design review, integration notes |
+| `doc/` | specification, interface, floorplan, design review, integration notes, known risks, release notes |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures and report excerpts |
 | `views/` | the hand-off text views of both levels (LEF, Liberty per mode and corner, SDC per mode, pin order, scan chains, manifest), written by `make handoff-commit` |
 
@@ -154,13 +140,15 @@ The project needs the team's synthesis, place-and-route, simulation and equivale
 
     make ci
 
-This is what `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on both levels, side by side with the lane flow through global placement and scan stitch and its
-floorplan and scan checks, then equivalence of the placed lane netlist against the RTL, and the sign-off
-command's early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist). A
-fresh clone of commit 644a193 (the depth-8 design), run through `.ci/run` with an empty HOME and nothing else
-running, passed every step in about 27 minutes, over the 20 that were aimed at. CI has not been run on the
-present commit, whose bench runs take longer.
+This is what `.ci/run` calls. In one make (`CI_JOBS=6`) it runs the sign-off command's lock, design, bench,
+coverage and mutant checks on both levels, the lane flow through global placement and scan stitch with its
+floorplan and scan checks, equivalence of the placed lane netlist against the RTL, and the sign-off
+command's early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist). A fresh
+clone of commit 468d8c0 run through `.ci/run` with an empty HOME passed every step in 1,688 s (28 minutes)
+on this machine, with two bench builds of other work running beside it. The landing before that change,
+which ran the equivalence proof and the early runs after the mutant runs, took 1,957 s. Both are over the 20
+minutes aimed at. The two levels' bench, coverage and mutant runs take nearly all of it: the quad's mutant
+runs ended at 1,685 s, while the early runs had ended at 401 s.
 
 `make signoff` builds both levels from the RTL to GDS with their hand-off views, runs the full sign-off of
 each (add `SIGNOFF_ARGS=--record` after a change that moves the main figures), the project's checks
