@@ -13,11 +13,11 @@ transmitter, and logs its events. The behaviour is in :doc:`specification`, the 
 Sign-off
 --------
 
-Release 1.0 was built and signed off from a clean checkout of commit 119ff7e (run 44, ``make signoff``).
-Both levels gave SIGNOFF PASS in func22, func12 and shift, and ``signoff run --release`` gave SIGNOFF PASS at
-both levels as well. The project's own checks and the netlist simulations, run by hand in the same build
-folder beside the quad's sign-off, passed and gave the reports of run 42 again. The last stage of that
-``make signoff``, which runs them once more, was cut off when the machine stopped, and is repeated by run 45.
+Release 1.0 was built and signed off in one run from a clean checkout (run 45, ``make signoff`` on commit
+e6cf9fe, whose RTL, flow and constraints are those of 119ff7e). Both levels gave SIGNOFF PASS in func22,
+func12 and shift, the project's own checks and the netlist simulations passed with the reports of run 42,
+and ``signoff run --release`` gave SIGNOFF PASS at both levels as well. Every hand-off view came out with
+the checksum in its manifest. A later commit, 220da02, adds a test phase and changes no design file.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +108,10 @@ The items below are open in this release. Each has its figure, its source and it
      - a condition on the link partner, given in :doc:`integration`, section "Conditions on the link
        partner"
    * - surviving mutants
-     - lane 27 of 30 (19 of 20 in control), quad 29 of 30 with one more proved equivalent (18 of 20),
-       both over their bars
+     - lane 27 of 30 (19 of 20 in control) in run 45 and 28 of 30 with the test of commit 220da02, quad
+       29 of 30 with one more proved equivalent (18 of 20), all over their bars
      - described with their reasons in ``tests/cases/mutant_notes.rst`` and
        ``tests/cases/mutant_notes_quad.rst``
-   * - bench run time
-     - 54 s for all runs, over the 40 s that the sign-off asks for
-     - the sign-off's netlist simulations and mutant runs take longer for it
    * - CI time
      - about 28 minutes, over the 20 aimed at
      - the sign-off's bench, coverage and mutant runs of both levels take nearly all of it
@@ -143,7 +140,7 @@ Every result is rebuilt from the committed files. Link ``build/`` to an empty fo
 
 This synthesizes both levels, lays them out to GDS with their ECOs and hand-off views, runs the full
 sign-off of the lane and then of the quad, the project's own checks (floorplan, scan, clocks, flat timing)
-and the netlist simulations. Most of its time goes to the two sign-offs, which took 80 and 102 minutes in
-run 44. The layouts are deterministic at a pinned thread count, so the checksums in ``views/*/manifest.txt`` match the
+and the netlist simulations. It took 131 minutes in run 45 on 15 cores, with the two release runs beside
+it. The layouts are deterministic at a pinned thread count, so the checksums in ``views/*/manifest.txt`` match the
 rebuilt views. ``make ci`` is the shorter check that runs on every change, and ``tools/README.rst`` lists
 the tools and their versions.

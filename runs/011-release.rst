@@ -1,5 +1,5 @@
-Run 44: the release build
-=========================
+Runs 44 and 45: the release build
+=================================
 
 Both levels of release 1.0 are signed off on a build from a clean checkout. Run 44 is ``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone of commit 119ff7e with an empty build folder, at 8 threads for the
@@ -44,7 +44,7 @@ same checksums), and the views that sign-off rebuilt equal the committed ones.
      - 60 minutes
    * - ``make signoff``'s last stage (the same checks and simulations)
      - cut off when the machine stopped; not seen to end
-     - 
+     - n/a
 
 Every figure of the lane's report equals run 43's except two: the bench's shortest run grew from 4,514 to
 5,110 cycles with the new phase of ``cdr``, and the bench took 54.3 s in all against 52.2. The recorded
@@ -68,8 +68,56 @@ switched on realigns both directions of lane 0 at 5,375.8 and 5,409.2 ns, exactl
 cause of the difference was not found. The lane keeps 27 of 30 and 19 of 20, over the bars of 26 and 14,
 and ``tests/cases/mutant_notes.rst`` lists the draw as a survivor.
 
+Run 45: ``make signoff`` to its end
+-----------------------------------
+
+Run 45 repeats run 44 on commit e6cf9fe, which adds only the mutant notes to 119ff7e, in a fresh clone with
+an empty build folder on the machine that replaced run 44's. To save time the quad's layout (``make
+quad-final quad-handoff`` in the same folder) was started once the lane's sign-off had begun, so
+``make signoff`` found it built when it reached the quad. The two ``--release`` runs ran beside it as in run
+44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - time
+   * - lane layout, views and hand-off views
+     - built
+     - 3 minutes
+   * - lane, ``make signoff-lane``
+     - SIGNOFF PASS, 29 checks
+     - 40 minutes
+   * - quad layout and hand-off views, beside the lane's sign-off
+     - built
+     - 12 minutes
+   * - lane, ``--release``
+     - SIGNOFF PASS, 30 checks with ``record``
+     - 39 minutes
+   * - quad, ``make signoff-quad``
+     - SIGNOFF PASS, 31 checks with ``levels``
+     - 43 minutes
+   * - quad, ``--release``
+     - SIGNOFF PASS, 32 checks with ``levels`` and ``record``
+     - 55 minutes
+   * - project checks and netlist simulations, in ``make signoff``
+     - every check and simulation passed
+     - 45 minutes
+   * - ``make signoff`` in all
+     - exit status 0, ``signoff: every level signed off and checked``
+     - 131 minutes
+
+Every hand-off view of both levels, the DEF, GDS, netlists and SPEF among them, has the checksum that
+``views/*/manifest.txt`` gives, so run 45 rebuilt run 42's layouts byte for byte on another machine. The
+check reports equal those in ``runs/checks/`` but for their first line, which names the run, and the
+netlist simulations' figure, pass and chain lines equal ``runs/checks/netsim.txt``. Every figure of both
+sign-off reports equals run 44's. The bench's ten runs took 24.1 s in the lane's sign-off, by the
+simulator's wall times summed, where run 44's machine took 54 s.
+
 Not checked here
 ----------------
 
-The release build ran on one machine. A second machine was not used, so the determinism shown by run 35
-was not repeated across machines for this commit.
+Runs 44 and 45 ran on two machines of the same kind. Run 44's layouts were compared with run 42's by
+checksum, and run 45's views by the manifest's checksums; the two runs' reports were compared figure by
+figure.

@@ -510,6 +510,17 @@ record beside this table.
      - 0
      - 4,939 / 3,137
      - :doc:`011-release`
+   * - 45
+     - e6cf9fe
+     - lane / quad
+     - routed ECO
+     - +11.9 / +60.5
+     - 0
+     - +9.9 / +10.4
+     - n/r
+     - 0
+     - 4,939 / 3,137
+     - :doc:`011-release`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -546,3 +557,7 @@ Run 43 is ``make lane-final lane-views lane-handoff quad-final quad-handoff`` at
 ``build/``, the layout of the sign-off runs; its DEF and GDS are run 42's byte for byte.
 Run 44 is ``make signoff`` in a clean checkout of commit 119ff7e with an empty build folder, the release
 build; its DEF, GDS, netlists and SPEF are run 42's byte for byte.
+Run 45 is ``make signoff`` in a clean checkout of commit e6cf9fe with an empty build folder, on the machine
+that replaced run 44's, with the quad's layout started beside the lane's sign-off; its hand-off views,
+DEF, GDS, netlists and SPEF among them, have the checksums of ``views/*/manifest.txt``, which are run 42's
+layouts.

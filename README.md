@@ -12,30 +12,30 @@ the SRAMs and the clock root.
 
 ## Release 1.0
 
-Release 1.0 is not declared yet. Its RTL, testbench, constraints, flow and sign-off configurations are those
-of commit 119ff7e; the commit after it changed only the mutant notes.
+Release 1.0 is signed off by run 45, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
+e6cf9fe with an empty build folder. In 131 minutes it synthesized both levels, laid them out to GDS with
+their ECOs and hand-off views, ran the full sign-off of the lane and then of the quad, the project's checks
+and the netlist simulations, and ended with exit status 0. `signoff run --release` ran on each level beside
+it. Its layouts are those of run 42 byte for byte, and every check report and netlist simulation figure
+equals run 42's in `runs/checks/`. Run 44, the same build on commit 119ff7e (whose RTL, flow and
+constraints are e6cf9fe's), gave the same verdicts, but the machine was stopped during its last stage.
 
-The first release build (run 44) was `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 119ff7e
-with an empty build folder. It synthesized both levels, laid them out to GDS with their ECOs and hand-off
-views, and ran the full sign-off of the lane and then of the quad, both of which passed; `signoff run
---release` ran on each level beside it and passed. The machine was stopped while `make signoff` was running
-its last stage, the project's checks and netlist simulations, so that stage was not seen to end and the
-make's exit status is unknown. The same checks and simulations, run by hand in the same folder beside the
-quad's sign-off, had passed with reports equal to run 42's. Its layouts are those of run 42 byte for byte.
-A second release build (run 45) repeats `make signoff` in full.
-
-| run | verdict | checks | figures |
+| run 45 | verdict | checks | figures |
 |---|---|---|---|
-| lane, `make signoff-lane` | **SIGNOFF PASS** | 29 passed; frozen, macros, antenna and levels not applicable | setup +27.4 ps, hold +9.4 ps, IR 0.38%, 22.30 mW |
+| lane, `make signoff-lane` | **SIGNOFF PASS** | 29 passed; frozen, macros, antenna, levels and record not applicable | setup +27.4 ps, hold +9.4 ps, IR 0.38%, 22.30 mW |
 | lane, `signoff run signoff/lane.toml --release` | **SIGNOFF PASS** | 30 passed, `record` among them | as above |
-| quad, `make signoff-quad` | **SIGNOFF PASS** | 31 passed, `levels` against the lane's run among them; frozen and antenna not applicable | setup +64.9 ps, hold +9.2 ps, IR 1.17%, 148.1 mW |
+| quad, `make signoff-quad` | **SIGNOFF PASS** | 31 passed, `levels` against the lane's run among them; frozen, antenna and record not applicable | setup +64.9 ps, hold +9.2 ps, IR 1.17%, 148.1 mW |
 | quad, `signoff run signoff/quad.toml --release` | **SIGNOFF PASS** | 32 passed, `levels` and `record` among them | as above |
-| project checks and netlist simulations, run by hand beside the quad's sign-off | passed, reports equal to run 42's | `lane-check quad-check check-lane check-quad flat-timing`, `switch-sim xprop-sim scan-sim` | `runs/checks/` |
+| project checks and netlist simulations, in `make signoff` | passed, reports equal to run 42's | `lane-check quad-check check-lane check-quad flat-timing`, `switch-sim xprop-sim scan-sim` | `runs/checks/` |
+
+Commit 220da02 adds a last phase to the `cdr` run, in which a recovered clock slows while the mux withdraws
+it, and kills the lane's `rclk_mux` mutant. Its lane bench, coverage and mutant checks passed in a scratch
+folder (28 of 30 mutants caught). Run 46 repeats `make signoff` on it.
 
 Excerpts of the sign-off reports are in `runs/signoff/` and their figures in `runs/signoff.csv`. The record
 of the release build is `runs/011-release.rst`.
 
-Hand-off views come from `make handoff` on the layouts of run 44 and are listed in `doc/release_notes.rst`.
+Hand-off views come from `make handoff` on the layouts of run 45 and are listed in `doc/release_notes.rst`.
 The text views (LEF, Liberty per mode and corner, SDC per mode, pin order, scan description and manifest)
 are kept in `views/`, and each level's sign-off found them equal to the ones it had just built. GDS, DEF,
 netlists and SPEF are rebuilt by `make handoff` and named by checksum in `views/*/manifest.txt`.
@@ -45,18 +45,17 @@ Open items, each in `signoff/pending` or listed here:
 
 - At 22.5G a word takes up to 25 cycles against the 14 of the latency target, because only a whole idle
   codeword keeps the far receiver's framing (see the specification). This conflict between the requirements
-  is carried as a listed miss (`latency22`, bench figure of run 44).
+  is carried as a listed miss (`latency22`, bench figure of run 45).
 - Survivors of the mutant check, each described in `tests/cases/mutant_notes.rst` and
-  `tests/cases/mutant_notes_quad.rst`. In the lane (run 44, 27 of 30): the force on a recovered clock that
-  stalls while its leg is withdrawn (`rclk_mux`), the status resend term, the mux's reset synchronizer
-  stage, and side B's unit tags from an all-ones start. The `cdr` run's new last phase kills the `rclk_mux`
-  mutation when it is applied by hand to the RTL in `u_lane0.u_rclk_mux_b`, but the sign-off's own mutant
-  of that draw survives the same run, and why was not found. In the quad (run 44, 29 of 30 with one more proved equivalent): the status
-  resend, a window-timer mutant proved equivalent, and the bridge's capture phase, which the bridge's
-  assertions catch on the RTL bench (a `[[fault]]` keeps it so) but the sign-off's mutant runs, which
-  simulate a netlist without assertions, do not.
-- The bench's runs take 54 s together in the lane's sign-off of run 44, over the 40 s that the sign-off
-  command asks for, which makes its netlist simulations and mutant runs slow.
+  `tests/cases/mutant_notes_quad.rst`. In the lane (run 45, 27 of 30 and 19 of 20): the force of the
+  recovered-clock mux while a withdrawal waits for its acknowledgement (`rclk_mux`), the status resend
+  term, the mux's reset synchronizer stage, and side B's unit tags from an all-ones start. The first is
+  killed by the `cdr` phase of commit 220da02 (28 of 30 in its scratch check); the sign-off's mutant, which
+  Yosys's reading makes a toggling force, was not the hand mutation that the earlier phase caught. In the
+  quad (run 45, 29 of 30 with one more proved equivalent): the status resend, a window-timer mutant proved
+  equivalent, and the bridge's capture phase, which the bridge's assertions catch on the RTL bench (a
+  `[[fault]]` keeps it so) but the sign-off's mutant runs, which simulate a netlist without assertions, do
+  not.
 - CI takes about 28 minutes, over the 20 aimed at (see "Test command").
 - Power is measured in func22 only. The func12 figures in `doc/integration.rst` are estimates scaled by
   the clock, and shift has no figure.
@@ -73,21 +72,25 @@ Open items, each in `signoff/pending` or listed here:
   dwords; at one every 416 it falls to 3 (`runs/010-elastic-buffer-occupancy.rst`). The specification and
   the integration notes state the density as a condition on the link partner.
 
-Closed since the last state: the hand-off views carry the project's title line instead of the layout
-program's own; the lane's unit testbench `tb/unit/run_snt_lane.sh` passes, after its expectations were
-brought to the present specification (all 282 of its errors were out of date, none a fault of the RTL); the
-`cdr` run has the phase above; CI runs its equivalence proof and early checks beside the mutant runs.
+Closed since the last state: `make signoff` has run to its end from a clean checkout (run 45); the
+hand-off views carry the project's title line instead of the layout program's own; the lane's unit
+testbench `tb/unit/run_snt_lane.sh` passes, after its expectations were brought to the present
+specification (all 282 of its errors were out of date, none a fault of the RTL); the `cdr` run kills the
+`rclk_mux` mutant (commit 220da02); CI runs its equivalence proof and early checks beside the mutant runs.
+The bench's ten runs took 24.1 s together in the lane's sign-off of run 45, by the simulator's own wall
+times, within the 40 s that the sign-off command asks for. On the machine of run 44 they took 54 s, so the
+figure follows the machine.
 
 The RTL is frozen at commit 777855a. Layout figures below come from run 42 (`make lane-final lane-views
-quad-final` at 8 threads on commit cc7c662), which runs 43 and 44 rebuilt byte for byte, and the project's
-check reports in `runs/checks/` from the same layouts. Sign-off figures come from run 44.
+quad-final` at 8 threads on commit cc7c662), which runs 43 to 45 rebuilt byte for byte, and the project's
+check reports in `runs/checks/` from the same layouts, equal to run 45's. Sign-off figures come from run 45.
 
 ### Targets and measured figures
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst | sign-off `slack` (run 44) |
-| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst | sign-off `slack` (run 44) |
+| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst | sign-off `slack` (run 45) |
+| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst | sign-off `slack` (run 45) |
 | flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | met: func22 setup +43.8 ps at SS, hold +10.3 ps at FF; func12 +347.1 / +10.3 ps; shift hold +28.8 ps at SS, +10.0 ps at FF | `make flat-timing`, run 42 |
 | transmit ports against the PHY's clock at the published insertion | 400 ps output delay, setup and hold at least 0 | func22 setup +124.4 ps at SS, hold +51.4 ps at FF; func12 +878.2 / +50.8 ps | `make flat-timing`, run 42 |
 | lane core_clk | within 300 ps of the pin, 50 ps of skew | 260.5 ps, 32.1 ps at SS | `make check-lane`, run 42 |
@@ -95,17 +98,17 @@ check reports in `runs/checks/` from the same layouts. Sign-off figures come fro
 | quad core_clk | 595 ps from the mux, 100 ps of skew with the lanes | 387.7 ps, 67.1 ps at SS; 228.0 ps, 48.3 ps at FF | `make check-quad`, run 42 |
 | lane clock pins | within 20 ps of each other, 295 ps of the mux | 0.9 ps apart and 135.1 ps at SS, 0.8 ps and 81.6 ps at FF | `make check-quad`, run 42 |
 | cfg_clk | within 420 ps of the mux | 376.8 ps at SS, 207.9 ps at FF | `make check-quad`, run 42 |
-| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met | sign-off `clocks` (run 44) |
-| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` (run 44) |
-| stored occupancy, counted as the specification defines it | 4 to 8 words at 12G, 4 to 21 at 22.5G | at least 4 words at 12G and at 22.5G in every run; a fault with one deletable dword per 416 at 12G reads 3 and fails | sign-off `bench` (run 44) |
-| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` (run 44) |
-| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` (run 44) |
-| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches; quad 100.0% and 99.7% | sign-off `coverage` (run 44) |
-| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 of 30 and 19 of 20; quad 29 of 30 (one more proved equivalent) and 18 of 20 | sign-off `mutants` (run 44) |
-| IR drop | lane 1%, top 2% of the supply | lane 0.38%, quad 1.17% | sign-off `ir` (run 44) |
-| DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 44) |
-| routing layers | lane up to M6, quad up to M7 | met at both levels | sign-off `routing` (run 44) |
-| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (both levels, run 44) |
+| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met | sign-off `clocks` (run 45) |
+| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` (run 45) |
+| stored occupancy, counted as the specification defines it | 4 to 8 words at 12G, 4 to 21 at 22.5G | at least 4 words at 12G and at 22.5G in every run; a fault with one deletable dword per 416 at 12G reads 3 and fails | sign-off `bench` (run 45) |
+| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` (run 45) |
+| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` (run 45) |
+| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches; quad 100.0% and 99.7% | sign-off `coverage` (run 45) |
+| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 of 30 and 19 of 20; quad 29 of 30 (one more proved equivalent) and 18 of 20 | sign-off `mutants` (run 45) |
+| IR drop | lane 1%, top 2% of the supply | lane 0.38%, quad 1.17% | sign-off `ir` (run 45) |
+| DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 45) |
+| routing layers | lane up to M6, quad up to M7 | met at both levels | sign-off `routing` (run 45) |
+| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (both levels, run 45) |
 | SLVT share | 35% at most | lane 3.9%, top 3.0%, quad with its lanes 3.8% | `make check-lane check-quad`, run 42 |
 | lane utilization and outline | 58%, 2:1 | 59.2%, core 128.844 x 64.800 um (1.988:1) | `make check-lane`, run 42 |
 | top channels | 12 um at most | 4.98 to 10.78 um | `make check-quad`, run 42 |
@@ -158,4 +161,6 @@ each (add `SIGNOFF_ARGS=--record` after a change that moves the main figures), t
 cell count by unit. `make check-bad` and `make scan-sim-broken` feed the checks wrong inputs and pass only when each
 check fails on them. The flow is deterministic at a pinned thread count: both levels rebuilt from an empty
 build folder at 8 threads, on another machine of the same kind, gave the same DEF, GDS and views byte for
-byte (run 35), and run 43 gave run 42's layouts byte for byte.
+byte (run 35), and runs 43 to 45 gave run 42's layouts byte for byte, run 45 on a machine that had
+replaced the one of run 44. Run 45's `make signoff` took 131 minutes on 15 cores, with both `--release` runs
+beside it.
