@@ -12,7 +12,8 @@ the SRAMs and the clock root.
 
 ## Release 1.0
 
-Release 1.0 is signed off by run 45, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
+Release 1.0 is commit e6cf9fe, signed off by run 45. The commits after it change documents, report
+excerpts and the testbench (220da02) only. Run 45 is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
 e6cf9fe with an empty build folder. In 131 minutes it synthesized both levels, laid them out to GDS with
 their ECOs and hand-off views, ran the full sign-off of the lane and then of the quad, the project's checks
 and the netlist simulations, and ended with exit status 0. `signoff run --release` ran on each level beside
