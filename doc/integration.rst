@@ -23,15 +23,15 @@ Every figure below names the run that made it, and each run has its row in the t
    * - checks of run 42
      - ``make check-lane check-quad flat-timing known-risk`` and the netlist simulations on those layouts,
        with their reports in ``runs/checks/``
-   * - run 45
-     - the release build: ``make signoff`` in a clean checkout of commit e6cf9fe with an empty build
+   * - run 46
+     - the release build: ``make signoff`` in a clean checkout of commit 220da02 with an empty build
        folder, which rebuilt run 42's layouts byte for byte, signed off both levels and passed the
        project's checks
-   * - views of run 45
+   * - views of run 46
      - ``make handoff`` within that ``make signoff``, each with the checksum of ``views/*/manifest.txt``
 
-The power and IR-drop figures below come from the sign-off of run 45. Every other figure is that of run 42,
-whose layouts runs 43 to 45 rebuilt byte for byte.
+The power and IR-drop figures below come from the sign-off of run 46. Every other figure is that of run 42,
+whose layouts runs 43 to 46 rebuilt byte for byte.
 
 ``make handoff`` writes the views of each level into ``build/handoff/lane/`` and ``build/handoff/quad/``:
 GDS, DEF, LEF, the netlist (``_pg.v`` with supplies), SPEF, the SDC of each mode, a timing view of each
@@ -391,7 +391,7 @@ The quad's supply pins are its M7 straps. In run 42 each supply has 17 shapes: 1
 four shorter ones near the east edge, over the lanes, which stop short of the bands' easternmost SRAMs. Feed every one of them from the die's grid, at the
 same 10.8 um pitch, because the sign-off's IR-drop analysis takes every pin shape as an ideal supply.
 
-.. list-table:: Static IR drop at 0.7 V, from the sign-off of run 45
+.. list-table:: Static IR drop at 0.7 V, from the sign-off of run 46
    :header-rows: 1
 
    * - level
@@ -415,7 +415,7 @@ SRAM model is an abstract one, so the quad's figure is an estimate.
 Power
 -----
 
-.. list-table:: Power at TT from the sign-off of run 45 (func22), and an estimate for func12
+.. list-table:: Power at TT from the sign-off of run 46 (func22), and an estimate for func12
    :header-rows: 1
 
    * - mode
@@ -444,7 +444,7 @@ differently from the FEC path at 22.5G, so take these as estimates. Shift runs o
 Listed misses and open items
 ----------------------------
 
-Both levels of run 45, the release build, passed sign-off. The misses below stand in the sign-off's pending
+Both levels of run 46, the release build, passed sign-off. The misses below stand in the sign-off's pending
 list or among the open items of the README, each with the figure of the named run.
 
 .. list-table::
@@ -463,11 +463,11 @@ list or among the open items of the README, each with the figure of the named ru
      - 3 words at one deletable dword every 416 dwords
      - 4 to 8 words
      - the bench counts the occupancy as the specification defines it and reads at least 4 words at both
-       rates at the stated densities (sign-off of the lane, run 45). See "Conditions on the link partner"
+       rates at the stated densities (sign-off of the lane, run 46). See "Conditions on the link partner"
    * - surviving mutants
      - lane: the rclk_mux stall force, the status resend, the mux's reset stage, side B's unit tags; quad:
        the status resend, a window-timer mutant proved equivalent, the bridge's capture phase
-     - bars met (lane 27 of 30 and 19 of 20 in run 45, 28 of 30 with the test of commit 220da02)
+     - bars met (lane 28 of 30 and 19 of 20, run 46)
      - ``tests/cases/mutant_notes.rst`` and ``tests/cases/mutant_notes_quad.rst``
    * - mean clock arrival in shift
      - about 20 ps later flat than in the quad's own run, on the depth-8 layouts

@@ -13,11 +13,10 @@ transmitter, and logs its events. The behaviour is in :doc:`specification`, the 
 Sign-off
 --------
 
-Release 1.0 was built and signed off in one run from a clean checkout (run 45, ``make signoff`` on commit
-e6cf9fe, whose RTL, flow and constraints are those of 119ff7e). Both levels gave SIGNOFF PASS in func22,
-func12 and shift, the project's own checks and the netlist simulations passed with the reports of run 42,
-and ``signoff run --release`` gave SIGNOFF PASS at both levels as well. Every hand-off view came out with
-the checksum in its manifest. A later commit, 220da02, adds a test phase and changes no design file.
+Release 1.0 is commit 220da02. It was built and signed off in one run from a clean checkout (run 46,
+``make signoff``). Both levels gave SIGNOFF PASS in func22, func12 and shift, the project's own checks and
+the netlist simulations passed with the reports of run 42, and ``signoff run --release`` gave SIGNOFF PASS
+at both levels as well. Every hand-off view came out with the checksum in its manifest.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +107,10 @@ The items below are open in this release. Each has its figure, its source and it
      - a condition on the link partner, given in :doc:`integration`, section "Conditions on the link
        partner"
    * - surviving mutants
-     - lane 27 of 30 (19 of 20 in control) in run 45 and 28 of 30 with the test of commit 220da02, quad
-       29 of 30 with one more proved equivalent (18 of 20), all over their bars
+     - lane 28 of 30 (19 of 20 in control), quad 29 of 30 with one more proved equivalent (18 of 20),
+       both over their bars (run 46)
      - described with their reasons in ``tests/cases/mutant_notes.rst`` and
        ``tests/cases/mutant_notes_quad.rst``
-   * - CI time
-     - about 28 minutes, over the 20 aimed at
-     - the sign-off's bench, coverage and mutant runs of both levels take nearly all of it
    * - power in func12 and shift
      - not measured by the sign-off, which runs one workload at 22.5G
      - :doc:`integration`, section "Power", gives an estimate for func12
@@ -140,7 +136,7 @@ Every result is rebuilt from the committed files. Link ``build/`` to an empty fo
 
 This synthesizes both levels, lays them out to GDS with their ECOs and hand-off views, runs the full
 sign-off of the lane and then of the quad, the project's own checks (floorplan, scan, clocks, flat timing)
-and the netlist simulations. It took 131 minutes in run 45 on 15 cores, with the two release runs beside
-it. The layouts are deterministic at a pinned thread count, so the checksums in ``views/*/manifest.txt`` match the
+and the netlist simulations. It took 130 minutes in run 46 on 15 cores, with the two release runs
+beside it. The layouts are deterministic at a pinned thread count, so the checksums in ``views/*/manifest.txt`` match the
 rebuilt views. ``make ci`` is the shorter check that runs on every change, and ``tools/README.rst`` lists
 the tools and their versions.

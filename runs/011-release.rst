@@ -1,5 +1,5 @@
-Runs 44 and 45: the release build
-=================================
+Runs 44 to 46: the release build
+================================
 
 Both levels of release 1.0 are signed off on a build from a clean checkout. Run 44 is ``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone of commit 119ff7e with an empty build folder, at 8 threads for the
@@ -97,13 +97,13 @@ quad-final quad-handoff`` in the same folder) was started once the lane's sign-o
      - 39 minutes
    * - quad, ``make signoff-quad``
      - SIGNOFF PASS, 31 checks with ``levels``
-     - 43 minutes
+     - 88 minutes with the checks below
    * - quad, ``--release``
      - SIGNOFF PASS, 32 checks with ``levels`` and ``record``
      - 55 minutes
    * - project checks and netlist simulations, in ``make signoff``
      - every check and simulation passed
-     - 45 minutes
+     - with the quad's sign-off above
    * - ``make signoff`` in all
      - exit status 0, ``signoff: every level signed off and checked``
      - 131 minutes
@@ -115,9 +115,49 @@ netlist simulations' figure, pass and chain lines equal ``runs/checks/netsim.txt
 sign-off reports equals run 44's. The bench's ten runs took 24.1 s in the lane's sign-off, by the
 simulator's wall times summed, where run 44's machine took 54 s.
 
+Run 46: the release commit
+--------------------------
+
+Commit 220da02 adds the ``cdr`` phase in which side B of lane 0 loses its lock while its recovered clock
+slows, which kills the lane's ``rclk_mux`` mutant. Run 46 is ``make signoff SIGNOFF_ARGS=--record`` in a
+fresh clone of it with an empty build folder, made as run 45 was, with both ``--release`` runs beside it.
+CI ran on a later commit with the same testbench beside the quad's sign-off and the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - time
+   * - lane, ``make signoff-lane``
+     - SIGNOFF PASS, 29 checks
+     - 38 minutes
+   * - lane, ``--release``
+     - SIGNOFF PASS, 30 checks with ``record``
+     - 37 minutes
+   * - quad, ``make signoff-quad``
+     - SIGNOFF PASS, 31 checks with ``levels``
+     - 61 minutes
+   * - quad, ``--release``
+     - SIGNOFF PASS, 32 checks with ``levels`` and ``record``
+     - 61 minutes
+   * - project checks and netlist simulations, in ``make signoff``
+     - every check and simulation passed
+     - 29 minutes
+   * - ``make signoff`` in all
+     - exit status 0, ``signoff: every level signed off and checked``
+     - 130 minutes
+
+The lane's mutant check caught 28 of 30 and 19 of 20; the survivors are the status resend term, the mux's
+reset synchronizer stage and side B's unit tags. Every other figure of both reports equals run 45's, the
+recorded ones in ``runs/signoff.csv`` included, and the bench's ten runs took 24.4 s in the lane's
+sign-off. The views, check reports and netlist simulation lines compare with the committed ones as in run
+45.
+
 Not checked here
 ----------------
 
-Runs 44 and 45 ran on two machines of the same kind. Run 44's layouts were compared with run 42's by
-checksum, and run 45's views by the manifest's checksums; the two runs' reports were compared figure by
-figure.
+Runs 44 and 45 ran on two machines of the same kind, and run 46 on the second. Run 44's layouts were
+compared with run 42's by checksum, and the views of runs 45 and 46 by the manifest's checksums; the runs'
+reports were compared figure by figure. CI ran beside the last ten minutes of run 46's quad sign-off and
+beside its project checks, and no cause was looked for in the run times of either run.

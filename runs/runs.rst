@@ -521,6 +521,17 @@ record beside this table.
      - 0
      - 4,939 / 3,137
      - :doc:`011-release`
+   * - 46
+     - 220da02
+     - lane / quad
+     - routed ECO
+     - +11.9 / +60.5
+     - 0
+     - +9.9 / +10.4
+     - n/r
+     - 0
+     - 4,939 / 3,137
+     - :doc:`011-release`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -561,3 +572,5 @@ Run 45 is ``make signoff`` in a clean checkout of commit e6cf9fe with an empty b
 that replaced run 44's, with the quad's layout started beside the lane's sign-off; its hand-off views,
 DEF, GDS, netlists and SPEF among them, have the checksums of ``views/*/manifest.txt``, which are run 42's
 layouts.
+Run 46 is the same on commit 220da02, the release commit, which differs from e6cf9fe only by a testbench
+phase.

@@ -12,31 +12,29 @@ the SRAMs and the clock root.
 
 ## Release 1.0
 
-Release 1.0 is commit e6cf9fe, signed off by run 45. The commits after it change documents, report
-excerpts and the testbench (220da02) only. Run 45 is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
-e6cf9fe with an empty build folder. In 131 minutes it synthesized both levels, laid them out to GDS with
-their ECOs and hand-off views, ran the full sign-off of the lane and then of the quad, the project's checks
-and the netlist simulations, and ended with exit status 0. `signoff run --release` ran on each level beside
-it. Its layouts are those of run 42 byte for byte, and every check report and netlist simulation figure
-equals run 42's in `runs/checks/`. Run 44, the same build on commit 119ff7e (whose RTL, flow and
-constraints are e6cf9fe's), gave the same verdicts, but the machine was stopped during its last stage.
+Release 1.0 is commit 220da02, signed off by run 46. The commits after it change only documents and
+report excerpts. Run 46 is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 220da02 with an
+empty build folder. In 130 minutes it synthesized both levels, laid them out to GDS with their ECOs and
+hand-off views, ran the full sign-off of the lane and then of the quad, the project's checks and the
+netlist simulations, and ended with exit status 0. `signoff run --release` ran on each level beside it.
+Every hand-off view has the checksum of its manifest, so the layouts are run 42's byte for byte, and every
+check report and netlist simulation figure equals run 42's in `runs/checks/`. Commit 220da02 differs from
+e6cf9fe only by a testbench phase, and run 45, the same build on e6cf9fe, gave the same verdicts with 27
+lane mutants caught of 30. Run 44, on 119ff7e, gave them too, but the machine was stopped during its last
+stage.
 
-| run 45 | verdict | checks | figures |
+| run 46 | verdict | checks | figures |
 |---|---|---|---|
-| lane, `make signoff-lane` | **SIGNOFF PASS** | 29 passed; frozen, macros, antenna, levels and record not applicable | setup +27.4 ps, hold +9.4 ps, IR 0.38%, 22.30 mW |
+| lane, `make signoff-lane` | **SIGNOFF PASS** | 29 passed; frozen, macros, antenna, levels and record not applicable | setup +27.4 ps, hold +9.4 ps, IR 0.38%, 22.30 mW, mutants 28 of 30 |
 | lane, `signoff run signoff/lane.toml --release` | **SIGNOFF PASS** | 30 passed, `record` among them | as above |
 | quad, `make signoff-quad` | **SIGNOFF PASS** | 31 passed, `levels` against the lane's run among them; frozen, antenna and record not applicable | setup +64.9 ps, hold +9.2 ps, IR 1.17%, 148.1 mW |
 | quad, `signoff run signoff/quad.toml --release` | **SIGNOFF PASS** | 32 passed, `levels` and `record` among them | as above |
 | project checks and netlist simulations, in `make signoff` | passed, reports equal to run 42's | `lane-check quad-check check-lane check-quad flat-timing`, `switch-sim xprop-sim scan-sim` | `runs/checks/` |
 
-Commit 220da02 adds a last phase to the `cdr` run, in which a recovered clock slows while the mux withdraws
-it, and kills the lane's `rclk_mux` mutant. Its lane bench, coverage and mutant checks passed in a scratch
-folder (28 of 30 mutants caught). Run 46 repeats `make signoff` on it.
-
 Excerpts of the sign-off reports are in `runs/signoff/` and their figures in `runs/signoff.csv`. The record
 of the release build is `runs/011-release.rst`.
 
-Hand-off views come from `make handoff` on the layouts of run 45 and are listed in `doc/release_notes.rst`.
+Hand-off views come from `make handoff` on the layouts of run 46 and are listed in `doc/release_notes.rst`.
 The text views (LEF, Liberty per mode and corner, SDC per mode, pin order, scan description and manifest)
 are kept in `views/`, and each level's sign-off found them equal to the ones it had just built. GDS, DEF,
 netlists and SPEF are rebuilt by `make handoff` and named by checksum in `views/*/manifest.txt`.
@@ -46,18 +44,14 @@ Open items, each in `signoff/pending` or listed here:
 
 - At 22.5G a word takes up to 25 cycles against the 14 of the latency target, because only a whole idle
   codeword keeps the far receiver's framing (see the specification). This conflict between the requirements
-  is carried as a listed miss (`latency22`, bench figure of run 45).
+  is carried as a listed miss (`latency22`, bench figure of run 46).
 - Survivors of the mutant check, each described in `tests/cases/mutant_notes.rst` and
-  `tests/cases/mutant_notes_quad.rst`. In the lane (run 45, 27 of 30 and 19 of 20): the force of the
-  recovered-clock mux while a withdrawal waits for its acknowledgement (`rclk_mux`), the status resend
-  term, the mux's reset synchronizer stage, and side B's unit tags from an all-ones start. The first is
-  killed by the `cdr` phase of commit 220da02 (28 of 30 in its scratch check); the sign-off's mutant, which
-  Yosys's reading makes a toggling force, was not the hand mutation that the earlier phase caught. In the
-  quad (run 45, 29 of 30 with one more proved equivalent): the status resend, a window-timer mutant proved
+  `tests/cases/mutant_notes_quad.rst`. In the lane (run 46, 28 of 30 and 19 of 20): the status resend
+  term, the mux's reset synchronizer stage, and side B's unit tags from an all-ones start. In the quad
+  (run 46, 29 of 30 with one more proved equivalent): the status resend, a window-timer mutant proved
   equivalent, and the bridge's capture phase, which the bridge's assertions catch on the RTL bench (a
   `[[fault]]` keeps it so) but the sign-off's mutant runs, which simulate a netlist without assertions, do
   not.
-- CI takes about 28 minutes, over the 20 aimed at (see "Test command").
 - Power is measured in func22 only. The func12 figures in `doc/integration.rst` are estimates scaled by
   the clock, and shift has no figure.
 - The flat timing check counts the quad's port budgets from the mean clock arrival over all registers of
@@ -73,25 +67,27 @@ Open items, each in `signoff/pending` or listed here:
   dwords; at one every 416 it falls to 3 (`runs/010-elastic-buffer-occupancy.rst`). The specification and
   the integration notes state the density as a condition on the link partner.
 
-Closed since the last state: `make signoff` has run to its end from a clean checkout (run 45); the
-hand-off views carry the project's title line instead of the layout program's own; the lane's unit
+Closed since the last state: `make signoff` has run to its end from a clean checkout (runs 45 and 46);
+the hand-off views carry the project's title line instead of the layout program's own; the lane's unit
 testbench `tb/unit/run_snt_lane.sh` passes, after its expectations were brought to the present
 specification (all 282 of its errors were out of date, none a fault of the RTL); the `cdr` run kills the
-`rclk_mux` mutant (commit 220da02); CI runs its equivalence proof and early checks beside the mutant runs.
-The bench's ten runs took 24.1 s together in the lane's sign-off of run 45, by the simulator's own wall
-times, within the 40 s that the sign-off command asks for. On the machine of run 44 they took 54 s, so the
-figure follows the machine.
+lane's `rclk_mux` mutant, which the sign-off's reading of the RTL makes a force that toggles during a
+withdrawal (`tests/cases/mutant_notes.rst`); CI runs its equivalence proof and early checks beside the
+mutant runs. The bench's ten runs took 24.4 s together in the lane's sign-off of run 46, by the simulator's
+own wall times, within the 40 s that the sign-off command asks for, and CI passed in 1,057 s (see "Test
+command"). On the machine of run 44 the bench took 54 s and CI 28 minutes, so both figures follow the
+machine.
 
 The RTL is frozen at commit 777855a. Layout figures below come from run 42 (`make lane-final lane-views
-quad-final` at 8 threads on commit cc7c662), which runs 43 to 45 rebuilt byte for byte, and the project's
-check reports in `runs/checks/` from the same layouts, equal to run 45's. Sign-off figures come from run 45.
+quad-final` at 8 threads on commit cc7c662), which runs 43 to 46 rebuilt byte for byte, and the project's
+check reports in `runs/checks/` from the same layouts, equal to runs 45's and 46's. Sign-off figures come from run 46.
 
 ### Targets and measured figures
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst | sign-off `slack` (run 45) |
-| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst | sign-off `slack` (run 45) |
+| setup, func22 (core_clk 0.88889 ns, recovered 0.8867, cfg_clk 1.77778), func12 and shift | slack at least 0 at SS, TT and FF | lane met, +27.4 ps worst (func22 at SS); quad +64.9 ps worst | sign-off `slack` (run 46) |
+| hold, every mode | slack at least 0 at SS, TT and FF | lane met, +9.4 ps worst (shift at FF); quad +9.2 ps worst | sign-off `slack` (run 46) |
 | flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | met: func22 setup +43.8 ps at SS, hold +10.3 ps at FF; func12 +347.1 / +10.3 ps; shift hold +28.8 ps at SS, +10.0 ps at FF | `make flat-timing`, run 42 |
 | transmit ports against the PHY's clock at the published insertion | 400 ps output delay, setup and hold at least 0 | func22 setup +124.4 ps at SS, hold +51.4 ps at FF; func12 +878.2 / +50.8 ps | `make flat-timing`, run 42 |
 | lane core_clk | within 300 ps of the pin, 50 ps of skew | 260.5 ps, 32.1 ps at SS | `make check-lane`, run 42 |
@@ -99,17 +95,17 @@ check reports in `runs/checks/` from the same layouts, equal to run 45's. Sign-o
 | quad core_clk | 595 ps from the mux, 100 ps of skew with the lanes | 387.7 ps, 67.1 ps at SS; 228.0 ps, 48.3 ps at FF | `make check-quad`, run 42 |
 | lane clock pins | within 20 ps of each other, 295 ps of the mux | 0.9 ps apart and 135.1 ps at SS, 0.8 ps and 81.6 ps at FF | `make check-quad`, run 42 |
 | cfg_clk | within 420 ps of the mux | 376.8 ps at SS, 207.9 ps at FF | `make check-quad`, run 42 |
-| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met | sign-off `clocks` (run 45) |
-| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` (run 45) |
-| stored occupancy, counted as the specification defines it | 4 to 8 words at 12G, 4 to 21 at 22.5G | at least 4 words at 12G and at 22.5G in every run; a fault with one deletable dword per 416 at 12G reads 3 and fails | sign-off `bench` (run 45) |
-| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` (run 45) |
-| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` (run 45) |
-| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches; quad 100.0% and 99.7% | sign-off `coverage` (run 45) |
-| mutants | 26 of 30 overall, 14 of 20 in control | lane 27 of 30 and 19 of 20; quad 29 of 30 (one more proved equivalent) and 18 of 20 | sign-off `mutants` (run 45) |
-| IR drop | lane 1%, top 2% of the supply | lane 0.38%, quad 1.17% | sign-off `ir` (run 45) |
-| DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 45) |
-| routing layers | lane up to M6, quad up to M7 | met at both levels | sign-off `routing` (run 45) |
-| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (both levels, run 45) |
+| clocks: a built tree, register slew 60 ps at TT, port registers near the mean | as the sign-off judges them | lane met (39 of 39 items); quad met | sign-off `clocks` (run 46) |
+| throughput | 1,000 data words per 1,000 offered on all 8 directions | 1000 at 22.5G and at 12G, SSC +-2,300 ppm plus 100 ppm | sign-off `bench` (run 46) |
+| stored occupancy, counted as the specification defines it | 4 to 8 words at 12G, 4 to 21 at 22.5G | at least 4 words at 12G and at 22.5G in every run; a fault with one deletable dword per 416 at 12G reads 3 and fails | sign-off `bench` (run 46) |
+| latency, 12G | 6 cycles plus 4 to 8 stored words | at most 12 cycles | sign-off `bench` (run 46) |
+| latency, 22.5G | 6 cycles plus 4 to 8 stored words | at most 25 cycles: a listed miss | sign-off `bench` (run 46) |
+| coverage | 90% of lines and of branches | lane 100% of 995 lines and 100% of 385 branches; quad 100.0% and 99.7% | sign-off `coverage` (run 46) |
+| mutants | 26 of 30 overall, 14 of 20 in control | lane 28 of 30 and 19 of 20; quad 29 of 30 (one more proved equivalent) and 18 of 20 | sign-off `mutants` (run 46) |
+| IR drop | lane 1%, top 2% of the supply | lane 0.38%, quad 1.17% | sign-off `ir` (run 46) |
+| DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 46) |
+| routing layers | lane up to M6, quad up to M7 | met at both levels | sign-off `routing` (run 46) |
+| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (both levels, run 46) |
 | SLVT share | 35% at most | lane 3.9%, top 3.0%, quad with its lanes 3.8% | `make check-lane check-quad`, run 42 |
 | lane utilization and outline | 58%, 2:1 | 59.2%, core 128.844 x 64.800 um (1.988:1) | `make check-lane`, run 42 |
 | top channels | 12 um at most | 4.98 to 10.78 um | `make check-quad`, run 42 |
@@ -148,11 +144,10 @@ This is what `.ci/run` calls. In one make (`CI_JOBS=6`) it runs the sign-off com
 coverage and mutant checks on both levels, the lane flow through global placement and scan stitch with its
 floorplan and scan checks, equivalence of the placed lane netlist against the RTL, and the sign-off
 command's early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist). A fresh
-clone of commit 468d8c0 run through `.ci/run` with an empty HOME passed every step in 1,688 s (28 minutes)
-on this machine, with two bench builds of other work running beside it. The landing before that change,
-which ran the equivalence proof and the early runs after the mutant runs, took 1,957 s. Both are over the 20
-minutes aimed at. The two levels' bench, coverage and mutant runs take nearly all of it: the quad's mutant
-runs ended at 1,685 s, while the early runs had ended at 401 s.
+clone of commit 4221cb4 (the testbench of release 1.0) run through `.ci/run` with an empty HOME passed every
+step in 1,057 s (18 minutes) on the machine of runs 45 and 46, while run 46's quad sign-off and project
+checks ran beside it, within the 20 minutes aimed at. On the machine of run 44, commit 468d8c0 took 1,688 s.
+The two levels' bench, coverage and mutant runs take nearly all of it.
 
 `make signoff` builds both levels from the RTL to GDS with their hand-off views, runs the full sign-off of
 each (add `SIGNOFF_ARGS=--record` after a change that moves the main figures), the project's checks
@@ -162,6 +157,6 @@ each (add `SIGNOFF_ARGS=--record` after a change that moves the main figures), t
 cell count by unit. `make check-bad` and `make scan-sim-broken` feed the checks wrong inputs and pass only when each
 check fails on them. The flow is deterministic at a pinned thread count: both levels rebuilt from an empty
 build folder at 8 threads, on another machine of the same kind, gave the same DEF, GDS and views byte for
-byte (run 35), and runs 43 to 45 gave run 42's layouts byte for byte, run 45 on a machine that had
-replaced the one of run 44. Run 45's `make signoff` took 131 minutes on 15 cores, with both `--release` runs
-beside it.
+byte (run 35), and runs 43 to 46 gave run 42's layouts byte for byte, runs 45 and 46 on a machine that
+had replaced the one of run 44. Run 46's `make signoff` took 130 minutes on 15 cores, with both
+`--release` runs beside it.
