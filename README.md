@@ -40,7 +40,7 @@ are kept in `views/`, and each level's sign-off found them equal to the ones it 
 netlists and SPEF are rebuilt by `make handoff` and named by checksum in `views/*/manifest.txt`.
 `doc/integration.rst` tells the integrator how to place and drive the quad.
 
-Open items, each in `signoff/pending` or listed here:
+Open items, each in `tb/pending` or listed here:
 
 - At 22.5G a word takes up to 25 cycles against the 14 of the latency target, because only a whole idle
   codeword keeps the far receiver's framing (see the specification). This conflict between the requirements
