@@ -92,7 +92,7 @@ scratch build folder at 8 threads.
      - 31,496 / 18,584
 
 Setup is at SS and hold at FF, as the routed ECO stage reports them in the flow's constraints. The die
-areas are 8,772 um2 for the lane and 60,316 um2 for the quad in run 42, against the outline goals of 9,250
+areas are 8,772 um2 for the lane and 60,319 um2 for the quad in run 42, against the outline goals of 9,250
 and 62,800 um2.
 
 The sign-off build (run 43)

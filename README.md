@@ -105,7 +105,7 @@ check reports in `runs/checks/` from the same layouts, equal to runs 45's and 46
 | IR drop | lane 1%, top 2% of the supply | lane 0.38%, quad 1.17% | sign-off `ir` (run 46) |
 | DRC and LVS | no marker, no open or short | met at both levels (the deck on sampled windows, as the command runs it) | sign-off `drc`, `lvs` (run 46) |
 | routing layers | lane up to M6, quad up to M7 | met at both levels | sign-off `routing` (run 46) |
-| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,316 um2) | sign-off `goals` (both levels, run 46) |
+| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 131.004 x 66.960 um (8,772 um2), quad 143.208 x 421.200 um (60,319 um2) | sign-off `goals` (both levels, run 46) |
 | SLVT share | 35% at most | lane 3.9%, top 3.0%, quad with its lanes 3.8% | `make check-lane check-quad`, run 42 |
 | lane utilization and outline | 58%, 2:1 | 59.2%, core 128.844 x 64.800 um (1.988:1) | `make check-lane`, run 42 |
 | top channels | 12 um at most | 4.98 to 10.78 um | `make check-quad`, run 42 |
