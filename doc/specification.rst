@@ -371,6 +371,98 @@ status words. ``timestamp`` counts ticks and feeds each lane through one registe
 log is enabled, and shares each SRAM's single port with AXI reads as :doc:`interface` states. A log is a
 circular buffer of 256 entries, with a write pointer, a count that saturates at 256 and a lost-entry count.
 
+Power
+-----
+
+Release 1.0 clocks every register of a domain on every edge, whether or not the register loads, and both
+receive sides of a lane run their FEC path and their 8b/10b decoder at either rate although each rate uses
+only one of them. The FEC decoders hold 3,124 of the lane's 6,922 synthesized flops and the elastic buffers
+1,590, so these groups set the lane's clock power. The breakdown of release 1.0 by mode, category and unit is
+measured with ``make power`` (see "Measured power" below), and the recovery below follows it.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ICG cell. Its enable latch is open while the clock is low, so an enable that changes
+takes effect at the next rising edge and the gated clock has no short pulse. Its test enable (``SE``) opens
+it whatever the enable is. Two kinds of gate are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - registers behind it
+     - open while
+   * - ``u_fec_gate`` in each receive side (ICGx2, wrapper ``clock_gate``)
+     - the side's receive clock (``clk_rx_a``, ``clk_rx_b``)
+     - FEC decoder with syndrome, locator and Chien search, gearbox, FEC counters (1,774 flops a side)
+     - the side's rate is 22.5G, for 64 cycles after it leaves 22.5G, and while the side is in reset
+   * - ``u_decoder_gate`` in each receive side (ICGx2, wrapper ``clock_gate``)
+     - the side's receive clock
+     - 8b/10b decoder (56 flops a side)
+     - the side's rate is 12G, for 16 cycles after it leaves 12G, and while the side is in reset
+   * - inferred gates (ICGx1), one for each register group
+     - the group's own clock
+     - a group of at least 14 register bits that load under one enable
+     - the group's load enable is asserted
+
+Rate gates
+~~~~~~~~~~
+
+Each rate gate is driven by a flop in the gated clock's own domain (``rate_gate``), from the rate as that
+domain already sees it, two synchronizer flops after the lane's ``rate_22g`` register. When the rate leaves a
+path's rate, the flop keeps the gate open for a drain time longer than the path, so that every word in
+flight leaves the path and every valid flag inside it is cleared before the clock stops. The FEC path is 38
+cycles deep and the gearbox and the tag register add three, so it drains in 64 cycles with margin. The
+8b/10b decoder is three cycles deep and gets 16. A closed path therefore holds only idle state: its valid
+flags are 0, the FEC counters keep their values (nothing counts while the path is idle, and only the side's
+reset clears them) and its data registers keep the last word, which nothing reads.
+
+When the rate returns, the flop opens the gate at the next edge, and the path sees its first input word in
+the same cycle as it would without the gate, because the path's input valid flag is the rate registered once
+more (``tags_22g``). Words are not valid then anyway, since block lock or 8b/10b alignment is found again
+after every rate step. The side's reset holds the gate open, so the synchronous reset clears the gated
+registers at either rate.
+
+A side's receive clock changes source when ``cdr_lock`` changes, and stops for up to five periods during the
+handover. A closed gate stays closed through that, because its flop is clocked by the same receive clock and
+the rate does not change. An open gate passes the mux's output unchanged, so the handover's minimum pulse
+holds behind the gate too.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+Synthesis puts a clock gate in front of every group of registers that load under one enable, where the group
+has at least 14 bits, and keeps the enable multiplexer of a smaller group. Fourteen bits is the break-even of
+energy per clock cycle at TT with the enable active nine cycles in ten: a gate costs its clock pin and its
+output in every cycle, and saves, in each cycle that it is closed, the clock pin energy of each flop behind it
+and the multiplexer in front of each. At an enable activity of 50% a gate pays from 3 bits, at 75% from 6 and
+at 95% from 23 (``scripts/gate_width.py``). Storage that loads one entry a cycle (the elastic buffers' words,
+the event queues' entries) gains most, because all but one entry stop. Registers whose value nothing reads
+while a valid flag is 0 (the FEC solver's stages, the transmit stage) load only with that flag, so they hold
+still and can be gated.
+
+Test mode
+~~~~~~~~~
+
+The test enable of every gate is ``test_mode``. The rate gates take it through their wrapper. Synthesis
+ties the test enable of an inferred gate low, so the layout's scan step connects every inferred gate's
+``SE`` to ``test_mode``. In scan shift and capture every gate is therefore open, every chain shifts on every
+scan clock, and the gates' own enable flops are in the chains. ``test_mode`` is static in test, so it is not
+timed to the gates. It is taken into the gate's latch only while the clock is low, so entering test mode with
+gates closed cannot cut a pulse.
+
+Timing and clock trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate's enable is timed as a clock-gating check (setup before the rising edge at the gate's clock pin,
+hold after it) at SS and FF in every mode, and no enable is excepted. A rate gate's enable comes from a flop
+of its own clock with no logic after it. An inferred gate is placed beside the registers that it gates, so the
+tree below it is short and its enable loses little of the period to that tree. The tree builder balances the
+gated branches with the free ones, and the insertion and skew targets of the clock trees stand with the gates
+in them, in both rates.
+
 Size
 ----
 
