@@ -54,6 +54,7 @@ quad_FINAL_STAGE := 10_eco
 
 include tools/tools.mk
 include tools/netsim.mk
+include tools/power.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
@@ -70,6 +71,7 @@ help:
 	@echo "make picture-LEVEL             a picture of the placed level"
 	@echo "make LEVEL-final               a level through clock tree, routing and GDS"
 	@echo "make signoff                   every level to GDS, its sign-off and the project's checks"
+	@echo "make power                     power of the routed levels in every mode, from netlist simulation"
 
 .PHONY: help FORCE lane-place quad-place ci-place equiv-lane
 FORCE:
