@@ -146,3 +146,68 @@ yet says so.
        level) did not raise the minimum at one per 416, so the thresholds stay.
      - ``workload12`` with the lower bound of the stored occupancy; the runs in
        :doc:`../runs/010-elastic-buffer-occupancy`
+
+Clock gating
+------------
+
+The Power section of the specification, which plans the clock gating of release 1.1, was reviewed in the same
+way before the gates were laid out, against the requirements and the specification alone. The reviewer
+worked a rate step in mid-traffic, a CDR lock loss and a stopped recovered clock with a gate closed or
+draining, scan entry with gates closed, the gate enables' timing at SS and FF, and resets. Those cases held
+except for the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan names "the transmit stage" among the registers that load only with a valid flag. Read as the
+       east output register, ``b_tx_word`` would keep the last data word while ``b_tx_idle`` is 1 (it must be
+       0) and would hold still during OOB, when it must carry the 1.5 Gb/s square wave.
+     - high as written
+     - The register meant is the stage before the output register, which the output register takes only
+       when the next output word is not idle. The output register itself loads in every cycle and is not
+       gated. The specification now says so.
+     - ``oob``, ``workload22``, ``workload12`` (every transmit word against the model)
+   * - G2
+     - The plan says that the side's reset holds a rate gate open. ``core_rst_n`` also clears the receive
+       domains, and the receive reset asserts asynchronously, so with only a registered enable the gated
+       registers see one reset edge fewer than the rest of the domain, and a reset of one cycle could pass
+       the FEC path by.
+     - medium
+     - The receive domain's reset is ``core_rst_n`` or the side's reset bit, synchronized, and the gate's
+       enable is its drain flop or that reset, so the gated registers see every reset edge.
+     - ``resets`` (each reset alone in mid-traffic); ``tb/unit/run_rate_gate.sh``
+   * - G3
+     - The specification's FEC sentence (at most one GF(2^10) multiply in any cycle of the key-equation
+       loop) reads as an iterative solver. Gated by a valid flag that lasts one cycle in 15, such a loop would
+       stop after its first step.
+     - medium as written
+     - The solver is a pipeline of stages (syndrome copy, Peterson terms, locator, evaluator), each with at
+       most one multiply in series, each loaded once a codeword by the valid flag of the stage before. The
+       sentence now says so.
+     - ``fec`` (corrections and counts against the model); FEC unit bench
+   * - G4
+     - With every gate's test enable on ``test_mode``, every gate is open in capture as well as in shift, so
+       a stuck load enable of a gated group (an elastic buffer entry, an event queue entry, a register byte)
+       cannot be detected by scan test.
+     - low
+     - None. The project's test plan is scan shift through every chain, and no capture pattern set is part
+       of the hand-off. ``test_mode`` is static and held by case analysis in every mode, where ``scan_en``
+       would add a toggling net, timed in shift, to every gate. The integration notes state the limit.
+     - scan shift simulation (``make scan-sim``)
+   * - G5
+     - The power argument: the break-even widths looked inconsistent with a fixed gate cost, the rule gates
+       a group of 14 bits whatever its activity (the FEC delay line loads every cycle at 22.5G), the rate
+       gates stop only 2 x 56 flops at 22.5G, and no measured figure supported the plan.
+     - low
+     - The widths follow from a cost that depends on the enable activity as well (the gate's closed and
+       open energies and the removed multiplexer), as ``scripts/gate_width.py`` prints them. The FEC delay
+       line has no load enable and gets no gate. At 22.5G the saving comes from the register groups, not
+       from the rate gates. The figures of both releases are in the specification's measured power table.
+     - ``make power`` (records 012 and 013)

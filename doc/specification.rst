@@ -269,7 +269,8 @@ The monitor taps the aligned words and never delays the pass-through.
 
 At 12G ``decoder_8b10b`` decodes both characters of each aligned word with running disparity.
 At 22.5G ``fec_decoder`` decodes RS(30,26) at one word (two symbols) a cycle, one codeword every 15 cycles,
-correcting up to two symbol errors, with at most one GF(2^10) multiply in any cycle of its key-equation loop.
+correcting up to two symbol errors. The key equation is solved directly (Peterson, two errors) in a pipeline
+of stages, each with at most one GF(2^10) multiply in series and each loaded once a codeword.
 A codeword with more errors is counted as uncorrectable, unless it lies within two symbols of another
 codeword, which a bounded-distance decoder then returns. The ``gearbox`` gathers the corrected words into
 the codeword's two 130-bit blocks, each with its codeword's failed flag. Uncorrectable codewords are
