@@ -65,6 +65,9 @@ set scan_first_bit    0
 # Placement
 set place_density     0.64
 
+# Output ports whose registers are placed beside their pins
+set edge_register_ports {a_tx_* b_tx_*}
+
 # Repair
 # Slew is held to 150 ps (ps here, margins in percent of each limit), below
 # the library's 320 ps. The quad holds 100 ps, which in the lane took about
