@@ -107,6 +107,109 @@ if {[info exists lane_clock_pins]} {
   quad_clock_before_tree
 }
 
+# Size the gates of each receive mux alike, ahead of the tree
+# The gates between the clock ports and a mux output are data gates to the
+# tree builder unless it traces a clock through them, which it did for side A
+# and not for side B: side A's were sized up and side B's kept their
+# synthesized size, 20 ps slower at SS. Each gate on such a path takes the
+# strongest low-threshold cell of its function here, on both sides.
+if {[info exists mux_clocks]} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sized 0
+
+  # Find the cells that a clock port reaches before any register
+  set reached {}
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [dict exists $reached $inst] || [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set reached $inst 1
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend pending [$pin getNet]
+        }
+      }
+    }
+  }
+
+  foreach clock $mux_clocks {
+    set output [$block findITerm [get_full_name [get_property [get_clocks $clock] sources]]]
+
+    # Walk back from the mux output through those cells, and size the gates
+    set pending [list [$output getInst]]
+    set seen {}
+    while {[llength $pending]} {
+      set inst [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $seen $inst]} {
+        continue
+      }
+      dict set seen $inst 1
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[$pin isOutputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+          continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {[dict exists $reached $driver]} {
+          lappend pending $driver
+        }
+      }
+      set name [[$inst getMaster] getName]
+      if {![regexp {^([A-Z]+[0-9]*)x[0-9p]+_ASAP7_75t_} $name -> function] || [string match ICG* $name]} {
+        continue
+      }
+      set strongest ""
+      set drive 0
+      foreach library [$db getLibs] {
+        foreach master [$library getMasters] {
+          if {[regexp "^${function}x(\\d+)_ASAP7_75t_SL\$" [$master getName] -> size] && $size > $drive} {
+            set strongest [$master getName]
+            set drive $size
+          }
+        }
+      }
+      if {$strongest ne "" && $strongest ne $name} {
+        replace_cell [get_cells [$inst getName]] $strongest
+        incr sized
+      }
+    }
+  }
+  puts "layout: $sized gates on the mux clocks' paths sized"
+}
+
+# Take the regions off while the tree builder runs
+# The tree builder keeps its buffers out of every region's box, so the receive
+# trees had their leaves in a column beside their region, about 25 um from the
+# registers each one drives. The regions are put back once the trees are
+# built, and each tree buffer joins the region whose box it stands in.
+if {[info exists clock_tree_in_regions] && $clock_tree_in_regions} {
+  set block [ord::get_db_block]
+  set lifted_regions {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend lifted_regions [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      [$region getRegionInsts]]
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Build the trees
 # Clock nets above the leaves go on M4 and up, whose resistance the estimates use
 # (M5, read_constraints). Skew is bounded for each clock, and the slew at
@@ -120,6 +223,34 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
 report_clock_latency -digits 1 -corner SS
 if {[info exists lane_clock_pins]} {
   quad_clock_after_tree
+}
+
+# Put the regions back, with the tree buffers that stand in their boxes
+if {[info exists lifted_regions]} {
+  set joined 0
+  foreach entry $lifted_regions {
+    lassign $entry name box members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    foreach inst $members {
+      $region addInst $inst
+    }
+    lassign $box x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {[$inst getRegion] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || \
+          $x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        $region addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "layout: regions put back, $joined tree buffers joined them"
 }
 
 # Hold the tree's first buffer after each clock port that the settings name at its port

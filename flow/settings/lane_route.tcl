@@ -21,6 +21,12 @@ set cts_cluster_diameter 15
 set cts_ndr           root_only
 set hold_margin       10
 
+# Receive muxes, whose gates are sized alike before the tree
+set mux_clocks        {rclk_a_mux rclk_b_mux}
+
+# Build the trees with the regions lifted, so that leaves stand by their registers
+set clock_tree_in_regions 1
+
 # Routing
 # A quarter of each layer's tracks is kept back from global routing.
 # Routed repair aims a little above zero, for sign-off's own extraction.
@@ -28,3 +34,4 @@ set grt_adjustment      0.25
 set routed_setup_margin 5
 set routed_hold_margin  5
 set filler_cells        {DECAP* FILLER*}
+

@@ -30,7 +30,7 @@ set hold_margin       10
 # their own on the column between
 # the second and third SRAMs of each band, and delay buffers ahead of it until
 # the lanes' registers, lane_clock_insertion after the pin at SS with the
-# late derate of 1.05 (make check-lane: 202 to 229 ps underated on run 25),
+# late derate of 1.05 (make check-lane: 199.7 to 216.9 ps underated on run 52),
 # land on the top's mean.
 set core_root_pin      u_clock_root.u_core_test_mux.u_mux/Y
 set core_mux_pin       u_clock_root.u_core_mux.u_leg_or.u_or/Y
@@ -45,7 +45,7 @@ set lane_trunk_x       83.1
 set lane_trunk_buffer  BUFx12f_ASAP7_75t_L
 set lane_trunk_delay_buffer BUFx4_ASAP7_75t_L
 set lane_trunk_step    20
-set lane_clock_insertion 226
+set lane_clock_insertion 219
 # The receive words go from the port buffer straight to the lane pin. The lane counts their budget
 # from its pin with 50 ps left for this level's port buffer and wire, and delays them for hold itself,
 # but its timing view credits its receive tree's insertion to these pins, so hold padding here took the
