@@ -141,11 +141,99 @@ proc trim_hold_ends {hold_target setup_target sizes} {
   puts "eco: $count hold ends trimmed"
 }
 
+# Shorten the hold chains of the receive words to their need
+# Hold repair builds these chains on placement estimates, and routed they
+# came out 30 to 50 ps longer than hold at FF needs (sign-off of run 46: +41.7
+# ps on side A, +52.7 ps on side B). They toggle with every word, so each
+# surplus buffer costs power. From the register end back, a chain's buffers
+# are taken out while the stage delays left keep its end over the target,
+# and the end is timed again after each round. Where the result falls under
+# the target, one buffer goes back ahead of the register; then the buffers
+# left take the sizes that keep most setup while hold stays over the target.
+# The buffer on the port's own net and the port buffer stay.
+proc receive_chain {port} {
+  set block [ord::get_db_block]
+  set path [lindex [find_timing_paths -from $port -path_delay min] 0]
+  set stages {}
+  set previous 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set input [[$inst findITerm A] getNet]
+    if {[regexp {^BUFx} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] && ![llength [$input getBTerms]] &&
+        [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+      set stages [linsert $stages 0 [list [$inst getName] [expr {$arrival - $previous}]]]
+    }
+    set previous $arrival
+  }
+  return [list [get_property $path endpoint] $stages]
+}
+
+proc trim_receive_chains {ports target sizes} {
+  set total 0
+  set keep_setup [list apply {{target hold setup} {
+    expr {$hold >= $target ? $setup : ""}
+  }} $target]
+  foreach port [get_ports $ports] {
+    lassign [receive_chain $port] end stages
+    lassign [end_slacks $end] hold setup
+    set length [llength $stages]
+
+    # Take out what the margin pays for, a round at a time
+    set removed 0
+    while {1} {
+      lassign [receive_chain $port] end stages
+      set surplus [expr {[get_property $end slack_min] - $target}]
+      set names {}
+      foreach stage $stages {
+        lassign $stage name delay
+        if {$delay <= $surplus} {
+          lappend names $name
+          set surplus [expr {$surplus - $delay}]
+        }
+      }
+      if {![llength $names]} {
+        break
+      }
+      remove_buffers {*}$names
+      incr removed [llength $names]
+    }
+
+    # Put one back where the last round went under the target
+    if {[get_property $end slack_min] < $target} {
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $end -buffer_name trim_receive]
+      best_size [get_cells [$buffer getName]] $end $sizes $keep_setup
+      incr removed -1
+    }
+
+    # Size the buffers left, register end first
+    lassign [receive_chain $port] end stages
+    foreach stage $stages {
+      if {[get_property $end slack_min] < $target + 2} {
+        break
+      }
+      best_size [get_cells [lindex $stage 0]] $end $sizes $keep_setup
+    }
+    lassign [end_slacks $end] hold2 setup2
+    puts [format "eco: %s hold %.2f setup %.2f; %d of %d chain buffers out: %.2f %.2f" \
+            [get_full_name $port] $hold $setup $removed $length $hold2 $setup2]
+    incr total $removed
+  }
+  puts "eco: $total receive chain buffers taken out"
+}
+
 # Make the edits, then route what they touched
 extract_parasitics -ext_model_file $rules -for_timing
 remove_fillers
 global_route -start_incremental
 trim_hold_ends $trim_hold_target $trim_setup_target $trim_sizes
+if {[info exists receive_word_ports]} {
+  trim_receive_chains $receive_word_ports $receive_hold_target $trim_sizes
+}
 if {[llength $links]} {
   remove_buffers {*}$links
 }

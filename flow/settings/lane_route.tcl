@@ -35,3 +35,10 @@ set routed_setup_margin 5
 set routed_hold_margin  5
 set filler_cells        {DECAP* FILLER*}
 
+# Receive words, whose hold chains the routed ECO trims to this hold at FF
+# The margin covers flat timing at the quad, which found hold inside a block 4
+# to 6 ps worse than the block's own run, and the quad's receive clock wire to
+# the lane pin, 6.2 to 8.3 ps at FF that the lane's constraints do not see
+# (make check-quad, runs 42 and 53).
+set receive_word_ports  {a_rx_word* b_rx_word*}
+set receive_hold_target 14
