@@ -9,6 +9,11 @@ set pll $core_pll
 # are read here, and they do not depend on the budgets.
 set_propagated_clock [all_clocks]
 
+# Take the on-chip variation off
+# The die's tools add their own variation to the insertion they balance to,
+# so a published figure that held the constraints' 5% would count it twice.
+unset_timing_derate
+
 # Find the lane registers that launch the transmit ports
 set registers {}
 foreach cell [get_fanin -to [get_ports lane*_tx_*] -flat -only_cells -startpoints_only] {
@@ -23,7 +28,7 @@ if {![dict size $registers]} {
 }
 
 # Take the earliest and the latest clock arrival over those registers
-# Arrivals count from the PLL's edge at its port, with the constraints' on-chip variation.
+# Arrivals count from the PLL's edge at its port, without on-chip variation.
 set figures {}
 dict for {name cell} $registers {
   set pin [get_pins -of_objects $cell -filter "is_clock"]

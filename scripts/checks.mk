@@ -199,6 +199,16 @@ check-bad-tx-clock:
 	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
 	$(call expect_failure,$@,FAIL  transmit hold)
 
+check-bad-tx-clock-early:
+	@mkdir -p $(CHECK_BAD) && rm -f $(CHECK_BAD)/$@.*
+	@echo "$@: two blocks in a chain, their view publishing a clock insertion 700 ps early"
+	-$(CHECK_SMALL_TIMING) LEVEL=test TOP=chain NETLISTS="tests/checks/flat_top.v tests/checks/flat_block.v" \
+	  SPEFS="- tests/checks/flat_top.spef u_leaf0 tests/checks/flat_block.spef u_leaf1 tests/checks/flat_block.spef" \
+	  SDC=tests/checks/flat.sdc TX_LIBRARY=tests/checks/chain_tx_early.lib TX_CLOCK=clk TX_PORTS=dout \
+	  TX_OUTPUT_DELAY=$(CHECK_TX_OUTPUT_DELAY) PART=$(CHECK_BAD)/$@.txt \
+	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
+	$(call expect_failure,$@,FAIL  transmit setup)
+
 check-bad-layout-lane:
 	@mkdir -p $(CHECK_BAD) && rm -f $(CHECK_BAD)/$@.*
 	@echo "$@: a square lane, sparsely filled with SLVT cells"
@@ -239,9 +249,9 @@ check-bad-known-risk:
 	  CORNER=SS PART=$(CHECK_BAD)/$@.txt $(CHECK_OPENROAD) scripts/known_risk.tcl > $(CHECK_BAD)/$@.log 2>&1 && touch $(CHECK_BAD)/$@.ok
 	$(call expect_failure,$@,have no routed wire)
 
-check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-tx-clock \
+check-bad: check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-tx-clock check-bad-tx-clock-early \
   check-bad-layout-lane check-bad-layout-quad check-bad-known-risk check-bad-cell-budget check-bad-floorplan-quad
-.PHONY: check-bad check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-tx-clock \
+.PHONY: check-bad check-bad-report check-bad-clocks check-bad-flat-slack check-bad-flat-parasitics check-bad-tx-clock check-bad-tx-clock-early \
   check-bad-layout-lane check-bad-layout-quad check-bad-known-risk check-bad-cell-budget check-bad-floorplan-quad
 
 # Cells of each level by unit and by kind

@@ -100,8 +100,10 @@ proc published_insertion {library pin} {
 # balanced to the insertion that the quad's timing view publishes for that
 # PLL pin. A virtual clock with that insertion as its latency captures the
 # ports, so that setup meets the earliest and hold the latest PHY edge. The
-# output delays are the specification's, and the uncertainty is 3% of the
-# period for setup and 8 ps for hold, as for every clock.
+# published figures carry no on-chip variation, so the die tree's own 5% is
+# put on them here, early for setup and late for hold. The output delays are
+# the specification's, and the uncertainty is 3% of the period for setup and
+# 8 ps for hold, as for every clock.
 set transmit_failing 0
 if {[info exists ::env(TX_LIBRARY)] && $::env(TX_LIBRARY) ne ""} {
   set pll $::env(TX_CLOCK)
@@ -109,15 +111,16 @@ if {[info exists ::env(TX_LIBRARY)] && $::env(TX_LIBRARY) ne ""} {
   set period [get_property [get_clocks $pll] period]
   set ports [get_ports $::env(TX_PORTS)]
   create_clock -name phy_tx_clk -period $period
-  set_clock_latency -min [dict get $insertion min] [get_clocks phy_tx_clk]
-  set_clock_latency -max [dict get $insertion max] [get_clocks phy_tx_clk]
+  set_clock_latency -min [expr {0.95 * [dict get $insertion min]}] [get_clocks phy_tx_clk]
+  set_clock_latency -max [expr {1.05 * [dict get $insertion max]}] [get_clocks phy_tx_clk]
   set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks phy_tx_clk]
   set_clock_uncertainty -hold 8 [get_clocks phy_tx_clk]
   unset_output_delay $ports
   set_output_delay -clock phy_tx_clk -max $::env(TX_OUTPUT_DELAY) $ports
   set_output_delay -clock phy_tx_clk -min 0 $ports
-  puts $report [format "flat: transmit ports %d, PHY clock on %s, published insertion %.1f to %.1f ps from %s" \
-    [llength $ports] $pll [dict get $insertion min] [dict get $insertion max] [file tail $::env(TX_LIBRARY)]]
+  puts $report [format "flat: transmit ports %d, PHY clock on %s, published insertion %.1f to %.1f ps from %s, %.1f to %.1f ps with 5%% variation" \
+    [llength $ports] $pll [dict get $insertion min] [dict get $insertion max] [file tail $::env(TX_LIBRARY)] \
+    [expr {0.95 * [dict get $insertion min]}] [expr {1.05 * [dict get $insertion max]}]]
 
   foreach {check side} {setup max hold min} {
     set paths [find_timing_paths -to $ports -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
