@@ -29,9 +29,15 @@ Every figure below names the run that made it, and each run has its row in the t
        project's checks
    * - views of run 46
      - ``make handoff`` within that ``make signoff``, each with the checksum of ``views/*/manifest.txt``
+   * - run 52
+     - the lane with its transmit registers at its pins, shorter receive trees and trimmed receive hold
+       chains: ``make lane-final`` at 4 threads
+   * - run 53
+     - the quad on the lane of run 52, with ``make check-quad flat-timing handoff`` on both layouts
 
-The power and IR-drop figures below come from the sign-off of run 46. Every other figure is that of run 42,
-whose layouts runs 43 to 46 rebuilt byte for byte.
+The power and IR-drop figures below come from the sign-off of run 46. The clock, receive and transmit
+figures name runs 52 and 53. Every other figure is that of run 42, whose layouts runs 43 to 46 rebuilt
+byte for byte.
 
 ``make handoff`` writes the views of each level into ``build/handoff/lane/`` and ``build/handoff/quad/``:
 GDS, DEF, LEF, the netlist (``_pg.v`` with supplies), SPEF, the SDC of each mode, a timing view of each
@@ -74,11 +80,11 @@ The two PLL clocks are exclusive as core_clk sources, and the recovered clocks a
 A recovered clock is timed at the nominal period less 2,400 ppm (886.7 ps at 22.5G, 1,662.6 ps at 12G), so
 it may run up to 2,400 ppm fast against core_clk.
 
-Inside the quad, core_clk reaches its registers 387.7 ps after the core mux at SS (228.0 ps at FF) with
-67.1 ps of skew (48.3 ps at FF), the four lane clock pins lie within 0.9 ps of each other, and each lane's
-receive clocks reach its registers within 347.5 ps of the lane pin at SS (``make check-quad check-lane``,
-run 42). These are inside the specification's 595 ps, 100 ps and 350 ps, so you need not balance anything
-against them. Note that the receive clock of side B keeps only 2.5 ps of the 350 ps.
+Inside the quad, core_clk reaches its registers 364.3 ps after the core mux at SS (221.8 ps at FF) with
+45.3 ps of skew (40.9 ps at FF), the four lane clock pins lie within 0.7 ps of each other, and each lane's
+receive clocks reach its registers within 305.6 ps of the lane pin at SS (``make check-quad``, run 53, and
+``make check-lane``, run 52). These are inside the specification's 595 ps, 100 ps and 350 ps, so you need
+not balance anything against them.
 
 Rate selection
 --------------
@@ -156,24 +162,30 @@ the quad's: one port buffer beside each port and the wire to the lane pin.
    * - figure
      - measured
      - source
-   * - flat setup of the receive words, func22 at SS
-     - +94.0 ps (``lane1_b_rx_word`` into ``u_lane1``)
-     - ``make flat-timing``, run 42
+   * - flat hold of the receive words, func22 and func12 at FF
+     - +23.7 ps (side A), +22.3 ps (side B)
+     - flat timing session on run 53, as ``make flat-timing`` loads it
    * - flat setup, func22 at SS, worst of the quad
-     - +43.8 ps (a window timer register, not a receive word)
-     - ``make flat-timing``, run 42
+     - +18.3 ps (a window timer register, not a receive word)
+     - ``make flat-timing``, run 53
    * - flat hold, func22 at FF, worst of the quad
-     - +10.3 ps (an SRAM's write data, not a receive word)
-     - ``make flat-timing``, run 42
+     - +5.5 ps (an SRAM's address, not a receive word)
+     - ``make flat-timing``, run 53
    * - lane input registers, setup at SS, recovered leg
-     - +89.0 ps (side A), +83.1 ps (side B)
-     - ``make known-risk``, lane run 42
+     - +180.0 ps (side A), +168.0 ps (side B)
+     - ``make known-risk``, lane run 52
    * - lane input registers, hold at FF
-     - +40.7 ps (side A), +53.3 ps (side B)
-     - ``make known-risk``, lane run 42
+     - +14.2 ps (side A), +14.0 ps (side B)
+     - ``make known-risk``, lane run 52
    * - receive clock insertion from the lane pin
-     - 325.0 ps (side A), 347.5 ps (side B) at SS
-     - ``make check-lane``, run 42
+     - 285.4 ps (side A), 305.6 ps (side B) at SS
+     - ``make check-lane``, run 52
+
+The lane's routed ECO trims each word's hold chain until the word keeps 14 ps of hold at FF in the lane's
+own timing. That margin covers the 4 to 6 ps of hold that flat timing loses inside a block, and the quad's
+receive clock wire from its port to the lane pin, 6.2 to 8.3 ps at FF (``make check-quad``, runs 42 and
+53), which the lane's constraints do not see. In the flat quad the words also pass the quad's port
+buffer, so they keep more hold there than in the lane alone.
 
 Keep the words stable until the clock edge at the quad's pin, as the hold of 0 above states. The words into the core_clk leg of each receive mux are only bounded to one recovered period,
 because that leg runs while the CDR is unlocked and the words are not used then.
@@ -182,15 +194,16 @@ Transmit clock at the PHY
 -------------------------
 
 The transmit words, idle flags and coefficient requests (``laneN_a_tx_*`` and ``laneN_b_tx_*``) leave from
-registers inside each lane, clocked by core_clk. core_clk is the PLL output of the rate mode, passed by the
-quad's core mux and its tree, and then by the lane's own tree. Take the PHY's transmit clock from the same PLL
-output on the die, and balance its tree to the insertion that the quad's timing views publish on the PLL
-pin: ``pll22_clk`` in the func22 views (``snt_quad_func22_SS.lib`` and so on) and ``pll12_clk`` in the func12
+registers inside each lane, clocked by core_clk. Each of these registers stands beside its own lane pin,
+2 to 6 um from it (run 52). core_clk is the PLL output of the rate mode, passed by the quad's core mux and
+its tree, and then by the lane's own tree. Take the PHY's transmit clock from the same PLL output on the
+die, and balance its tree to the insertion that the quad's timing views publish on the PLL pin:
+``pll22_clk`` in the func22 views (``snt_quad_func22_SS.lib`` and so on) and ``pll12_clk`` in the func12
 views. On that pin each view has one ``min_clock_tree_path`` and one ``max_clock_tree_path`` group. They give
 the earliest and the latest arrival of the clock at the 232 transmit registers of the four lanes, counted
 from the edge at the pin. Your clock tree tool can read them as the pin's insertion.
 
-.. list-table:: Clock insertion to the transmit registers (ps), run 42
+.. list-table:: Clock insertion to the transmit registers (ps), without on-chip variation, run 53
    :header-rows: 1
 
    * - mode
@@ -201,58 +214,66 @@ from the edge at the pin. Your clock tree tool can read them as the pin's insert
      - falling, max
    * - func22
      - SS
-     - 387.5
-     - 462.5
-     - 402.1
-     - 479.9
+     - 397.1
+     - 429.1
+     - 410.3
+     - 443.3
    * - func22
      - TT
-     - 281.3
-     - 335.7
-     - 290.3
-     - 346.8
+     - 290.9
+     - 313.8
+     - 299.6
+     - 324.0
    * - func22
      - FF
-     - 221.6
-     - 264.5
-     - 226.8
-     - 271.4
+     - 231.1
+     - 249.5
+     - 237.0
+     - 256.8
    * - func12
      - SS
-     - 385.7
-     - 461.4
-     - 401.5
-     - 480.0
+     - 396.4
+     - 429.1
+     - 410.2
+     - 443.7
    * - func12
      - TT
-     - 280.6
-     - 335.5
-     - 290.4
-     - 347.7
+     - 290.3
+     - 313.6
+     - 299.4
+     - 324.2
    * - func12
      - FF
-     - 221.5
-     - 265.0
-     - 227.6
-     - 273.0
+     - 230.4
+     - 249.1
+     - 236.8
+     - 256.9
 
 The figures are measured on the flat quad with its four lanes and their extracted parasitics, with the
-constraints' 5% on-chip variation and their port driver (BUFx4) on the PLL pin. The earliest register is a
-coefficient request bit of ``u_lane2`` (``u_coef_mirror_a.tx_coef[1]``) and the latest one of ``u_lane1``
-(``u_coef_mirror_a.tx_coef[3]``), in both modes at every corner. The timing model writer puts its own clock
-tree paths on the pin, taken over the quad's own registers. They are replaced by the figures above,
-because the PHY must be balanced to the transmit registers. ``make handoff`` measures and writes them again
-from every new layout, so do not edit them by hand.
+constraints' port driver (BUFx4) on the PLL pin and with no on-chip variation, so your tool must add its
+own variation to them, as it does for the rest of the die's tree. The earliest register is a coefficient
+request bit of ``u_lane2`` (``u_coef_mirror_a.tx_coef[2]``) and the latest a transmit word bit of
+``u_lane1`` (``u_tx_out_b.tx_word[3]``), in both modes at every corner. The timing model writer puts its
+own clock tree paths on the pin, taken over the quad's own registers. They are replaced by the figures
+above, because the PHY must be balanced to the transmit registers. ``make handoff`` measures and writes
+them again from every new layout, so do not edit them by hand.
+
+Only these two groups on each PLL pin are free of on-chip variation. Every other arc of the quad's and
+the lane's timing views (setup, hold, clock-to-output and the models' own clock tree paths) and every
+insertion and latency figure in this guide that comes from ``make check-lane`` or ``make check-quad`` is
+taken with the constraints' 5% variation, early and late. The skew figures count each register at the
+middle of its early and late arrival, so they hold no variation.
 
 With the PHY's rising edge inside that window, every transmit bit leaves at least 400 ps before the PHY's
 next edge and changes no earlier than the edge itself. This is checked by ``make flat-timing``. In each
 functional mode at SS and FF it captures the transmit ports on a clock with the published insertion as its
-latency, the earliest for setup and the latest for hold, with 3% of the period and 8 ps of uncertainty, and
-it fails on negative slack (the ``transmit setup`` and ``transmit hold`` lines of its report).
-``make check-bad-tx-clock`` shows it failing on a view whose insertion is 300 ps too late. On the layouts of
-run 42 every transmit port met both checks:
+latency, the earliest less 5% for setup and the latest plus 5% for hold, which stands for the variation
+that your tool adds, with 3% of the period and 8 ps of uncertainty, and it fails on negative slack (the
+``transmit setup`` and ``transmit hold`` lines of its report). ``make check-bad-tx-clock`` shows it failing
+on hold with a view whose insertion is 300 ps too late, and ``make check-bad-tx-clock-early`` on setup with
+one 700 ps too early. On the layouts of run 53 every transmit port met both checks:
 
-.. list-table:: Transmit ports against the PHY's clock, ``make flat-timing`` on run 42
+.. list-table:: Transmit ports against the PHY's clock, ``make flat-timing`` on run 53
    :header-rows: 1
 
    * - mode
@@ -261,24 +282,25 @@ run 42 every transmit port met both checks:
      - hold slack (ps)
    * - func22
      - SS
-     - 124.4
-     - 115.7
+     - 164.2
+     - 103.2
    * - func22
      - FF
-     - 291.0
-     - 51.4
+     - 314.8
+     - 40.7
    * - func12
      - SS
-     - 878.2
-     - 115.0
+     - 918.1
+     - 102.7
    * - func12
      - FF
-     - 1044.9
-     - 50.8
+     - 1069.0
+     - 40.4
 
-These slacks are the margin that remains for the die's own tree. The PHY's edge may come up to about 51 ps
-later than the published maximum (hold at FF) or 124 ps earlier than the published minimum (setup in func22
-at SS) before a transmit bit fails.
+These slacks are the margin that remains for the die's own tree beyond its 5% of variation. The PHY's
+edge may come up to about 40 ps later than the published maximum with its variation (hold at FF) or
+164 ps earlier than the published minimum with its variation (setup in func22 at SS) before a transmit bit
+fails.
 
 Resets
 ------
@@ -474,16 +496,12 @@ list or among the open items of the README, each with the figure of the named ru
      -
      - ``make flat-timing``: 30 ps of extra hold on the AXI outputs cover it
    * - lane clock trunk settings
-     - ``lane_trunk_x`` (83.1 um) and ``lane_clock_insertion`` (226 ps) are settings
+     - ``lane_trunk_x`` (83.1 um) and ``lane_clock_insertion`` (219 ps) are settings
      -
-     - on run 42 the column still lies between the second and third SRAMs of each band, the lane's core_clk
-       registers lie 209.4 to 241.5 ps after its pin at SS, and the four lane pins are 0.9 ps apart
-       (``make check-lane check-quad``). A change of the floorplan or of the lane's tree needs them checked
-       again
-   * - receive clock of side B
-     - 347.5 ps from the pin at SS
-     - 350 ps
-     - ``make check-lane``, run 42: met, with 2.5 ps to spare
+     - on run 53 the column still lies between the second and third SRAMs of each band, the lane's core_clk
+       registers lie 199.7 to 216.9 ps after its pin at SS (run 52), and the four lane pins are 0.7 ps
+       apart (``make check-lane check-quad``). A change of the floorplan or of the lane's tree needs them
+       checked again
 
 The known risk of the requirements, the words crossing the lane within the latency bound, is analysed in
 :doc:`known_risks`.
