@@ -54,7 +54,8 @@ if {[info exists edge_register_ports]} {
     # Give the register the strongest scan flop of its threshold
     # Its output drives the next scan flop as well as the port, and the chain's
     # next flop can stand far from the edge: from an x1 flop that wire took
-    # 132 ps at SS.
+    # 132 ps at SS. Later repairs size the flop down again where its paths
+    # allow it.
     set register [lindex $path end]
     if {$register ne "" && [regexp {^SDFHx\d+_ASAP7_75t_(R|L|SL)$} [[$register getMaster] getName] -> vt]} {
       replace_cell [get_cells [$register getName]] SDFHx4_ASAP7_75t_$vt
