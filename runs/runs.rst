@@ -532,6 +532,83 @@ record beside this table.
      - 0
      - 4,939 / 3,137
      - :doc:`011-release`
+   * - 47
+     - 4569250
+     - lane
+     - routed ECO
+     - +11.9
+     - 0
+     - +9.9
+     - n/r
+     - 0
+     - 4,939
+     - :doc:`013-lane-edges-receive-trees-and-insertion`
+   * - 48
+     - n/c
+     - lane
+     - clock tree
+     - +20.9
+     - 0
+     - +10.3
+     - n/a
+     - n/a
+     - n/r
+     - :doc:`013-lane-edges-receive-trees-and-insertion`
+   * - 49
+     - n/c
+     - lane
+     - routed ECO
+     - +20.5
+     - 0
+     - +5.3
+     - n/r
+     - 0
+     - 4,874
+     - :doc:`013-lane-edges-receive-trees-and-insertion`
+   * - 50
+     - n/c
+     - lane
+     - routed ECO
+     - +20.5
+     - 0
+     - +5.2
+     - n/r
+     - 0
+     - 4,877
+     - :doc:`013-lane-edges-receive-trees-and-insertion`
+   * - 51
+     - n/c
+     - lane
+     - routed ECO
+     - +29.2
+     - 0
+     - +9.1
+     - n/r
+     - 0
+     - 4,890
+     - :doc:`013-lane-edges-receive-trees-and-insertion`
+   * - 52
+     - 56b146d
+     - lane
+     - routed ECO
+     - +14.3
+     - 0
+     - +6.3
+     - n/r
+     - 0
+     - 4,853
+     - :doc:`013-lane-edges-receive-trees-and-insertion`
+   * - 53
+     - 56b146d
+     - quad
+     - routed ECO
+     - +93.1
+     - 0
+     - +5.5
+     - n/r
+     - 0
+     - n/r
+     - :doc:`013-lane-edges-receive-trees-and-insertion`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -574,3 +651,11 @@ DEF, GDS, netlists and SPEF among them, have the checksums of ``views/*/manifest
 layouts.
 Run 46 is the same on commit 220da02, the release commit, which differs from e6cf9fe only by a testbench
 phase.
+
+Runs 47 to 53 ran at 4 threads. Run 47 is ``make lane-final`` on commit 4569250, release 1.0's flow; its DEF
+is run 42's byte for byte. Run 48 ran the clock stage alone, three times, on run 47's stitched lane with
+changes that were changed again before they were committed; its row gives the kept trial. Runs 49 to 51 are
+``make lane-final`` with earlier versions of the placement and ECO changes, each described in the record.
+Run 52 is ``make lane-final`` with the flow of the commit named, and run 53 ``make lane-views quad-final``
+on it with the project's checks. The commits after 56b146d change comments and documents only, and the lane
+rebuilt on them gave the same DEF.

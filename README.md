@@ -60,9 +60,12 @@ Open items, each in `tb/pending` or listed here:
 - The lane trunk's column (`lane_trunk_x`) and its delay come from the floorplan and from the lane's
   insertion (`lane_clock_insertion`); both are settings, and a change of the floorplan or of the lane's tree
   needs them checked.
-- The lane's side B receive clock arrives 347.5 ps after its pin at SS, against 350 (run 42).
-- The published transmit insertion already holds the constraints' 5% on-chip variation and is a single
-  value at the port driver's slew; a die tool that adds its own variation counts it twice.
+- The lane's side B receive clock arrives 347.5 ps after its pin at SS, against 350 (run 42). The flow
+  after release 1.0 brings it to 305.6 ps and side A's to 285.4 ps (run 52,
+  `runs/013-lane-edges-receive-trees-and-insertion.rst`); that layout is not yet signed off in full.
+- The published transmit insertion of release 1.0 holds the constraints' 5% on-chip variation, so a die
+  tool that adds its own counts it twice. The flow after release 1.0 publishes it without variation, and
+  `make flat-timing` adds 5% (run 53). It is still a single value at the port driver's slew.
 - The 12G occupancy holds 4 words only while the link partner sends a deletable dword at least every 200
   dwords; at one every 416 it falls to 3 (`runs/010-elastic-buffer-occupancy.rst`). The specification and
   the integration notes state the density as a condition on the link partner.
