@@ -261,9 +261,12 @@ Checks of run 53
      - pass; input registers setup +180.0 / +168.0 ps at SS, hold +14.2 / +14.0 ps at FF
    * - ``make check-bad-tx-clock check-bad-tx-clock-early``
      - each fails its bad input, as it must
+   * - ``make scan-sim switch-sim NETSIM_STAGE=final``
+     - pass; every chain of the lane and the quad flushes (lane chains of 1,721, 1,721, 1,721 and 1,719
+       flops as before), the lane and quad switch benches end with 0 errors
 
 Not run: a whole sign-off of either level, the hand-off views' recommit and their ``rebuilt`` comparison,
-the netlist simulations (switch, four-state and scan) on the new layouts, CI, equivalence of the placed
+the four-state simulation on the new layouts, CI, equivalence of the placed
 lane, and power (the trimmed chains' saving is not measured). The quad's worst hold fell from +9.2 to +3.5
 ps in its own sign-off and from +10.3 to +5.5 ps flat, on SRAM address and write-data pins in the top; the
 top's placement and tree changed with the new lane views, and the cause was not analysed. The lane's flat
