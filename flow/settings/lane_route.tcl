@@ -21,6 +21,12 @@ set cts_cluster_diameter 15
 set cts_ndr           root_only
 set hold_margin       10
 
+# Receive muxes, whose gates are sized alike before the tree
+set mux_clocks        {rclk_a_mux rclk_b_mux}
+
+# Build the trees with the regions lifted, so that leaves stand by their registers
+set clock_tree_in_regions 1
+
 # Routing
 # A quarter of each layer's tracks is kept back from global routing.
 # Routed repair aims a little above zero, for sign-off's own extraction.
@@ -28,3 +34,11 @@ set grt_adjustment      0.25
 set routed_setup_margin 5
 set routed_hold_margin  5
 set filler_cells        {DECAP* FILLER*}
+
+# Receive words, whose hold chains the routed ECO trims to this hold at FF
+# The margin covers flat timing at the quad, which found hold inside a block 4
+# to 6 ps worse than the block's own run, and the quad's receive clock wire to
+# the lane pin, 6.2 to 8.3 ps at FF that the lane's constraints do not see
+# (make check-quad, runs 42 and 53).
+set receive_word_ports  {a_rx_word* b_rx_word*}
+set receive_hold_target 14
