@@ -21,6 +21,7 @@
     "rtl/lane/fec_syndrome.sv",
     "rtl/lane/gearbox.sv",
     "rtl/lane/oob_detect.sv",
+    "rtl/lane/rate_gate.sv",
     "rtl/lane/rclk_mux.sv",
     "rtl/lane/rx_front.sv",
     "rtl/lane/rx_side.sv",

@@ -4,6 +4,7 @@ module rx_side (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rate_22g,
+  input  logic        test_mode,
   input  logic [19:0] rx_word,
   output logic        wr_valid,
   output logic [19:0] wr_word,
@@ -38,6 +39,28 @@ module rx_side (
     end
   end
 
+  // Gate each rate's path while the other rate runs
+  // The FEC path is 38 cycles deep, and the gearbox and the tag register add three
+  // more, so 64 cycles drain it with room. The 8b/10b decoder needs three.
+  logic clk_decoder;
+  logic clk_fec;
+
+  rate_gate #(.DRAIN_CYCLES(16)) u_decoder_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .path_rate (~rate_22g),
+    .test_mode (test_mode),
+    .gated_clk (clk_decoder)
+  );
+
+  rate_gate #(.DRAIN_CYCLES(64)) u_fec_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .path_rate (rate_22g),
+    .test_mode (test_mode),
+    .gated_clk (clk_fec)
+  );
+
   // 12G characters
   logic        char_valid;
   logic [15:0] char_data;
@@ -45,7 +68,7 @@ module rx_side (
   logic [1:0]  char_error;
 
   decoder_8b10b u_decoder (
-    .clk       (clk),
+    .clk       (clk_decoder),
     .rst_n     (rst_n),
     .in_valid  (~tags_22g & align_lock),
     .in_word   (wr_word),
@@ -64,7 +87,7 @@ module rx_side (
   logic        cw_failed;
 
   fec_decoder u_fec (
-    .clk          (clk),
+    .clk          (clk_fec),
     .rst          (~rst_n),
     .in_valid     (tags_22g),
     .in_first     (wr_unit_first),
@@ -87,7 +110,7 @@ module rx_side (
   assign cw_unusable = cw_failed | ~cw_done;
 
   gearbox u_gearbox (
-    .clk          (clk),
+    .clk          (clk_fec),
     .rst_n        (rst_n),
     .in_valid     (fec_valid),
     .in_first     (fec_first),
@@ -119,7 +142,7 @@ module rx_side (
   logic [15:0] failed_count;
 
   fec_counters u_counters (
-    .clk             (clk),
+    .clk             (clk_fec),
     .rst_n           (rst_n),
     .cw_done         (cw_done),
     .cw_corrected    (cw_corrected),

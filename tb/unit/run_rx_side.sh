@@ -10,7 +10,9 @@ echo "building rx_side_tb"
 # otherwise unroll into minutes of C++ compilation.
 if ! verilator --binary --timing -j 4 --unroll-count 4 --output-split 4000 -CFLAGS -O1 \
     -Wno-fatal -Wno-lint -Wno-style --top-module rx_side_tb -Mdir "$build" \
-    "$root/rtl/common/sync_bit.sv" "$root/rtl/lane/gf10_pkg.sv" "$root/rtl/lane/line_pkg.sv" \
+    "$root/rtl/common/sync_bit.sv" "$root/rtl/common/clock_gate.sv" "$root/rtl/lane/rate_gate.sv" \
+    "${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    "$root/rtl/lane/gf10_pkg.sv" "$root/rtl/lane/line_pkg.sv" \
     "$root/rtl/lane/fec_syndrome.sv" "$root/rtl/lane/fec_chien.sv" "$root/rtl/lane/fec_decoder.sv" \
     "$root/rtl/lane/rx_front.sv" "$root/rtl/lane/decoder_8b10b.sv" "$root/rtl/lane/gearbox.sv" \
     "$root/rtl/lane/train_detect.sv" "$root/rtl/lane/fec_counters.sv" "$root/rtl/lane/rx_side.sv" \

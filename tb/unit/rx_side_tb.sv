@@ -20,6 +20,7 @@ module rx_side_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .rate_22g      (rate_22g),
+    .test_mode     (1'b0),
     .rx_word       (rx_word),
     .wr_valid      (wr_valid),
     .wr_word       (wr_word),
