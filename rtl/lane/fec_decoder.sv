@@ -60,6 +60,8 @@ module fec_decoder
 
   // Copy the syndromes twice, away from the accumulator that also feeds the Horner
   // step, and share the copies out so that each bit drives one multiplier below.
+  // The copy and the solver stages after it load only with their valid bit, once a
+  // codeword, and hold in between so that their clocks can be gated.
   logic                 copy_valid;
   logic [1:0][3:0][9:0] syndrome_copy;
 
@@ -72,7 +74,9 @@ module fec_decoder
   end
 
   always_ff @(posedge clk) begin
-    syndrome_copy <= {syndromes, syndromes};
+    if (syndrome_valid) begin
+      syndrome_copy <= {syndromes, syndromes};
+    end
   end
 
   // Solve the key equation directly (Peterson, t = 2) without division. The locator
@@ -97,13 +101,15 @@ module fec_decoder
   end
 
   always_ff @(posedge clk) begin
-    peterson_clean <= (syndrome_copy[0] == '0);
-    peterson_determinant <= gf10_frobenius(syndrome_copy[0][1], 1) ^ gf10_multiply(syndrome_copy[0][0], syndrome_copy[0][2]);
-    peterson_cofactor1_left <= gf10_multiply(syndrome_copy[1][1], syndrome_copy[1][2]);
-    peterson_cofactor1_right <= gf10_multiply(syndrome_copy[1][0], syndrome_copy[0][3]);
-    peterson_cofactor2 <= gf10_multiply(syndrome_copy[0][1], syndrome_copy[1][3]) ^ gf10_frobenius(syndrome_copy[1][2], 1);
-    peterson_syndrome0 <= syndrome_copy[0][0];
-    peterson_syndrome1 <= syndrome_copy[0][1];
+    if (copy_valid) begin
+      peterson_clean <= (syndrome_copy[0] == '0);
+      peterson_determinant <= gf10_frobenius(syndrome_copy[0][1], 1) ^ gf10_multiply(syndrome_copy[0][0], syndrome_copy[0][2]);
+      peterson_cofactor1_left <= gf10_multiply(syndrome_copy[1][1], syndrome_copy[1][2]);
+      peterson_cofactor1_right <= gf10_multiply(syndrome_copy[1][0], syndrome_copy[0][3]);
+      peterson_cofactor2 <= gf10_multiply(syndrome_copy[0][1], syndrome_copy[1][3]) ^ gf10_frobenius(syndrome_copy[1][2], 1);
+      peterson_syndrome0 <= syndrome_copy[0][0];
+      peterson_syndrome1 <= syndrome_copy[0][1];
+    end
   end
 
   // A zero determinant leaves one error at most, with locator S0 + S1 x. That holds only
@@ -134,14 +140,16 @@ module fec_decoder
   end
 
   always_ff @(posedge clk) begin
-    locator_clean <= peterson_clean;
-    locator_two_errors <= ~determinant_zero;
-    locator_unsolvable <= determinant_zero & ((peterson_cofactor1 != '0) | (peterson_syndrome0 == '0));
-    lambda0 <= {2{determinant_zero ? peterson_syndrome0 : peterson_determinant}};
-    lambda1 <= {2{determinant_zero ? peterson_syndrome1 : peterson_cofactor1}};
-    lambda2 <= determinant_zero ? '0 : peterson_cofactor2;
-    locator_syndrome0 <= {2{peterson_syndrome0}};
-    locator_syndrome1 <= peterson_syndrome1;
+    if (peterson_valid) begin
+      locator_clean <= peterson_clean;
+      locator_two_errors <= ~determinant_zero;
+      locator_unsolvable <= determinant_zero & ((peterson_cofactor1 != '0) | (peterson_syndrome0 == '0));
+      lambda0 <= {2{determinant_zero ? peterson_syndrome0 : peterson_determinant}};
+      lambda1 <= {2{determinant_zero ? peterson_syndrome1 : peterson_cofactor1}};
+      lambda2 <= determinant_zero ? '0 : peterson_cofactor2;
+      locator_syndrome0 <= {2{peterson_syndrome0}};
+      locator_syndrome1 <= peterson_syndrome1;
+    end
   end
 
   // Form the error evaluator, omega = S lambda mod x^2, with the two products of omega1
@@ -165,13 +173,15 @@ module fec_decoder
   end
 
   always_ff @(posedge clk) begin
-    evaluator_clean <= locator_clean;
-    evaluator_two_errors <= locator_two_errors;
-    evaluator_unsolvable <= locator_unsolvable;
-    evaluator_lambda0 <= lambda0[0];
-    omega0 <= gf10_multiply(locator_syndrome0[0], lambda0[0]);
-    omega1_left <= gf10_multiply(locator_syndrome1, lambda0[1]);
-    omega1_right <= gf10_multiply(locator_syndrome0[1], lambda1[0]);
+    if (locator_valid) begin
+      evaluator_clean <= locator_clean;
+      evaluator_two_errors <= locator_two_errors;
+      evaluator_unsolvable <= locator_unsolvable;
+      evaluator_lambda0 <= lambda0[0];
+      omega0 <= gf10_multiply(locator_syndrome0[0], lambda0[0]);
+      omega1_left <= gf10_multiply(locator_syndrome1, lambda0[1]);
+      omega1_right <= gf10_multiply(locator_syndrome0[1], lambda1[0]);
+    end
   end
 
   // add the two products of omega1 where the search loads them

@@ -53,8 +53,11 @@ module tx_out (
     end
   end
 
+  // hold the word while the output is idle
   always_ff @(posedge clk) begin
-    stage_word <= on_rclk ? rd_word : burst_word;
+    if (on_rclk ? (rd_valid && !rx_idle) : !rx_idle) begin
+      stage_word <= on_rclk ? rd_word : burst_word;
+    end
   end
 
   // register the east output, with a zero word while idle or in reset
