@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CLOCK_GATING ?= 0
+CLOCK_GATING ?= 1
 SLVT_MAX_PCT ?= 35
 # Parallel tools of each sign-off run; the ASAP7 runs need about 36 GB at 90,000 cells with four
 SIGNOFF_JOBS ?= 4
