@@ -32,8 +32,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Infer clock gates on request
+# Fourteen bits is the smallest group whose gate saves power with its enable
+# active nine cycles in ten (scripts/gate_width.py on the TT library).
 if {$::env(CLOCK_GATING)} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 14
 }
 
 # Read the RTL
@@ -53,6 +55,13 @@ report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 write_register_record $out/synth_registers.tsv
+
+# Report the enables of the clock gates, wrappers and inferred alike
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates] > 0} {
+  report_checks -path_count 20 -to [get_pins -quiet -of_objects $gates -filter "name == ENA"] > $out/synth_gate_paths.txt
+  puts "synthesis: [llength $gates] clock gates"
+}
 write_netlist $out/synth.v
 puts "synthesis: wrote $out/synth.v"
 
