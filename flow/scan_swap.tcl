@@ -62,6 +62,40 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped, $excluded left out by name, $unscannable with no scan twin"
 
+# Open the inferred clock gates in test mode
+# Synthesis ties their test enables low, which would stop the scan clock at
+# every closed gate during shift. The clock gate wrappers of the RTL are a
+# larger cell and keep their own test enables.
+set test_net [[$block findBTerm $scan_test_mode] getNet]
+set tie_nets {}
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set old_net [$test_pin getNet]
+  if {$old_net ne "NULL" && $old_net ne $test_net} {
+    dict set tie_nets [$old_net getName] $old_net
+  }
+  $test_pin disconnect
+  $test_pin connect $test_net
+  incr opened
+}
+puts "scan: $opened inferred clock gates take their test enable from $scan_test_mode"
+
+# Remove tie cells that drive nothing now
+dict for {name net} $tie_nets {
+  set loads [lsearch -all -inline -not [lmap term [$net getITerms] {$term isOutputSignal}] 1]
+  if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
+    foreach term [$net getITerms] {
+      odb::dbInst_destroy [$term getInst]
+    }
+    odb::dbNet_destroy $net
+    puts "scan: removed the tie cell of $name"
+  }
+}
+
 # Connect the new cells' supplies
 global_connect
 

@@ -49,6 +49,11 @@ if {$test_pins_held} {
 } else {
   # Leave test_mode untimed, because it changes only while the clocks are stopped
   set_false_path -from [get_ports test_mode]
+  # Drop the test enable checks of the clock gates for the same reason, since test_mode alone drives them
+  set gate_cells [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gate_cells]} {
+    set_disable_timing -from CLK -to SE $gate_cells
+  }
   # Cut the side reset bits from the recovered legs. With test_mode free they also pass the reset
   # synchronizers' test bypass, which acts only in scan test, where a single clock runs.
   set_false_path -from [get_cells {ctrl[0]* ctrl[1]*}] -to [get_clocks {rclk_a_mux rclk_b_mux}]

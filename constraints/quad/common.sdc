@@ -70,6 +70,11 @@ if {$test_pins_held} {
 } else {
   # Leave test_mode untimed, because it changes only while the clocks are stopped
   set_false_path -from [get_ports test_mode]
+  # Drop the test enable checks of the clock gates for the same reason, since test_mode alone drives them
+  set gate_cells [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gate_cells]} {
+    set_disable_timing -from CLK -to SE $gate_cells
+  }
   # Cut cfg_rst_n from the outputs. With test_mode free it also passes the reset synchronizers'
   # test bypass into the gating of the AXI handshake outputs, which acts only in scan test.
   set_false_path -from [get_ports cfg_rst_n] -to [all_outputs]

@@ -72,6 +72,7 @@ set scan_first_stage  {*sync_stage\[0\]*}
 set scan_port_in      scan_in
 set scan_port_out     scan_out
 set scan_enable       scan_en
+set scan_test_mode    test_mode
 set scan_end_tree     u_clock_root.u_core_test_mux.u_mux/Y
 set scan_first_bit    16
 
