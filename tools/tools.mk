@@ -28,7 +28,8 @@ equiv-lane: $(BUILD)/lane/6_stitch.odb $(BUILD)/lane/synth.v
 	  MACRO_LEFS= MACRO_LIBS_SS= $(LAYOUT_RUN) tools/eq_netlist.tcl 2>&1 | tee $(EQ_DIR)/netlist.log
 	@cp -r $(BUILD)/lane/synth_stages $(EQ_DIR)/in/stages
 	@# Name the reset, without which the checker relates no registers, and hold scan_en off.
-	@# Hold test_mode off too, because layout ties the inferred clock gates' test enables to it.
+	@# Hold test_mode off too, because layout ties the inferred clock gates' test enables to it,
+	@# and let the checker read the inferred gates as the enables of the RTL, as the hints ask.
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
@@ -44,6 +45,7 @@ equiv-lane: $(BUILD)/lane/6_stitch.odb $(BUILD)/lane/synth.v
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
 	   echo "hints: ['in/stages']"; \
+	   if [ "$(CLOCK_GATING)" = 1 ]; then echo "clock_gates: as_enables"; fi; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL)"; \
 	   echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
