@@ -31,9 +31,16 @@ module rate_gate #(
     end
   end
 
+  // Open the gate through reset as well. The synchronizer asserts reset between
+  // clock edges, one edge before clock_on follows, and the gated registers must
+  // see every reset edge that the rest of the domain sees.
+  logic gate_enable;
+
+  assign gate_enable = clock_on | ~rst_n;
+
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (clock_on),
+    .enable      (gate_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
