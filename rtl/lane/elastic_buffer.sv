@@ -7,6 +7,7 @@ module elastic_buffer (
   input  logic [19:0] wr_word,
   input  logic        wr_unit_first,
   input  logic        wr_unit_last,
+  input  logic        test_mode,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rate_22g,
@@ -55,12 +56,22 @@ module elastic_buffer (
     end
   end
 
-  // store the word and its tags
-  always_ff @(posedge wr_clk) begin
-    if (wr_valid) begin
-      words[write_pointer]      <= wr_word;
-      unit_first[write_pointer] <= wr_unit_first;
-      unit_last[write_pointer]  <= wr_unit_last;
+  // Store the word and its tags. Each entry has a clock gate of its own, open
+  // only in the cycle that writes it, so the entry needs no hold path.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (wr_valid & (write_pointer == 5'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      words[entry]      <= wr_word;
+      unit_first[entry] <= wr_unit_first;
+      unit_last[entry]  <= wr_unit_last;
     end
   end
 
@@ -161,51 +172,69 @@ module elastic_buffer (
   assign delete_unit     = delete_wanted & !pointer_moved & unit_first[read_head] & unit_last[read_unit_end];
   assign restart_pointer = write_seen - RESTART_BEHIND;
 
-  // Hold until the writer steps steadily, then restart behind it. The data mux
-  // reads through its own copy of the pointer, which keeps its load off the tag
-  // lookups.
+  // Hold until the writer steps steadily, then restart behind it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running       <= 1'b0;
       steady_steps  <= '0;
       pointer_moved <= 1'b0;
+    end else if (restart) begin
+      running       <= 1'b1;
+      steady_steps  <= '0;
+      pointer_moved <= 1'b1;
+    end else if (stop) begin
+      running       <= 1'b0;
+      pointer_moved <= 1'b0;
+    end else if (running) begin
+      pointer_moved <= insert_unit | delete_unit;
+    end else if (switch_seen | !single_step) begin
+      steady_steps  <= '0;
+    end else if (steady_steps != STEADY_STEPS) begin
+      steady_steps  <= steady_steps + 3'd1;
+    end
+  end
+
+  // Step the read pointers while running. They hold while the buffer waits, so
+  // their clock is gated then. The data mux reads through its own copy of the
+  // pointer, which keeps its load off the tag lookups.
+  logic pointer_load;
+  logic pointer_clk;
+
+  assign pointer_load = !rst_n | restart | (running & !stop);
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n) begin
       read_pointer  <= '0;
       read_address  <= '0;
       read_head     <= 5'd1;
       read_unit_end <= UNIT_12G;
     end else if (restart) begin
-      running       <= 1'b1;
-      steady_steps  <= '0;
-      pointer_moved <= 1'b1;
       read_pointer  <= restart_pointer;
       read_address  <= restart_pointer;
       read_head     <= restart_pointer + 5'd1;
       read_unit_end <= restart_pointer + unit_length;
-    end else if (stop) begin
-      running       <= 1'b0;
-      pointer_moved <= 1'b0;
-    end else if (running & insert_unit) begin
-      pointer_moved <= 1'b1;
+    end else if (insert_unit) begin
       read_pointer  <= read_head - unit_length;
       read_address  <= read_head - unit_length;
       read_head     <= read_head - unit_length + 5'd1;
       read_unit_end <= read_head;
-    end else if (running & delete_unit) begin
-      pointer_moved <= 1'b1;
+    end else if (delete_unit) begin
       read_pointer  <= read_head + unit_length;
       read_address  <= read_head + unit_length;
       read_head     <= read_head + unit_length + 5'd1;
       read_unit_end <= read_head + unit_length + unit_length;
-    end else if (running) begin
-      pointer_moved <= 1'b0;
+    end else begin
       read_pointer  <= read_head;
       read_address  <= read_head;
       read_head     <= read_head + 5'd1;
       read_unit_end <= read_head + unit_length;
-    end else if (switch_seen | !single_step) begin
-      steady_steps  <= '0;
-    end else if (steady_steps != STEADY_STEPS) begin
-      steady_steps  <= steady_steps + 3'd1;
     end
   end
 

@@ -5,6 +5,7 @@ module event_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        status_rst_n,
   input  logic        events_en,
   input  logic        rate_22g,
@@ -182,17 +183,25 @@ module event_queue #(
   assign pop       = occupied[0] & evt_ready;
   assign new_entry = {timestamp, picked_code, picked_payload};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop) begin
-        if ((i < DEPTH - 1) && occupied[(i + 1) % DEPTH]) begin
-          entries[i] <= entries[(i + 1) % DEPTH];
-        end else if (push & occupied[i]) begin
-          entries[i] <= new_entry;
-        end
-      end else if (push & !occupied[i] & ((i == 0) || occupied[(i + DEPTH - 1) % DEPTH])) begin
-        entries[i] <= new_entry;
-      end
+  // Clock each entry only in the cycle that it loads. On a pop it takes the entry
+  // above it, or the new event where the queue ends.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic take_above;
+    logic take_new;
+    logic entry_clk;
+
+    assign take_above = pop & (i < DEPTH - 1) & occupied[(i + 1) % DEPTH];
+    assign take_new   = pop ? (push & occupied[i]) : (push & !occupied[i] & ((i == 0) || occupied[(i + DEPTH - 1) % DEPTH]));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_above | take_new),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[i] <= take_above ? entries[(i + 1) % DEPTH] : new_entry;
     end
   end
 

@@ -5,6 +5,7 @@ module fec_chien
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       test_mode,
   input  logic       start,
   input  symbol_t    lambda0,
   input  symbol_t    lambda1,
@@ -50,12 +51,21 @@ module fec_chien
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      held_clean <= clean;
-      held_two_errors <= two_errors;
-      held_unsolvable <= unsolvable;
-    end
+  // Clock what start loads only on start. The locator's constant term and the
+  // numerator offset below share this gate.
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    held_clean <= clean;
+    held_two_errors <= two_errors;
+    held_unsolvable <= unsolvable;
   end
 
   // Position j has locator X = a^(29-j), and the search evaluates lambda(1/X) and the
@@ -122,8 +132,21 @@ module fec_chien
     end
   end
 
-  always_ff @(posedge clk) begin
-    lambda0_held <= lambda0_next;
+  // Gate the stepping registers while no search runs
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start | running),
+    .test_enable (test_mode),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    lambda0_held <= lambda0;
+  end
+
+  always_ff @(posedge step_clk) begin
     term1_even <= term1_even_next;
     term1_odd <= term1_odd_next;
     term2_even <= term2_even_next;
@@ -131,12 +154,15 @@ module fec_chien
   end
 
   // load the numerators on start and step them while running
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
+    numerator_offset <= gf10_multiply(omega1, OFFSET_OMEGA);
+  end
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
-      numerator_offset <= gf10_multiply(omega1, OFFSET_OMEGA);
       numerator_even <= gf10_multiply(omega0, START_OMEGA_EVEN) ^ omega1;
       numerator_odd <= gf10_multiply(omega0, START_OMEGA_ODD) ^ omega1;
-    end else if (running) begin
+    end else begin
       numerator_even <= gf10_multiply(numerator_even, STEP_OMEGA) ^ numerator_offset;
       numerator_odd <= gf10_multiply(numerator_odd, STEP_OMEGA) ^ numerator_offset;
     end
@@ -181,18 +207,48 @@ module fec_chien
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (root_even && base_count == 2'd0) begin
+  // Clock each root's registers only when a root lands in its slot
+  logic first_even;
+  logic first_odd;
+  logic second_even;
+  logic second_odd;
+  logic first_clk;
+  logic second_clk;
+
+  assign first_even = root_even && base_count == 2'd0;
+  assign first_odd = root_odd && odd_slot == 2'd0;
+  assign second_even = root_even && base_count == 2'd1;
+  assign second_odd = root_odd && odd_slot == 2'd1;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_even | first_odd),
+    .test_enable (test_mode),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_even | second_odd),
+    .test_enable (test_mode),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    if (first_even) begin
       first_position <= even_position;
       first_numerator <= numerator_even;
-    end else if (root_odd && odd_slot == 2'd0) begin
+    end else begin
       first_position <= odd_position;
       first_numerator <= numerator_odd;
     end
-    if (root_even && base_count == 2'd1) begin
+  end
+
+  always_ff @(posedge second_clk) begin
+    if (second_even) begin
       second_position <= even_position;
       second_numerator <= numerator_even;
-    end else if (root_odd && odd_slot == 2'd1) begin
+    end else begin
       second_position <= odd_position;
       second_numerator <= numerator_odd;
     end

@@ -5,6 +5,7 @@ module fec_decoder
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic [19:0] in_word,
@@ -61,7 +62,7 @@ module fec_decoder
   // Copy the syndromes twice, away from the accumulator that also feeds the Horner
   // step, and share the copies out so that each bit drives one multiplier below.
   // The copy and the solver stages after it load only with their valid bit, once a
-  // codeword, and hold in between so that their clocks can be gated.
+  // codeword, and their clocks are gated in between.
   logic                 copy_valid;
   logic [1:0][3:0][9:0] syndrome_copy;
 
@@ -73,10 +74,17 @@ module fec_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (syndrome_valid) begin
-      syndrome_copy <= {syndromes, syndromes};
-    end
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (syndrome_valid),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    syndrome_copy <= {syndromes, syndromes};
   end
 
   // Solve the key equation directly (Peterson, t = 2) without division. The locator
@@ -100,16 +108,23 @@ module fec_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (copy_valid) begin
-      peterson_clean <= (syndrome_copy[0] == '0);
-      peterson_determinant <= gf10_frobenius(syndrome_copy[0][1], 1) ^ gf10_multiply(syndrome_copy[0][0], syndrome_copy[0][2]);
-      peterson_cofactor1_left <= gf10_multiply(syndrome_copy[1][1], syndrome_copy[1][2]);
-      peterson_cofactor1_right <= gf10_multiply(syndrome_copy[1][0], syndrome_copy[0][3]);
-      peterson_cofactor2 <= gf10_multiply(syndrome_copy[0][1], syndrome_copy[1][3]) ^ gf10_frobenius(syndrome_copy[1][2], 1);
-      peterson_syndrome0 <= syndrome_copy[0][0];
-      peterson_syndrome1 <= syndrome_copy[0][1];
-    end
+  logic peterson_clk;
+
+  clock_gate u_peterson_gate (
+    .clk         (clk),
+    .enable      (copy_valid),
+    .test_enable (test_mode),
+    .gated_clk   (peterson_clk)
+  );
+
+  always_ff @(posedge peterson_clk) begin
+    peterson_clean <= (syndrome_copy[0] == '0);
+    peterson_determinant <= gf10_frobenius(syndrome_copy[0][1], 1) ^ gf10_multiply(syndrome_copy[0][0], syndrome_copy[0][2]);
+    peterson_cofactor1_left <= gf10_multiply(syndrome_copy[1][1], syndrome_copy[1][2]);
+    peterson_cofactor1_right <= gf10_multiply(syndrome_copy[1][0], syndrome_copy[0][3]);
+    peterson_cofactor2 <= gf10_multiply(syndrome_copy[0][1], syndrome_copy[1][3]) ^ gf10_frobenius(syndrome_copy[1][2], 1);
+    peterson_syndrome0 <= syndrome_copy[0][0];
+    peterson_syndrome1 <= syndrome_copy[0][1];
   end
 
   // A zero determinant leaves one error at most, with locator S0 + S1 x. That holds only
@@ -139,17 +154,24 @@ module fec_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (peterson_valid) begin
-      locator_clean <= peterson_clean;
-      locator_two_errors <= ~determinant_zero;
-      locator_unsolvable <= determinant_zero & ((peterson_cofactor1 != '0) | (peterson_syndrome0 == '0));
-      lambda0 <= {2{determinant_zero ? peterson_syndrome0 : peterson_determinant}};
-      lambda1 <= {2{determinant_zero ? peterson_syndrome1 : peterson_cofactor1}};
-      lambda2 <= determinant_zero ? '0 : peterson_cofactor2;
-      locator_syndrome0 <= {2{peterson_syndrome0}};
-      locator_syndrome1 <= peterson_syndrome1;
-    end
+  logic locator_clk;
+
+  clock_gate u_locator_gate (
+    .clk         (clk),
+    .enable      (peterson_valid),
+    .test_enable (test_mode),
+    .gated_clk   (locator_clk)
+  );
+
+  always_ff @(posedge locator_clk) begin
+    locator_clean <= peterson_clean;
+    locator_two_errors <= ~determinant_zero;
+    locator_unsolvable <= determinant_zero & ((peterson_cofactor1 != '0) | (peterson_syndrome0 == '0));
+    lambda0 <= {2{determinant_zero ? peterson_syndrome0 : peterson_determinant}};
+    lambda1 <= {2{determinant_zero ? peterson_syndrome1 : peterson_cofactor1}};
+    lambda2 <= determinant_zero ? '0 : peterson_cofactor2;
+    locator_syndrome0 <= {2{peterson_syndrome0}};
+    locator_syndrome1 <= peterson_syndrome1;
   end
 
   // Form the error evaluator, omega = S lambda mod x^2, with the two products of omega1
@@ -172,16 +194,23 @@ module fec_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (locator_valid) begin
-      evaluator_clean <= locator_clean;
-      evaluator_two_errors <= locator_two_errors;
-      evaluator_unsolvable <= locator_unsolvable;
-      evaluator_lambda0 <= lambda0[0];
-      omega0 <= gf10_multiply(locator_syndrome0[0], lambda0[0]);
-      omega1_left <= gf10_multiply(locator_syndrome1, lambda0[1]);
-      omega1_right <= gf10_multiply(locator_syndrome0[1], lambda1[0]);
-    end
+  logic evaluator_clk;
+
+  clock_gate u_evaluator_gate (
+    .clk         (clk),
+    .enable      (locator_valid),
+    .test_enable (test_mode),
+    .gated_clk   (evaluator_clk)
+  );
+
+  always_ff @(posedge evaluator_clk) begin
+    evaluator_clean <= locator_clean;
+    evaluator_two_errors <= locator_two_errors;
+    evaluator_unsolvable <= locator_unsolvable;
+    evaluator_lambda0 <= lambda0[0];
+    omega0 <= gf10_multiply(locator_syndrome0[0], lambda0[0]);
+    omega1_left <= gf10_multiply(locator_syndrome1, lambda0[1]);
+    omega1_right <= gf10_multiply(locator_syndrome0[1], lambda1[0]);
   end
 
   // add the two products of omega1 where the search loads them
@@ -228,10 +257,17 @@ module fec_decoder
     power511 <= gf10_multiply(power510, inverse_base[6]);
   end
 
-  always_ff @(posedge clk) begin
-    if (inverse_step_valid[7]) begin
-      lambda1_inverse <= {2{gf10_frobenius(power511, 1)}};
-    end
+  logic inverse_clk;
+
+  clock_gate u_inverse_gate (
+    .clk         (clk),
+    .enable      (inverse_step_valid[7]),
+    .test_enable (test_mode),
+    .gated_clk   (inverse_clk)
+  );
+
+  always_ff @(posedge inverse_clk) begin
+    lambda1_inverse <= {2{gf10_frobenius(power511, 1)}};
   end
 
   // search the 30 positions
@@ -248,6 +284,7 @@ module fec_decoder
   fec_chien u_chien (
     .clk               (clk),
     .rst               (rst),
+    .test_mode         (test_mode),
     .start             (evaluator_valid),
     .lambda0           (evaluator_lambda0),
     .lambda1           (lambda1[1]),
@@ -300,15 +337,22 @@ module fec_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (search_done) begin
-      fix_first <= located;
-      fix_second <= located & search_two_errors;
-      fix_first_position <= first_position;
-      fix_second_position <= second_position;
-      fix_first_value <= gf10_multiply(first_numerator, lambda1_inverse[0]);
-      fix_second_value <= gf10_multiply(second_numerator, lambda1_inverse[1]);
-    end
+  logic fix_clk;
+
+  clock_gate u_fix_gate (
+    .clk         (clk),
+    .enable      (search_done),
+    .test_enable (test_mode),
+    .gated_clk   (fix_clk)
+  );
+
+  always_ff @(posedge fix_clk) begin
+    fix_first <= located;
+    fix_second <= located & search_two_errors;
+    fix_first_position <= first_position;
+    fix_second_position <= second_position;
+    fix_first_value <= gf10_multiply(first_numerator, lambda1_inverse[0]);
+    fix_second_value <= gf10_multiply(second_numerator, lambda1_inverse[1]);
   end
 
   // delay the words to meet their results

@@ -3,6 +3,7 @@
 module gearbox (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         in_valid,
   input  logic         in_first,
   input  logic [19:0]  in_word,
@@ -59,25 +60,36 @@ module gearbox (
     slot_word <= in_word;
   end
 
-  // write each word where its block expects it
+  // keep the high half of word 6 for block 1
   always_ff @(posedge clk) begin
-    for (int position = 0; position < BLOCK0_LAST; position++) begin
-      if (slot[position]) begin
-        block_data[20 * position +: 20] <= slot_word;
-      end
-    end
     if (slot[BLOCK0_LAST]) begin
-      block_data[129:120] <= slot_word[9:0];
       carry <= slot_word[19:10];
     end
-    if (slot[BLOCK0_LAST + 1]) begin
-      block_data[9:0] <= carry;
+  end
+
+  // Write each word where its block expects it, in 10-bit chunks. Chunk k takes a
+  // half of word k/2 for block 0 and a half of word 7 + (k-1)/2 for block 1, so its
+  // clock is gated open in those two slots alone. Chunk 0 takes the carry for block 1
+  // and loads in the same slots as chunk 1, whose gate it shares.
+  localparam int CHUNKS = 13;
+
+  logic [CHUNKS-1:1] chunk_clk;
+
+  for (genvar chunk = 1; chunk < CHUNKS; chunk++) begin : g_chunk
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot[chunk / 2] | slot[BLOCK0_LAST + 1 + (chunk - 1) / 2]),
+      .test_enable (test_mode),
+      .gated_clk   (chunk_clk[chunk])
+    );
+
+    always_ff @(posedge chunk_clk[chunk]) begin
+      block_data[10 * chunk +: 10] <= slot[chunk / 2] ? slot_word[10 * (chunk % 2) +: 10] : slot_word[10 * ((chunk + 1) % 2) +: 10];
     end
-    for (int position = BLOCK0_LAST + 1; position <= BLOCK1_LAST; position++) begin
-      if (slot[position]) begin
-        block_data[20 * (position - BLOCK0_LAST - 1) + 10 +: 20] <= slot_word;
-      end
-    end
+  end
+
+  always_ff @(posedge chunk_clk[1]) begin
+    block_data[9:0] <= slot[0] ? slot_word[9:0] : carry;
   end
 
 endmodule

@@ -89,6 +89,7 @@ module rx_side (
   fec_decoder u_fec (
     .clk          (clk_fec),
     .rst          (~rst_n),
+    .test_mode    (test_mode),
     .in_valid     (tags_22g),
     .in_first     (wr_unit_first),
     .in_word      (wr_word),
@@ -112,6 +113,7 @@ module rx_side (
   gearbox u_gearbox (
     .clk          (clk_fec),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .in_valid     (fec_valid),
     .in_first     (fec_first),
     .in_word      (fec_word),

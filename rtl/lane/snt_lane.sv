@@ -229,6 +229,7 @@ module snt_lane #(
     .wr_word       (wr_word_a),
     .wr_unit_first (wr_unit_first_a),
     .wr_unit_last  (wr_unit_last_a),
+    .test_mode     (test_mode),
     .clk           (core_clk),
     .rst_n         (side_a_core_rst_n),
     .rate_22g      (rate),
@@ -242,15 +243,16 @@ module snt_lane #(
   );
 
   tx_out u_tx_out_a (
-    .clk      (core_clk),
-    .rst_n    (side_a_core_rst_n),
-    .rate_22g (rate),
-    .on_rclk  (on_rclk_a),
-    .rd_word  (rd_word_a),
-    .rd_valid (rd_valid_a),
-    .rx_idle  (rx_idle_a),
-    .tx_word  (b_tx_word),
-    .tx_idle  (b_tx_idle)
+    .clk       (core_clk),
+    .rst_n     (side_a_core_rst_n),
+    .test_mode (test_mode),
+    .rate_22g  (rate),
+    .on_rclk   (on_rclk_a),
+    .rd_word   (rd_word_a),
+    .rd_valid  (rd_valid_a),
+    .rx_idle   (rx_idle_a),
+    .tx_word   (b_tx_word),
+    .tx_idle   (b_tx_idle)
   );
 
   // The core copy is {fec_failed, fec_corrected, coef_request, align_lock}.
@@ -316,6 +318,7 @@ module snt_lane #(
   event_queue #(.DEPTH(EVQ_DEPTH)) u_event_queue_a (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .status_rst_n  (side_a_core_rst_n),
     .events_en     (events_a_en),
     .rate_22g      (rate),
@@ -369,6 +372,7 @@ module snt_lane #(
     .wr_word       (wr_word_b),
     .wr_unit_first (wr_unit_first_b),
     .wr_unit_last  (wr_unit_last_b),
+    .test_mode     (test_mode),
     .clk           (core_clk),
     .rst_n         (side_b_core_rst_n),
     .rate_22g      (rate),
@@ -382,15 +386,16 @@ module snt_lane #(
   );
 
   tx_out u_tx_out_b (
-    .clk      (core_clk),
-    .rst_n    (side_b_core_rst_n),
-    .rate_22g (rate),
-    .on_rclk  (on_rclk_b),
-    .rd_word  (rd_word_b),
-    .rd_valid (rd_valid_b),
-    .rx_idle  (rx_idle_b),
-    .tx_word  (a_tx_word),
-    .tx_idle  (a_tx_idle)
+    .clk       (core_clk),
+    .rst_n     (side_b_core_rst_n),
+    .test_mode (test_mode),
+    .rate_22g  (rate),
+    .on_rclk   (on_rclk_b),
+    .rd_word   (rd_word_b),
+    .rd_valid  (rd_valid_b),
+    .rx_idle   (rx_idle_b),
+    .tx_word   (a_tx_word),
+    .tx_idle   (a_tx_idle)
   );
 
   logic [40:0] status_b;
@@ -455,6 +460,7 @@ module snt_lane #(
   event_queue #(.DEPTH(EVQ_DEPTH)) u_event_queue_b (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .status_rst_n  (side_b_core_rst_n),
     .events_en     (events_b_en),
     .rate_22g      (rate),

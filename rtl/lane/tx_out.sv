@@ -3,6 +3,7 @@
 module tx_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        rate_22g,
   input  logic        on_rclk,
   input  logic [19:0] rd_word,
@@ -53,11 +54,18 @@ module tx_out (
     end
   end
 
-  // hold the word while the output is idle
-  always_ff @(posedge clk) begin
-    if (on_rclk ? (rd_valid && !rx_idle) : !rx_idle) begin
-      stage_word <= on_rclk ? rd_word : burst_word;
-    end
+  // hold the word, with its clock gated, while the output is idle
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (on_rclk ? (rd_valid && !rx_idle) : !rx_idle),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_word <= on_rclk ? rd_word : burst_word;
   end
 
   // register the east output, with a zero word while idle or in reset

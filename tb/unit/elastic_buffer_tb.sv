@@ -48,6 +48,7 @@ module elastic_buffer_tb;
     .wr_word       (wr_word),
     .wr_unit_first (wr_unit_first),
     .wr_unit_last  (wr_unit_last),
+    .test_mode     (1'b0),
     .clk           (clk),
     .rst_n         (rst_n),
     .rate_22g      (rate_22g),
@@ -61,15 +62,16 @@ module elastic_buffer_tb;
   );
 
   tx_out u_tx_out (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .rate_22g (rate_22g),
-    .on_rclk  (on_rclk),
-    .rd_word  (rd_word),
-    .rd_valid (rd_valid),
-    .rx_idle  (rx_idle),
-    .tx_word  (tx_word),
-    .tx_idle  (tx_idle)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (1'b0),
+    .rate_22g  (rate_22g),
+    .on_rclk   (on_rclk),
+    .rd_word   (rd_word),
+    .rd_valid  (rd_valid),
+    .rx_idle   (rx_idle),
+    .tx_word   (tx_word),
+    .tx_idle   (tx_idle)
   );
 
   int errors = 0;

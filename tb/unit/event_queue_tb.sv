@@ -33,6 +33,7 @@ module event_queue_tb;
     event_queue #(.DEPTH(DEPTHS[d])) dut (
       .clk           (clk),
       .rst_n         (rst_n),
+      .test_mode     (1'b0),
       .status_rst_n  (status_rst_n),
       .events_en     (events_en),
       .rate_22g      (rate_22g),

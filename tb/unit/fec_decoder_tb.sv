@@ -510,6 +510,7 @@ module fec_decoder_tb;
   fec_decoder dut (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (1'b0),
     .in_valid     (in_valid),
     .in_first     (in_first),
     .in_word      (in_word),

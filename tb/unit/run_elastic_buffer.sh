@@ -4,7 +4,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="${UNIT_BUILD:-$root/build/lane_core}/elastic_buffer"
-rtl=("$root/rtl/common/sync_bit.sv" "$root/rtl/lane/elastic_buffer.sv" "$root/rtl/lane/tx_out.sv")
+cells="${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell"
+rtl=("$root/rtl/common/sync_bit.sv" "$root/rtl/common/clock_gate.sv" "$root/rtl/lane/elastic_buffer.sv"
+     "$root/rtl/lane/tx_out.sv" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 runs=("+test=drift12 +seed=1" "+test=drift12 +ppm=-100 +seed=2" "+test=drift12 +ppm=2500 +ssc=0 +seed=3"
       "+test=drift12 +ppm=-2500 +ssc=0 +seed=4" "+test=drift22 +seed=5" "+test=drift22 +ppm=-100 +seed=6"
       "+test=drift22 +ppm=2500 +ssc=0 +seed=7" "+test=drift22 +ppm=-2500 +ssc=0 +seed=8"
@@ -12,10 +14,13 @@ runs=("+test=drift12 +seed=1" "+test=drift12 +ppm=-100 +seed=2" "+test=drift12 +
       "+test=range +ppm=-2500 +seed=12" "+test=jump +seed=13")
 mkdir -p "$build"
 
-# lint the units alone
+# Lint the units alone, with the kit's cell models waived, which also carry a
+# timescale that the RTL has not. Each buffer entry is written under a clock gate
+# of its own, which the multiple-driver warning takes for one array.
 echo "run_elastic_buffer: lint"
+printf '`verilator_config\nlint_off -file "%s/*"\n' "$cells" > "$build/cells.vlt"
 for top in elastic_buffer tx_out; do
-  verilator --lint-only -Wall -Wno-DECLFILENAME --top-module "$top" "${rtl[@]}"
+  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module "$top" "$build/cells.vlt" "${rtl[@]}"
 done
 
 echo "run_elastic_buffer: build in $build/obj"

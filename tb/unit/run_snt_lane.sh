@@ -19,11 +19,13 @@ mkdir -p "$build"
 # Lint the lane with the kit's cell models waived, which also carry a timescale that
 # the RTL has not. The scan ports are unread in the RTL, the clock muxes take the
 # synchronized core reset as their asynchronous clear, and the status receivers'
-# update strobes are left open.
+# update strobes are left open. The buffer entries, queue entries and block chunks
+# are written under clock gates of their own, which the multiple-driver warning
+# takes for one array each.
 echo "run_snt_lane: lint"
 printf '`verilator_config\nlint_off -file "%s/*"\n' "$cells" > "$build/cells.vlt"
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  -Wno-PINCONNECTEMPTY --top-module snt_lane "$build/cells.vlt" "${rtl[@]}" "${models[@]}" \
+  -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN --top-module snt_lane "$build/cells.vlt" "${rtl[@]}" "${models[@]}" \
   > "$build/lint.log" 2>&1 || true
 if grep "^%" "$build/lint.log" | grep -v "Signal is not used: 'scan_\(en\|in\)'" | grep -qv "Exiting due to"; then
   grep "^%" "$build/lint.log"
