@@ -7,7 +7,6 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CLOCK_GATING ?= 1
 SLVT_MAX_PCT ?= 35
 # Parallel tools of each sign-off run; the ASAP7 runs need about 36 GB at 90,000 cells with four
 SIGNOFF_JOBS ?= 4
@@ -42,6 +41,12 @@ lane_MACRO_LEFS :=
 quad_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/lane/views/snt_lane.lef
 $(foreach corner,$(CORNERS),$(eval lane_MACRO_LIBS_$(corner) :=))
 $(foreach corner,$(CORNERS),$(eval quad_MACRO_LIBS_$(corner) := $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/lane/views/snt_lane_$(corner).lib))
+# Clock gates that synthesis infers, and the smallest register group that it gates.
+# The lane's gates are written in its RTL, so its own synthesis infers none.
+lane_CLOCK_GATING ?= 0
+quad_CLOCK_GATING ?= 1
+lane_GATE_MIN_BITS ?= 14
+quad_GATE_MIN_BITS ?= 8
 # The quad's own clock steps around the tree builder
 lane_CLOCK_STEPS :=
 quad_CLOCK_STEPS := flow/clock_quad.tcl
@@ -98,12 +103,13 @@ $(1)_ENV      := LEVEL=$(1) BUILD_DIR=$$($(1)_B) THREADS=$(THREADS) PLATFORM_DIR
 
 # Synthesis
 $$($(1)_B)/synth.hash: HASHED = tools/synth.tcl $$($(1)_RTL) $$($(1)_SDC) $$(sort $$(wildcard constraints/$(1)/*.sdc))
-$$($(1)_B)/synth.hash: HASHED_SETTINGS = $$($(1)_TOP) $$($(1)_BOX) $(CLOCK_GATING) $(SLVT_MAX_PCT) $$($(1)_SYNTH_LIBS)
+$$($(1)_B)/synth.hash: HASHED_SETTINGS = $$($(1)_TOP) $$($(1)_BOX) $$($(1)_CLOCK_GATING) $$($(1)_GATE_MIN_BITS) \
+                                     $(SLVT_MAX_PCT) $$($(1)_SYNTH_LIBS)
 $$($(1)_B)/synth.v: $$($(1)_B)/synth.hash
 	@echo "synthesis: $(1)"
 	SYNTH_TOP=$$($(1)_TOP) SYNTH_OUT=$$($(1)_B) SYNTH_SDC=$$($(1)_SDC) SYNTH_BLACKBOX="$$($(1)_BOX)" \
-	  SYNTH_FILES="$$($(1)_RTL)" SYNTH_MACRO_LIBS="$$($(1)_SYNTH_LIBS)" CLOCK_GATING=$(CLOCK_GATING) \
-	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  SYNTH_FILES="$$($(1)_RTL)" SYNTH_MACRO_LIBS="$$($(1)_SYNTH_LIBS)" CLOCK_GATING=$$($(1)_CLOCK_GATING) \
+	  GATE_MIN_BITS=$$($(1)_GATE_MIN_BITS) SLVT_MAX_PCT=$(SLVT_MAX_PCT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	  $$(SYNTH_RUN) 2>&1 | tee $$($(1)_B)/synth.log
 
 # Layout stages, each from the database of the one before
