@@ -31,11 +31,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Infer clock gates on request
-# Fourteen bits is the smallest group whose gate saves power with its enable
-# active nine cycles in ten (scripts/gate_width.py on the TT library).
+# Infer clock gates on request, for groups of the level's smallest width
+# The width follows how often the level's enables are active (scripts/gate_width.py
+# on the TT library): 14 bits at nine cycles in ten, 8 bits or fewer below 82%.
 if {$::env(CLOCK_GATING)} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 14
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(GATE_MIN_BITS)
 }
 
 # Read the RTL

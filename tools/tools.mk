@@ -45,7 +45,7 @@ equiv-lane: $(BUILD)/lane/6_stitch.odb $(BUILD)/lane/synth.v
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
 	   echo "hints: ['in/stages']"; \
-	   if [ "$(CLOCK_GATING)" = 1 ]; then echo "clock_gates: as_enables"; fi; \
+	   if [ "$(lane_CLOCK_GATING)" = 1 ]; then echo "clock_gates: as_enables"; fi; \
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL)"; \
 	   echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
