@@ -32,11 +32,19 @@ module sram_log (
     .rd_out  (ram_read_data)
   );
 
-  // Register the macro output every cycle
-  // It is valid only in the cycle after a read, which is the only cycle in which the arbiter takes it. An
-  // enable here would have to reach all 64 bits in that cycle.
+  // Register the macro output in the cycle after a read
+  // It is valid only then, and the arbiter takes it only in the cycle after. The enable is registered, so
+  // that it reaches the clock gate early.
+  logic output_valid;
+
   always_ff @(posedge clk) begin
-    read_data <= ram_read_data;
+    output_valid <= ram_enable & ~ram_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_valid) begin
+      read_data <= ram_read_data;
+    end
   end
 
 endmodule
