@@ -42,6 +42,19 @@ if {$annotated_pct < $min_annotated_pct} {
   error [format "power: only %.2f%% of the pins have activity, so %s does not fit this netlist" $annotated_pct $activity]
 }
 
+# Count the file's pins that found a pin of the netlist
+# A netlist whose names mostly match, such as the synthesized one, can still
+# take most of its pins from the file, so the file's side is held too.
+set channel [open $activity]
+set entries [regexp -all {\(T0 } [read $channel]]
+close $channel
+set matched_pct [expr {100.0 * $annotated / max($entries, 1)}]
+puts [format "power: %d of the file's %d pin entries found in the netlist (%.2f%%)" $annotated $entries $matched_pct]
+if {$matched_pct < $min_annotated_pct} {
+  error [format "power: only %.2f%% of the pins in %s are in this netlist, so it comes from another" $matched_pct \
+           $activity]
+}
+
 # Report the design's power by group
 report_power -digits 4
 report_power -digits 4 -format json > $out.groups.json
@@ -96,7 +109,8 @@ foreach entry $instances {
 # it moves from the registers to the clock network. Where a pin sees a single
 # clock the timing tool keeps that clock's own activity and the pin cannot be
 # stopped, so such a register takes the mean energy per clock edge of the
-# stopped registers of its function and size.
+# stopped registers of its function and size, or of all where none of
+# them could be stopped.
 set clock_pins {}
 set densities {}
 foreach entry $instances {
@@ -127,22 +141,30 @@ foreach entry $instances power $powers density $densities {
   }
   lappend shares $share
 }
+set all_energy [concat {*}[dict values $energy]]
+if {[llength $all_energy] == 0} {
+  error "power: no register clock pin could be stopped, so the clock pins have no share"
+}
+set from_all 0
 set index 0
 foreach entry $instances density $densities share $shares {
   lassign $entry inst name master category
   if {$category eq "register" && $density > 0 && $share <= 0} {
     set base [regsub {_ASAP7_75t_.*} $master {}]
-    if {![dict exists $energy $base]} {
-      error "power: no register of $base could be stopped, so its clock pins have no share"
+    if {[dict exists $energy $base]} {
+      set values [dict get $energy $base]
+    } else {
+      set values $all_energy
+      incr from_all
     }
-    set values [dict get $energy $base]
     set mean [expr {$density * [tcl::mathop::+ {*}$values] / [llength $values]}]
     lset shares $index [expr {min($mean, [lindex [lindex $powers $index] 0])}]
     incr stuck
   }
   incr index
 }
-puts "power: clock pins of [llength $clock_pins] registers taken apart, $stuck of them at their master's mean"
+puts "power: clock pins of [llength $clock_pins] registers taken apart, $stuck of them at a mean energy, $from_all of\
+  those at the mean of every register"
 
 # Write every instance
 set channel [open $out.instances.tsv w]
@@ -172,5 +194,7 @@ puts $channel "activity\t$activity"
 puts $channel "pins\t$pins"
 puts $channel "annotated_pins\t$annotated"
 puts $channel [format "annotated_pct\t%.2f" $annotated_pct]
+puts $channel "activity_pins\t$entries"
+puts $channel [format "matched_pct\t%.2f" $matched_pct]
 close $channel
 puts "power: wrote $out.instances.tsv and $out.run.tsv"

@@ -224,51 +224,89 @@ proc summary {dir tables} {
 }
 
 # Baseline tables in reStructuredText for a run record
-proc record {dir} {
-  global categories
-  set lines [read_tsv $dir/summary.tsv]
-  puts ".. Written by scripts/power_table.tcl --record from $dir/summary.tsv"
-  puts ""
-  puts ".. list-table:: Power in mW by category"
-  puts "   :header-rows: 1"
-  puts ""
-  puts "   * - level, part"
-  puts "     - mode"
-  puts "     - corner"
-  foreach key [list {*}$categories total] {
-    puts "     - $key"
+proc simple_table {rows} {
+  set widths {}
+  foreach row $rows {
+    set index 0
+    foreach cell $row {
+      set width [string length $cell]
+      if {$index >= [llength $widths]} {
+        lappend widths $width
+      } elseif {$width > [lindex $widths $index]} {
+        lset widths $index $width
+      }
+      incr index
+    }
   }
-  foreach line [lrange $lines 1 end] {
+  set rule [join [lmap width $widths {string repeat = $width}] "  "]
+  set lines [list $rule]
+  set first 1
+  foreach row $rows {
+    set cells {}
+    foreach cell $row width $widths {
+      lappend cells [format "%-${width}s" $cell]
+    }
+    lappend lines [string trimright [join $cells "  "]]
+    if {$first} {
+      lappend lines $rule
+      set first 0
+    }
+  }
+  lappend lines $rule
+  return [join $lines \n]
+}
+
+proc record {dir} {
+  set rows {{level mode corner clock registers logic {hold, port} SRAMs leakage total}}
+  foreach line [lrange [read_tsv $dir/summary.tsv] 1 end] {
     set fields [split $line \t]
-    lassign $fields level mode corner part
-    if {$level eq "quad" && $part ni {own quad}} {
+    lassign $fields level mode corner part clock register logic hold sram leakage total
+    set label ""
+    if {$level eq "lane"} {
+      set label lane
+    } elseif {$part eq "own"} {
+      set label "quad logic"
+      set total [expr {$total - $sram}]
+      set sram 0.0
+    } elseif {$part eq "quad"} {
+      set label quad
+    }
+    if {$label eq ""} {
       continue
     }
-    puts "   * - $level, $part"
-    puts "     - $mode"
-    puts "     - $corner"
-    foreach value [lrange $fields 4 end] {
-      puts "     - [format %.2f $value]"
-    }
+    lappend rows [concat [list $label $mode $corner] \
+                    [lmap value [list $clock $register $logic $hold $sram $leakage $total] {format %.2f $value}]]
   }
-  foreach run [lsort [glob -nocomplain $dir/*_TT.units.tsv]] {
-    set name [file rootname [file rootname [file tail $run]]]
-    set units [read_tsv $run]
-    puts ""
-    puts ".. list-table:: Power in mW by unit, $name"
-    puts "   :header-rows: 1"
-    puts ""
-    puts "   * - unit"
-    foreach key [list {*}$categories total] {
-      puts "     - $key"
-    }
-    foreach line [lrange $units 1 end] {
-      set fields [split $line \t]
-      puts "   * - [lindex $fields 0]"
-      foreach value [lrange $fields 1 end] {
-        puts "     - [format %.2f $value]"
+  puts ".. Tables written by scripts/power_table.tcl --record from $dir"
+  puts ""
+  puts [simple_table $rows]
+  foreach level {lane quad} {
+    set units {}
+    foreach mode {func22 func12 shift} {
+      set file $dir/${level}_${mode}_TT.units.tsv
+      if {![file exists $file]} {
+        fail "$file is missing"
+      }
+      foreach line [lrange [read_tsv $file] 1 end] {
+        set fields [split $line \t]
+        dict set units [lindex $fields 0] $mode [lindex $fields end]
+        if {$mode eq "func22"} {
+          dict set units [lindex $fields 0] clock [lindex $fields 1]
+        }
       }
     }
+    set rows {{unit {func22 clock} {func22 total} {func12 total} {shift total}}}
+    foreach unit [lsort [dict keys $units]] {
+      set row [list $unit]
+      foreach key {clock func22 func12 shift} {
+        lappend row [format %.2f [value_of $units $unit $key]]
+      }
+      lappend rows $row
+    }
+    puts ""
+    puts "Units of the $level at TT, in mW:"
+    puts ""
+    puts [simple_table $rows]
   }
 }
 
