@@ -118,10 +118,9 @@ module rate_gate_tb;
   // the path sees the rate as left. The edge that samples path_rate back at 1 only sets
   // the flop, so a closed gate gives its first gated edge one input edge later, which is
   // the cycle in which the path's input valid flag, the rate registered once more, is
-  // first 1. Three cases are accepted either way: the first edge after power-up, the
-  // first edge of a reset that asserts into a closed gate (the flop resets
-  // synchronously), and the edges after a reset is released at the other rate, which
-  // must stop within DRAIN edges and never restart on their own.
+  // first 1. Reset opens the gate at once, at every edge that samples it, and its
+  // release starts a full drain, as a rate change does. Only the first edge after
+  // power-up is accepted either way.
   typedef enum int {KNOWN_CLOSED, KNOWN_OPEN, EITHER} expect_t;
 
   expect_t model_enable = EITHER;
@@ -142,10 +141,8 @@ module rate_gate_tb;
     sampled_reset_n = rst_n;
     sampled_rate = path_rate;
     reset_into_closed = !rst_n && !test_mode && model_enable == KNOWN_CLOSED;
-    if (test_mode) begin
+    if (test_mode || !rst_n) begin
       expected_now = KNOWN_OPEN;
-    end else if (reset_into_closed) begin
-      expected_now = EITHER;
     end else begin
       expected_now = model_enable;
     end
@@ -163,8 +160,6 @@ module rate_gate_tb;
       zero_edges++;
       if (zero_edges >= DRAIN) begin
         model_enable = KNOWN_CLOSED;
-      end else if (after_reset && model_enable != KNOWN_CLOSED) begin
-        model_enable = EITHER;
       end
     end
   end
