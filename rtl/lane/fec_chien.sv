@@ -4,6 +4,7 @@ module fec_chien
   import gf10_pkg::*;
 (
   input  logic       clk,
+  input  logic       free_clk,
   input  logic       rst,
   input  logic       test_mode,
   input  logic       start,
@@ -56,7 +57,7 @@ module fec_chien
   logic start_clk;
 
   clock_gate u_start_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (start),
     .test_enable (test_mode),
     .gated_clk   (start_clk)
@@ -136,7 +137,7 @@ module fec_chien
   logic step_clk;
 
   clock_gate u_step_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (start | running),
     .test_enable (test_mode),
     .gated_clk   (step_clk)
@@ -221,14 +222,14 @@ module fec_chien
   assign second_odd = root_odd && odd_slot == 2'd1;
 
   clock_gate u_first_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (first_even | first_odd),
     .test_enable (test_mode),
     .gated_clk   (first_clk)
   );
 
   clock_gate u_second_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (second_even | second_odd),
     .test_enable (test_mode),
     .gated_clk   (second_clk)

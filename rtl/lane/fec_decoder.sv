@@ -4,6 +4,7 @@ module fec_decoder
   import gf10_pkg::*;
 (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst,
   input  logic        test_mode,
   input  logic        in_valid,
@@ -77,7 +78,7 @@ module fec_decoder
   logic copy_clk;
 
   clock_gate u_copy_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (syndrome_valid),
     .test_enable (test_mode),
     .gated_clk   (copy_clk)
@@ -111,7 +112,7 @@ module fec_decoder
   logic peterson_clk;
 
   clock_gate u_peterson_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (copy_valid),
     .test_enable (test_mode),
     .gated_clk   (peterson_clk)
@@ -157,7 +158,7 @@ module fec_decoder
   logic locator_clk;
 
   clock_gate u_locator_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (peterson_valid),
     .test_enable (test_mode),
     .gated_clk   (locator_clk)
@@ -197,7 +198,7 @@ module fec_decoder
   logic evaluator_clk;
 
   clock_gate u_evaluator_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (locator_valid),
     .test_enable (test_mode),
     .gated_clk   (evaluator_clk)
@@ -260,7 +261,7 @@ module fec_decoder
   logic inverse_clk;
 
   clock_gate u_inverse_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (inverse_step_valid[7]),
     .test_enable (test_mode),
     .gated_clk   (inverse_clk)
@@ -282,6 +283,7 @@ module fec_decoder
   symbol_t    second_numerator;
 
   fec_chien u_chien (
+    .free_clk          (free_clk),
     .clk               (clk),
     .rst               (rst),
     .test_mode         (test_mode),
@@ -340,7 +342,7 @@ module fec_decoder
   logic fix_clk;
 
   clock_gate u_fix_gate (
-    .clk         (clk),
+    .clk         (free_clk),
     .enable      (search_done),
     .test_enable (test_mode),
     .gated_clk   (fix_clk)

@@ -2,6 +2,7 @@
 
 module gearbox (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         in_valid,
@@ -77,7 +78,7 @@ module gearbox (
 
   for (genvar chunk = 1; chunk < CHUNKS; chunk++) begin : g_chunk
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (free_clk),
       .enable      (slot[chunk / 2] | slot[BLOCK0_LAST + 1 + (chunk - 1) / 2]),
       .test_enable (test_mode),
       .gated_clk   (chunk_clk[chunk])

@@ -88,6 +88,7 @@ module rx_side (
 
   fec_decoder u_fec (
     .clk          (clk_fec),
+    .free_clk     (clk),
     .rst          (~rst_n),
     .test_mode    (test_mode),
     .in_valid     (tags_22g),
@@ -112,6 +113,7 @@ module rx_side (
 
   gearbox u_gearbox (
     .clk          (clk_fec),
+    .free_clk     (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .in_valid     (fec_valid),

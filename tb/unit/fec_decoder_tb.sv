@@ -509,6 +509,7 @@ module fec_decoder_tb;
 
   fec_decoder dut (
     .clk          (clk),
+    .free_clk     (clk),
     .rst          (rst),
     .test_mode    (1'b0),
     .in_valid     (in_valid),
