@@ -253,6 +253,73 @@ if {[info exists lifted_regions]} {
   puts "layout: regions put back, $joined tree buffers joined them"
 }
 
+# Let each small clock gate drive its registers itself
+# The tree builder gives every gated net a tree of its own below the gate, two
+# buffers deep even for one elastic buffer entry of 22 flops, so a gated
+# register's clock arrived about 55 ps after a free one's and set the receive
+# trees' insertion. A gate whose tree ends on at most cts_gate_direct_sinks
+# registers loses its buffers and takes a size that drives them directly.
+if {[info exists cts_gate_direct_sinks]} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set collapsed 0
+  set removed 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICGx} [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+
+    # Walk the buffers below the gate down to their sinks
+    set buffers {}
+    set sinks {}
+    set pending [list $gated_net]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+          lappend buffers $inst
+          lappend pending [[$inst findITerm Y] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $buffers] == 0 || [llength $sinks] > $cts_gate_direct_sinks} {
+      continue
+    }
+
+    # Move the sinks onto the gate's own net and drop the buffers and their nets
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+    set nets {}
+    foreach inst $buffers {
+      lappend nets [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    $gate swapMaster [$db findMaster $cts_gate_direct_cell]
+    incr collapsed
+  }
+  puts "layout: $collapsed clock gates drive their registers directly, $removed tree buffers removed"
+}
+
 # Hold the tree's first buffer after each clock port that the settings name at its port
 # Legalizing had moved a receive clock's first buffer 93 um along the edge channel from
 # its port, which took 40 ps from the receive words' hold at the lane, where repair may
