@@ -34,8 +34,11 @@ set_design_rules -same_polarity
 # Infer clock gates on request, for groups of the level's smallest width
 # The width follows how often the level's enables are active (scripts/gate_width.py
 # on the TT library): 14 bits at nine cycles in ten, 8 bits or fewer below 82%.
+# Up to 64 bits go behind one gate. Left to itself, synthesis splits a group into
+# gates of about the smallest width, and in the quad the 187 gates of 8-bit groups
+# took 887 clock buffers and did not route.
 if {$::env(CLOCK_GATING)} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(GATE_MIN_BITS)
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(GATE_MIN_BITS) -max_bits 64
 }
 
 # Read the RTL
