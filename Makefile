@@ -238,9 +238,11 @@ signoff-quad: quad-final quad-handoff
 	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/quad
 
 # Every level to GDS, its sign-off, and the project's own checks and netlist simulations
+# The power of both levels in every mode runs beside the quad's sign-off, once the quad is routed.
 signoff:
 	$(MAKE) signoff-lane
-	$(MAKE) signoff-quad
+	$(MAKE) quad-final quad-handoff
+	$(MAKE) -j 3 signoff-quad power
 	$(MAKE) lane-check quad-check check-lane check-quad flat-timing
 	$(MAKE) switch-sim xprop-sim scan-sim NETSIM_STAGE=final
 	@echo "signoff: every level signed off and checked"

@@ -375,38 +375,76 @@ circular buffer of 256 entries, with a write pointer, a count that saturates at 
 Power
 -----
 
-Release 1.0 clocks every register of a domain on every edge, whether or not the register loads, and both
-receive sides of a lane run their FEC path and their 8b/10b decoder at either rate although each rate uses
-only one of them. The FEC decoders hold 3,124 of the lane's 6,922 synthesized flops and the elastic buffers
-1,590, so these groups set the lane's clock power. The breakdown of release 1.0 by mode, category and unit is
-measured with ``make power`` (see "Measured power" below), and the recovery below follows it.
+Release 1.0 clocked every register of a domain on every edge, whether or not the register loaded, and both
+receive sides of a lane ran their FEC path and their 8b/10b decoder at either rate although each rate uses
+only one of them. Measured on its layouts (``make power``, record 012), the clock network (tree cells, clock
+gates and the registers' clock pins) took 15.5 of the lane's 22.1 mW at TT in func22 and 8.8 of the top's own
+9.6 mW, and each side's FEC decoder 5.3 mW, two thirds of it in the clock. The gating below follows that
+breakdown: the FEC path stops at 12G, the 8b/10b decoder at 22.5G, and every register group that loads on an
+enable stops while its enable is low.
 
 Clock gates
 ~~~~~~~~~~~
 
 Every clock gate is an ICG cell. Its enable latch is open while the clock is low, so an enable that changes
 takes effect at the next rising edge and the gated clock has no short pulse. Its test enable (``SE``) opens
-it whatever the enable is. Two kinds of gate are used.
+it whatever the enable is. The lane's gates are instances of the wrapper ``clock_gate`` in the RTL, and the
+top's are inferred by synthesis.
 
-.. list-table::
+.. list-table:: Clock gates of one lane side (x is a or b)
    :header-rows: 1
 
    * - gate
      - clock
-     - registers behind it
-     - open while
-   * - ``u_fec_gate`` in each receive side (ICGx2, wrapper ``clock_gate``)
-     - the side's receive clock (``clk_rx_a``, ``clk_rx_b``)
-     - FEC decoder with syndrome, locator and Chien search, gearbox, FEC counters (1,774 flops a side)
-     - the side's rate is 22.5G, for 64 cycles after it leaves 22.5G, and while the side is in reset
-   * - ``u_decoder_gate`` in each receive side (ICGx2, wrapper ``clock_gate``)
-     - the side's receive clock
-     - 8b/10b decoder (56 flops a side)
-     - the side's rate is 12G, for 16 cycles after it leaves 12G, and while the side is in reset
-   * - inferred gates (ICGx1), one for each register group
-     - the group's own clock
-     - a group of at least 14 register bits that load under one enable
-     - the group's load enable is asserted
+     - enable
+     - registers
+   * - ``u_rx_side_x.u_fec_gate``
+     - receive clock (``clk_rx_x``)
+     - ``rate_gate`` drain flop, or the receive reset
+     - FEC decoder, syndrome, Chien search and gearbox registers outside the groups below, FEC counters
+       (1,212 flops)
+   * - ``u_rx_side_x.u_decoder_gate``
+     - receive clock
+     - ``rate_gate`` drain flop, or the receive reset
+     - 8b/10b decoder (56 flops)
+   * - ``u_elastic_buffer_x.g_entry[0..31].u_gate``
+     - receive clock
+     - write valid and the write pointer at the entry
+     - one stored word with its two tags (22 flops each)
+   * - ``u_elastic_buffer_x.u_pointer_gate``
+     - core_clk
+     - reset, restart, or running and not stopped
+     - read pointer and read address (20 flops)
+   * - ``u_event_queue_x.g_entry[N].u_gate``
+     - core_clk
+     - the entry's load (a push into it or a shift from above)
+     - one queue entry (43 flops)
+   * - ``u_tx_out_x.u_stage_gate``
+     - core_clk
+     - the next output word is not idle
+     - the stage before the transmit output register (20 flops); the output register itself is not gated
+   * - ``u_rx_side_x.u_fec.u_copy_gate``, ``u_peterson_gate``, ``u_locator_gate``, ``u_evaluator_gate``,
+       ``u_inverse_gate``, ``u_fix_gate``
+     - receive clock, beside the FEC gate
+     - the valid flag of the stage before
+     - the solver's stages, 20 to 83 flops each
+   * - ``u_rx_side_x.u_fec.u_chien.u_start_gate``, ``u_step_gate``, ``u_first_gate``, ``u_second_gate``
+     - receive clock, beside the FEC gate
+     - the search's start, its running state, a root found in the slot
+     - 15 to 60 flops each
+   * - ``u_rx_side_x.u_gearbox.g_chunk[1..12].u_gate``
+     - receive clock, beside the FEC gate
+     - the block slot that fills the chunk
+     - 10 or 20 block bits each
+
+The FEC path's group gates take the side's receive clock before the FEC gate, not after it, so that no
+register of a receive tree has two gates in its clock path. Their enables come from the FEC path's own
+valid flags and states, which are 0 whenever the FEC gate is closed, so they are closed then too.
+
+The top's gates are inferred by synthesis for every group of 8 to 64 register bits that load under one
+enable: 104 gates over 1,378 bits, on the registers of ``lane_regs`` that software writes a byte at a time
+(window limits and OOB thresholds), each log's read data register, the arbiters' counts and pointers, the
+bridge's access registers and the upper half of the timestamp counters.
 
 Rate gates
 ~~~~~~~~~~
@@ -416,53 +454,59 @@ domain already sees it, two synchronizer flops after the lane's ``rate_22g`` reg
 path's rate, the flop keeps the gate open for a drain time longer than the path, so that every word in
 flight leaves the path and every valid flag inside it is cleared before the clock stops. The FEC path is 38
 cycles deep and the gearbox and the tag register add three, so it drains in 64 cycles with margin. The
-8b/10b decoder is three cycles deep and gets 16. A closed path therefore holds only idle state: its valid
-flags are 0, the FEC counters keep their values (nothing counts while the path is idle, and only the side's
+8b/10b decoder is three cycles deep and gets 16. A closed path holds only idle state: its valid flags and
+states are 0, the FEC counters keep their values (nothing counts while the path is idle, and only a receive
 reset clears them) and its data registers keep the last word, which nothing reads.
 
 When the rate returns, the flop opens the gate at the next edge, and the path sees its first input word in
 the same cycle as it would without the gate, because the path's input valid flag is the rate registered once
 more (``tags_22g``). Words are not valid then anyway, since block lock or 8b/10b alignment is found again
-after every rate step. The side's reset holds the gate open, so the synchronous reset clears the gated
-registers at either rate.
+after every rate step.
+
+The gate's enable is the drain flop or the receive domain's reset, which is ``core_rst_n`` or the side's
+reset bit through the side's reset synchronizer. The reset opens the gate at every edge at which it is
+asserted, so the gated registers see every reset edge that the rest of the domain sees, and the release of
+the reset starts a full drain, as a rate change does.
 
 A side's receive clock changes source when ``cdr_lock`` changes, and stops for up to five periods during the
 handover. A closed gate stays closed through that, because its flop is clocked by the same receive clock and
 the rate does not change. An open gate passes the mux's output unchanged, so the handover's minimum pulse
 holds behind the gate too.
 
-Register groups
-~~~~~~~~~~~~~~~
+Group width
+~~~~~~~~~~~
 
-Synthesis puts a clock gate in front of every group of registers that load under one enable, where the group
-has at least 14 bits, and keeps the enable multiplexer of a smaller group. Fourteen bits is the break-even of
-energy per clock cycle at TT with the enable active nine cycles in ten: a gate costs its clock pin and its
-output in every cycle, and saves, in each cycle that it is closed, the clock pin energy of each flop behind it
-and the multiplexer in front of each. At an enable activity of 50% a gate pays from 3 bits, at 75% from 6 and
-at 95% from 23 (``scripts/gate_width.py``). Storage that loads one entry a cycle (the elastic buffers' words,
-the event queues' entries) gains most, because all but one entry stop. Registers whose value nothing reads
-while a valid flag is 0 (the FEC solver's stages, the transmit stage) load only with that flag, so they hold
-still and can be gated.
+A gate costs its clock pin and its output in every cycle, and saves, in each cycle that it is closed, the
+clock pin energy of each flop behind it and the multiplexer in front of each. At TT, with a 40 ps clock slew,
+a holding flop's clock pin takes 1.40 fJ a cycle with its load, an open ICGx1 2.49 fJ with its pin load, a
+closed one 1.42 fJ, and an enable multiplexer 0.38 fJ per output change. A gate therefore pays from 3 bits
+with its enable active half the time, from 8 bits up to 81% and from 14 bits at 90%
+(``scripts/gate_width.py``). The top's groups (register bytes, log read data, counts) load in a few cycles in
+a hundred, so synthesis gates groups from 8 bits there. The lane's groups are chosen in the RTL, each with an
+enable that is active in at most one cycle of two at either rate, except three that are open through most
+of the traffic and pay only while it is absent: the Chien search's step group, the buffer's read pointers and
+the transmit stage, which stop between codewords, while the buffer waits and while the output is idle.
+Below a gate of up to 24 registers a single buffer drives them all, and a larger gate gets a tree of its
+own, so that a gated register's clock arrives no later than the tree's other registers need.
 
 Test mode
 ~~~~~~~~~
 
-The test enable of every gate is ``test_mode``. The rate gates take it through their wrapper. Synthesis
+The test enable of every gate is ``test_mode``. The lane's gates take it through their wrapper. Synthesis
 ties the test enable of an inferred gate low, so the layout's scan step connects every inferred gate's
-``SE`` to ``test_mode``. In scan shift and capture every gate is therefore open, every chain shifts on every
-scan clock, and the gates' own enable flops are in the chains. ``test_mode`` is static in test, so it is not
-timed to the gates. It is taken into the gate's latch only while the clock is low, so entering test mode with
-gates closed cannot cut a pulse.
+``SE`` to ``test_mode``. In scan shift and capture every gate is therefore open, and every chain shifts on
+every scan clock. ``test_mode`` is static in test, so it is not timed to the gates. It is taken into the
+gate's latch only while the clock is low, so entering test mode with gates closed cannot cut a pulse. Scan
+test therefore cannot detect a stuck enable of a gated group, which is accepted because the hand-off holds no
+capture patterns (see :doc:`design_review`, G4).
 
 Timing and clock trees
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every gate's enable is timed as a clock-gating check (setup before the rising edge at the gate's clock pin,
-hold after it) at SS and FF in every mode, and no enable is excepted. A rate gate's enable comes from a flop
-of its own clock with no logic after it. An inferred gate is placed beside the registers that it gates, so the
-tree below it is short and its enable loses little of the period to that tree. The tree builder balances the
-gated branches with the free ones, and the insertion and skew targets of the clock trees stand with the gates
-in them, in both rates.
+hold after it) at SS and FF in every mode, and no enable is excepted. A rate gate's enable comes from flops
+of its own clock through one OR gate. The tree builder balances the gated branches with the free ones, and
+the insertion and skew targets of the clock trees stand with the gates in them, in both rates.
 
 Size
 ----
