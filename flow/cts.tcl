@@ -253,23 +253,26 @@ if {[info exists lifted_regions]} {
   puts "layout: regions put back, $joined tree buffers joined them"
 }
 
-# Let each small clock gate drive its registers itself
+# Give each small clock gate a single buffer to its registers
 # The tree builder gives every gated net a tree of its own below the gate, two
 # buffers deep even for one elastic buffer entry of 22 flops, so a gated
 # register's clock arrived about 55 ps after a free one's and set the receive
-# trees' insertion. A gate whose tree ends on at most cts_gate_direct_sinks
-# registers loses its buffers and takes a size that drives them directly.
-if {[info exists cts_gate_direct_sinks]} {
+# trees' insertion. Below a gate whose tree ends on at most
+# cts_gate_single_sinks registers, the first buffer now drives them all, in
+# the size that cts_gate_single_buffer names. A gate that drove them without
+# any buffer was either too slow at their clock pins (ICGx4, 72 ps of slew at
+# TT) or loaded the tree above it too much (ICGx6p67DC).
+if {[info exists cts_gate_single_sinks]} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set collapsed 0
-  set removed 0
   set gates {}
   foreach inst [$block getInsts] {
     if {[regexp {^ICGx} [[$inst getMaster] getName]]} {
       lappend gates $inst
     }
   }
+  set shortened 0
+  set removed 0
   foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     if {$gated_net eq "NULL"} {
@@ -291,22 +294,24 @@ if {[info exists cts_gate_direct_sinks]} {
         if {[regexp {^BUF} [[$inst getMaster] getName]] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
           lappend buffers $inst
           lappend pending [[$inst findITerm Y] getNet]
-        } else {
+        } elseif {$net ne $gated_net} {
           lappend sinks $iterm
         }
       }
     }
-    if {[llength $buffers] == 0 || [llength $sinks] > $cts_gate_direct_sinks} {
+    if {[llength $buffers] < 2 || [llength $sinks] > $cts_gate_single_sinks} {
       continue
     }
 
-    # Move the sinks onto the gate's own net and drop the buffers and their nets
+    # Keep the first buffer, move the sinks onto its output and drop the rest
+    set first [lindex $buffers 0]
+    set first_net [[$first findITerm Y] getNet]
     foreach iterm $sinks {
       $iterm disconnect
-      $iterm connect $gated_net
+      $iterm connect $first_net
     }
     set nets {}
-    foreach inst $buffers {
+    foreach inst [lrange $buffers 1 end] {
       lappend nets [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       incr removed
@@ -314,10 +319,10 @@ if {[info exists cts_gate_direct_sinks]} {
     foreach net $nets {
       odb::dbNet_destroy $net
     }
-    $gate swapMaster [$db findMaster $cts_gate_direct_cell]
-    incr collapsed
+    $first swapMaster [$db findMaster $cts_gate_single_buffer]
+    incr shortened
   }
-  puts "layout: $collapsed clock gates drive their registers directly, $removed tree buffers removed"
+  puts "layout: $shortened clock gates drive their registers through one buffer, $removed tree buffers removed"
 }
 
 # Hold the tree's first buffer after each clock port that the settings name at its port

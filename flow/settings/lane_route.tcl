@@ -19,9 +19,9 @@ set cts_max_sink_slew 45
 set cts_cluster_size  20
 set cts_cluster_diameter 15
 set cts_ndr           root_only
-# A gate of up to 24 registers (one elastic buffer entry is 22) drives them without a tree
-set cts_gate_direct_sinks 24
-set cts_gate_direct_cell  ICGx4_ASAP7_75t_R
+# A gate of up to 24 registers (one elastic buffer entry is 22) drives them through one buffer
+set cts_gate_single_sinks  24
+set cts_gate_single_buffer BUFx12f_ASAP7_75t_L
 set hold_margin       10
 
 # Receive muxes, whose gates are sized alike before the tree
