@@ -4,10 +4,13 @@ set top snt_lane
 
 # Floorplan
 # The core is sized from the synthesized cells, the scan flops that replace
-# plain ones, and an allowance for the clock tree and timing repair.
+# plain ones, and an allowance for the clock tree and timing repair. The
+# lane's clock gates leave synthesis with fewer cells, where the enable
+# multiplexers went, and the trees behind them come back in layout, so the
+# allowance is 13%: at 10% the routed lane used 60.0% of its core.
 set core_utilization  0.58
 set core_aspect       0.5
-set tree_allowance    0.10
+set tree_allowance    0.13
 set die_margin        1.08
 
 # Tap cells
