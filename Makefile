@@ -44,7 +44,7 @@ $(foreach corner,$(CORNERS),$(eval quad_MACRO_LIBS_$(corner) := $(LIB_DIR)/faker
 # Clock gates that synthesis infers, and the smallest register group that it gates.
 # The lane's gates are written in its RTL, so its own synthesis infers none.
 lane_CLOCK_GATING ?= 0
-quad_CLOCK_GATING ?= 1
+quad_CLOCK_GATING ?= 0
 lane_GATE_MIN_BITS ?= 14
 quad_GATE_MIN_BITS ?= 8
 # The quad's own clock steps around the tree builder

@@ -393,6 +393,20 @@ is +10.0 ps at FF (``make flat-timing``, run 42). Flops with an asynchronous cle
 muxes' enable and handshake flops and the cfg_clk divider are left out of the chains, so a scan test does
 not reach them.
 
+Clock gates
+-----------
+
+Each lane gates its own registers by group, and nothing at its ports changes with the gates. Three things
+concern you:
+
+- Hold ``test_mode`` at 0 in both functional modes. At 1 it opens every clock gate, as it also selects the
+  scan clock, so a lane left in test mode in function draws its ungated power.
+- A rate step stops the FEC path of each receive side 64 receive cycles after the side sees 12G, and the
+  8b/10b decoder 16 cycles after it sees 22.5G. Both restart in the cycle after the rate returns, before their
+  first valid word, since lock is found again after every step. Power follows the rate within those times.
+- The power figures below hold for the workloads named. A link that is idle, or in OOB or training, clocks
+  fewer registers than the workloads, so they are upper figures for traffic, not for every state.
+
 Power grid
 ----------
 

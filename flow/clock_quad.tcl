@@ -268,5 +268,43 @@ proc quad_clock_balance {} {
   }
   puts [format "clock: %d delay buffers ahead of the lane trunk; pins %.1f ps apart, latest %.1f ps from the mux" \
     $added [expr {$latest - $earliest}] $latest]
-  return $added
+
+  # Delay the top's own tree when the lanes' registers land after its mean
+  # With the lanes' clock gates the lane's own tree is longer than the trunk
+  # can make up for, since the trunk has no buffer to remove. The top's tree
+  # then waits instead, by buffers between the root net and its first buffers.
+  set delayed 0
+  set feed_net [[$block findITerm $::core_root_pin] getNet]
+  while {1} {
+    estimate_parasitics -placement
+    lassign [quad_clock_arrivals] mean lanes
+    set target [expr {$mean - $::lane_clock_insertion}]
+    set earliest [tcl::mathfunc::min {*}$lanes]
+    puts [format "clock: top registers' mean %.1f ps, earliest lane pin %.1f ps, aim %.1f ps" $mean $earliest $target]
+    if {$earliest <= $target + $::lane_trunk_step / 2 || $delayed >= 12} {
+      break
+    }
+    set firsts {}
+    foreach iterm [$feed_net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^clkbuf_0_} [[$iterm getInst] getName]]} {
+        lappend firsts $iterm
+      }
+    }
+    if {[llength $firsts] == 0} {
+      break
+    }
+    set anchor [[lindex $firsts 0] getInst]
+    lassign [$anchor getLocation] x y
+    set delay_net [add_clock_buffer top_tree_delay$delayed $::lane_trunk_delay_buffer \
+      [expr {$x - [dbu [expr {0.54 * ($delayed + 1)}]]}] $y $feed_net]
+    foreach iterm $firsts {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+    set feed_net $delay_net
+    global_connect
+    incr delayed
+  }
+  puts [format "clock: %d delay buffers ahead of the top's own tree" $delayed]
+  return [expr {$added + $delayed}]
 }

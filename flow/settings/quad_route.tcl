@@ -45,7 +45,7 @@ set lane_trunk_x       83.1
 set lane_trunk_buffer  BUFx12f_ASAP7_75t_L
 set lane_trunk_delay_buffer BUFx4_ASAP7_75t_L
 set lane_trunk_step    20
-set lane_clock_insertion 219
+set lane_clock_insertion 264
 # The receive words go from the port buffer straight to the lane pin. The lane counts their budget
 # from its pin with 50 ps left for this level's port buffer and wire, and delays them for hold itself,
 # but its timing view credits its receive tree's insertion to these pins, so hold padding here took the
