@@ -8,10 +8,10 @@ HANDOFF_STA    = sta -no_splash -threads 1 -exit
 # Runs and commits of the routed layouts that the views come from
 # Name the new ones on the command line after a rebuild, for example
 # make handoff LANE_RUN=39 LANE_COMMIT=0123abc.
-LANE_RUN    ?= 43
-LANE_COMMIT ?= 777855a
-QUAD_RUN    ?= 43
-QUAD_COMMIT ?= 777855a
+LANE_RUN    ?= 59
+LANE_COMMIT ?= 0974e60
+QUAD_RUN    ?= 64
+QUAD_COMMIT ?= 5c5c9c8
 lane_RUN     = $(LANE_RUN)
 lane_COMMIT  = $(LANE_COMMIT)
 quad_RUN     = $(QUAD_RUN)
