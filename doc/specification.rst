@@ -388,8 +388,7 @@ Clock gates
 
 Every clock gate is an ICG cell. Its enable latch is open while the clock is low, so an enable that changes
 takes effect at the next rising edge and the gated clock has no short pulse. Its test enable (``SE``) opens
-it whatever the enable is. The lane's gates are instances of the wrapper ``clock_gate`` in the RTL, and the
-top's are inferred by synthesis.
+it whatever the enable is. The lane's gates are instances of the wrapper ``clock_gate`` in the RTL.
 
 .. list-table:: Clock gates of one lane side (x is a or b)
    :header-rows: 1
@@ -441,10 +440,12 @@ The FEC path's group gates take the side's receive clock before the FEC gate, no
 register of a receive tree has two gates in its clock path. Their enables come from the FEC path's own
 valid flags and states, which are 0 whenever the FEC gate is closed, so they are closed then too.
 
-The top's gates are inferred by synthesis for every group of 8 to 64 register bits that load under one
-enable: 104 gates over 1,378 bits, on the registers of ``lane_regs`` that software writes a byte at a time
-(window limits and OOB thresholds), each log's read data register, the arbiters' counts and pointers, the
-bridge's access registers and the upper half of the timestamp counters.
+The top gates no register group, and its only clock gates are the legs of the core clock mux. Synthesis can
+infer group gates there (the Makefile's ``quad_CLOCK_GATING``), and
+from 8 bits it gated 1,378 bits behind 104 gates, on the registers of ``lane_regs`` that software writes a
+byte at a time, each log's read data register, the arbiters' counts and pointers and the upper half of the
+timestamp counters. The top's trees did not meet their targets with those gates in them (record 014), so the
+layout of this release is built without them.
 
 Rate gates
 ~~~~~~~~~~
@@ -482,7 +483,7 @@ a holding flop's clock pin takes 1.40 fJ a cycle with its load, an open ICGx1 2.
 closed one 1.42 fJ, and an enable multiplexer 0.38 fJ per output change. A gate therefore pays from 3 bits
 with its enable active half the time, from 8 bits up to 81% and from 14 bits at 90%
 (``scripts/gate_width.py``). The top's groups (register bytes, log read data, counts) load in a few cycles in
-a hundred, so synthesis gates groups from 8 bits there. The lane's groups are chosen in the RTL, each with an
+a hundred, so inferred gates would pay there from 8 bits. The lane's groups are chosen in the RTL, each with an
 enable that is active in at most one cycle of two at either rate, except three that are open through most
 of the traffic and pay only while it is absent: the Chien search's step group, the buffer's read pointers and
 the transmit stage, which stop between codewords, while the buffer waits and while the output is idle.
@@ -494,7 +495,7 @@ Test mode
 
 The test enable of every gate is ``test_mode``. The lane's gates take it through their wrapper. Synthesis
 ties the test enable of an inferred gate low, so the layout's scan step connects every inferred gate's
-``SE`` to ``test_mode``. In scan shift and capture every gate is therefore open, and every chain shifts on
+``SE`` to ``test_mode`` where synthesis infers any. In scan shift and capture every gate is therefore open, and every chain shifts on
 every scan clock. ``test_mode`` is static in test, so it is not timed to the gates. It is taken into the
 gate's latch only while the clock is low, so entering test mode with gates closed cannot cut a pulse. Scan
 test therefore cannot detect a stuck enable of a gated group, which is accepted because the hand-off holds no

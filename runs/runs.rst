@@ -609,6 +609,127 @@ record beside this table.
      - 0
      - n/r
      - :doc:`013-lane-edges-receive-trees-and-insertion`
+   * - 54
+     - f8ddba0
+     - lane
+     - routed ECO
+     - +75.9
+     - 0
+     - +6.0
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 55
+     - 1fd052f
+     - lane
+     - routed ECO
+     - +83.9
+     - 0
+     - +9.1
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 56
+     - 8075cb0
+     - lane
+     - routed ECO
+     - +64.2
+     - 0
+     - +5.7
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 57
+     - a1adb8d (trial)
+     - lane
+     - routed ECO
+     - +30.4
+     - 0
+     - +5.6
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 58
+     - a1adb8d
+     - lane
+     - routed ECO
+     - +86.7
+     - 0
+     - +10.2
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 59
+     - 0974e60
+     - lane
+     - routed ECO
+     - +48.7
+     - 0
+     - +4.9
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 60
+     - 0974e60 (trial)
+     - quad
+     - routed ECO
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 61
+     - 0974e60 (trial)
+     - quad
+     - routed ECO
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 62
+     - 5c5c9c8 (trial)
+     - quad
+     - routed ECO
+     - -33.3
+     - -131.7
+     - +10.5
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 63
+     - 5c5c9c8 (trial)
+     - quad
+     - routed ECO
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
+   * - 64
+     - 5c5c9c8
+     - quad
+     - routed ECO
+     - -0.5
+     - -0.5
+     - +4.0
+     - n/r
+     - n/r
+     - n/r
+     - :doc:`014-clock-gates-in-the-trees`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -659,3 +780,8 @@ changes that were changed again before they were committed; its row gives the ke
 Run 52 is ``make lane-final`` with the flow of the commit named, and run 53 ``make lane-views quad-final``
 on it with the project's checks. The commits after 56b146d change comments and documents only, and the lane
 rebuilt on them gave the same DEF.
+
+Runs 54 to 64 are the layouts of record 014. Runs 54 and 56 ran at 4 threads and the rest at 8. Runs 56, 57,
+59, 62 and 64 give the sign-off's setup and hold (``--only slack,electrical,clocks``), the others the flow's own
+figures after the routed ECO. A trial ran with the flow of the commit named plus the change that its row in
+the record describes, which the next commit replaced.
