@@ -10,6 +10,53 @@ the SRAMs and the clock root.
 
 ![Routed quad, 143.2 x 421.2 um](doc/images/quad_routed.png)
 
+## Release 1.1, in progress
+
+Release 1.1 measures power in every mode and recovers it by clock gating, with the function, the ports and
+every target of release 1.0 unchanged. It is **not signed off**: no whole sign-off has run on its layouts yet.
+Release 1.0 stays buildable: check out commit 220da02 and run `make signoff` in a clean checkout with an empty
+build folder, as run 46 did.
+
+What is done, with the run that shows it:
+
+- `make power` reports each level in func22, func12 and shift at TT (the sign-off's power corner) and FF,
+  split by category and by unit, from simulation of the routed netlists. On release 1.0's layouts the lane
+  draws 22.10 mW in func22 at TT against the sign-off's 22.30 mW, 9.76 mW in func12 and 2.83 mW in shift,
+  and the quad 121.7, 68.3 and 37.3 mW with its SRAMs at 3 mW each (record 012).
+- Each lane side stops its FEC path at 12G and its 8b/10b decoder at 22.5G by rate gates with drain times,
+  and 120 more gates in the RTL stop every register group that loads on an enable (the specification's Power
+  section). The locked testbench passes on the gated RTL (the lane's bench check on commit 1fd052f). On commit
+  1bb4b12, before the FEC path's group gates moved beside its rate gate, the lane's placed netlist was proven
+  equal to its RTL and every lane scan chain flushed at placement; neither was run again since.
+- The lane's layout holds its trees with the gates in them: receive insertion 333.4 and 332.3 ps at SS against
+  350, skew at most 29.1 ps, utilization 58.0%, and the sign-off's slack, clocks, electrical, placement and
+  routing checks pass (run 59, record 014).
+- The findings of release 1.0's review, on the ungated lane of run 52: the transmit port registers stand at
+  the lane's edge (port setup +114.8 to +132.6 ps at SS), side B's receive tree is no longer the longer one, the receive hold chains are
+  trimmed to 14 ps of hold at FF (498 cells for 40 bits, against 609), and the transmit insertion is published
+  without the on-chip variation (record 013). The quad's die is 60,319 um2 in the targets table.
+- The gating plan was reviewed before layout, and the five findings are in `doc/design_review.rst` (G1 to
+  G5). Unit testbenches kill the mutants of the rate gate and of the gearbox's chunk gates
+  (`tb/unit/mutate_rate_gate.sh`, `tb/unit/mutate_gearbox.sh`).
+
+What is open:
+
+- The quad of run 64 fails two items of its sign-off: the `s_axi_wready` output misses setup by 0.5 ps in
+  func22 at SS, and the clock pin of the cfg_clk divider has 63.9 ps of slew at TT against 60 (record 014).
+- The top gates no register group. With inferred gates its trees missed core_clk skew (131.5 ps against 100)
+  and cfg_clk insertion (488.5 ps against 420) in two attempts, so the quad's own-logic power aim (10% lower
+  in both functional modes) is not met and has no third attempt yet.
+- The power of the gated layouts, and so the aims for the lane (func12 25% and func22 10% lower), are
+  measured by `make power` on runs 59 and 64; the figures were not in when this state landed.
+- The whole sign-off of both levels with the bench locked, `--release` at both, the netlist simulations
+  on the routed netlists, and the release documents of 1.1 (release notes, integration notes' power per mode
+  with the IR drop at the highest of them).
+- The sign-off counts each SRAM at its Liberty power plus 3 mW (`power.macro_mw` in the locked quad limits),
+  where the specification counts 3 mW in all, so its quad figure (148.1 mW for release 1.0) is 26 mW above
+  the project's (121.7 mW). The IR drop is therefore taken at a higher current than specified.
+- The lane testbench's ten runs took 42 to 46 s in the sign-off's bench check on the gated RTL, over the
+  40 s that the command asks for (a note, not a failure), and the lane's mutant score is 26 of 30, the limit.
+
 ## Release 1.0
 
 Release 1.0 is commit 220da02, signed off by run 46. The commits after it change only documents and
