@@ -207,7 +207,7 @@ except for the rows below.
        gates stop only 2 x 56 flops at 22.5G, and no measured figure supported the plan.
      - low
      - The widths follow from a cost that depends on the enable activity as well (the gate's closed and
-       open energies and the removed multiplexer), as ``scripts/gate_width.py`` prints them. The FEC delay
-       line has no load enable and gets no gate. At 22.5G the saving comes from the register groups, not
-       from the rate gates. The figures of both releases are in the specification's measured power table.
-     - ``make power`` (records 012 and 013)
+       open energies and the removed multiplexer), as ``scripts/gate_width.py`` prints them. The lane's
+       groups are now chosen in the RTL by their load rate, and the FEC delay line, which has no load
+       enable, gets no gate. At 22.5G the saving comes from the register groups, not from the rate gates.
+     - ``make power`` (record 012 for release 1.0, the same script on the gated layouts)
