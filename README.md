@@ -25,9 +25,10 @@ What is done, with the run that shows it:
   and the quad 121.7, 68.3 and 37.3 mW with its SRAMs at 3 mW each (record 012).
 - Each lane side stops its FEC path at 12G and its 8b/10b decoder at 22.5G by rate gates with drain times,
   and 120 more gates in the RTL stop every register group that loads on an enable (the specification's Power
-  section). The locked testbench passes on the gated RTL (the lane's bench check on commit 1fd052f). On commit
-  1bb4b12, before the FEC path's group gates moved beside its rate gate, the lane's placed netlist was proven
-  equal to its RTL and every lane scan chain flushed at placement; neither was run again since.
+  section). The locked testbench passes on the gated RTL (the lane's bench check on commit 1fd052f), and the
+  placed lane of run 59 is proven equal to its RTL (`make equiv-lane`). On commit 1bb4b12, before the FEC
+  path's group gates moved beside its rate gate, every lane scan chain flushed at placement; the scan
+  simulation was not run again since.
 - The lane's layout holds its trees with the gates in them: receive insertion 333.4 and 332.3 ps at SS against
   350, skew at most 29.1 ps, utilization 58.0%, and the sign-off's slack, clocks, electrical, placement and
   routing checks pass (run 59, record 014).
