@@ -404,8 +404,8 @@ concern you:
 - A rate step stops the FEC path of each receive side 64 receive cycles after the side sees 12G, and the
   8b/10b decoder 16 cycles after it sees 22.5G. Both restart in the cycle after the rate returns, before their
   first valid word, since lock is found again after every step. Power follows the rate within those times.
-- The power figures below hold for the workloads named. A link that is idle, or in OOB or training, clocks
-  fewer registers than the workloads, so they are upper figures for traffic, not for every state.
+- The power figures below come from sustained traffic on every direction. A link that is idle, or in OOB
+  or training, clocks fewer registers and draws less.
 
 Power grid
 ----------
@@ -451,31 +451,39 @@ SRAM model is an abstract one, so the quad's figure is an estimate.
 Power
 -----
 
-.. list-table:: Power at TT from the sign-off of run 46 (func22), and an estimate for func12
+.. list-table:: Power at TT in mW by ``make power``, with each SRAM at 3 mW
    :header-rows: 1
 
    * - mode
-     - lane
-     - quad
-   * - func22, measured
-     - 22.30 mW, of which 5.05 mW in the clock trees and 0.02 mW leakage
-     - 148.1 mW, of which 89.2 mW in the four lanes and 1.05 mW leakage
-   * - func12, estimated
-     - 11.9 mW
-     - 79.5 to 90.7 mW
-   * - shift
-     - not measured
-     - not measured
+     - lane, release 1.0
+     - lane, gated
+     - quad, release 1.0
+     - quad, gated
+   * - func22 (``workload22``, 1.125 GHz)
+     - 22.10
+     - 13.58
+     - 121.7
+     - 87.3
+   * - func12 (``workload12``, 600 MHz)
+     - 9.76
+     - 3.56
+     - 68.3
+     - 43.2
+   * - shift (scan clock 100 MHz, random chain data)
+     - 2.83
+     - 2.61
+     - 37.3
+     - 36.2
 
-The sign-off runs one sustained workload (``workload22``, 22.5G traffic on all eight directions) at TT, with
-activity from a run without cell delays, so glitch power is left out. The SRAMs count only what their
-Liberty and the 3 mW per SRAM give, so the quad's figure is an estimate too.
+Release 1.0's figures come from its layouts (record 012), the gated ones from the layouts of record 014 (lane
+run 59, quad run 64), which are not signed off yet (record 015). At FF the gated quad draws 106.0, 48.9 and
+39.8 mW in the three modes. Activity comes from simulation of the routed netlists without cell delays, so
+glitch power is left out. The SRAM model is an abstract one, so every quad figure is an estimate.
 
-No workload was run at 12G for power. The func12 figures scale the dynamic power of func22 by the clock,
-600/1125, at the same activity per cycle, and keep the leakage. The quad's lower figure scales every SRAM's
-share as well, and the higher one keeps the 3 mW of each SRAM fixed. The 8b/10b path at 12G toggles
-differently from the FEC path at 22.5G, so take these as estimates. Shift runs only on the tester at
-``scan_clk`` (100 MHz), and no figure was made for it.
+The sign-off's own figure for func22 counts each SRAM at its Liberty power plus 3 mW, which gives 148.1 mW for
+release 1.0's quad where the table gives 121.7. The IR drop above was taken at that higher figure, in func22,
+the mode of highest power. The gated lane's own sign-off run gave 13.51 mW and passed its IR-drop check; the
+gated quad's IR drop was not analysed yet.
 
 Listed misses and open items
 ----------------------------
