@@ -13,7 +13,9 @@ the SRAMs and the clock root.
 ## Release 1.1, in progress
 
 Release 1.1 measures power in every mode and recovers it by clock gating, with the function, the ports and
-every target of release 1.0 unchanged. It is **not signed off**: no whole sign-off has run on its layouts yet.
+every target of release 1.0 unchanged. It is **not signed off**. The gated lane's whole sign-off (run 65)
+passes every check but `record`, whose figures moved and were not renewed, and the quad's layout still fails
+two items. The figures below come from the layouts of lane run 59 and quad run 64 on commit 14d0ef5.
 Release 1.0 stays buildable: check out commit 220da02 and run `make signoff` in a clean checkout with an empty
 build folder, as run 46 did.
 
@@ -36,6 +38,12 @@ What is done, with the run that shows it:
   the lane's edge (port setup +114.8 to +132.6 ps at SS), side B's receive tree is no longer the longer one, the receive hold chains are
   trimmed to 14 ps of hold at FF (498 cells for 40 bits, against 609), and the transmit insertion is published
   without the on-chip variation (record 013). The quad's die is 60,319 um2 in the targets table.
+- Power at TT by `make power` (record 015): the lane draws 13.58 mW in func22 (22.10 in release 1.0,
+  -38.6%), 3.56 mW in func12 (9.76, -63.6%) and 2.61 mW in shift (2.83), so both lane aims are met; the quad
+  with its lanes and SRAMs 87.3, 43.2 and 36.2 mW (121.7, 68.3 and 37.3). The lane's sign-off gives 13.51 mW.
+- The gated lane's whole sign-off, `signoff run signoff/lane.toml -j 4` on run 59 (run 65,
+  `runs/signoff/lane-run65.txt`): 29 checks pass, setup +48.7 ps, hold +4.9 ps, mutants 26 of 30 and 19 of
+  20, coverage 100%; `record` fails because the run did not renew `runs/signoff.csv`.
 - The gating plan was reviewed before layout, and the five findings are in `doc/design_review.rst` (G1 to
   G5). Unit testbenches kill the mutants of the rate gate and of the gearbox's chunk gates
   (`tb/unit/mutate_rate_gate.sh`, `tb/unit/mutate_gearbox.sh`).
@@ -45,13 +53,12 @@ What is open:
 - The quad of run 64 fails two items of its sign-off: the `s_axi_wready` output misses setup by 0.5 ps in
   func22 at SS, and the clock pin of the cfg_clk divider has 63.9 ps of slew at TT against 60 (record 014).
 - The top gates no register group. With inferred gates its trees missed core_clk skew (131.5 ps against 100)
-  and cfg_clk insertion (488.5 ps against 420) in two attempts, so the quad's own-logic power aim (10% lower
-  in both functional modes) is not met and has no third attempt yet.
-- The power of the gated layouts, and so the aims for the lane (func12 25% and func22 10% lower), are
-  measured by `make power` on runs 59 and 64; the figures were not in when this state landed.
-- The whole sign-off of both levels with the bench locked, `--release` at both, the netlist simulations
-  on the routed netlists, and the release documents of 1.1 (release notes, integration notes' power per mode
-  with the IR drop at the highest of them).
+  and cfg_clk insertion (488.5 ps against 420) in two attempts, so the quad's own logic falls only 4.8% in
+  func22 and 4.6% in func12 against the aim of 10% (record 015), with no third attempt yet.
+- `make signoff` from a clean checkout with `--record` and `--release` at both levels, the netlist
+  simulations on the routed netlists, the gated quad's IR drop, and the release notes of 1.1.
+- A survivor of the lane's mutant draw in the 8b/10b decoder's rate gate (the drain count's restart value)
+  is not yet in the rate gate's unit mutant list (`tests/cases/mutant_notes.rst`).
 - The sign-off counts each SRAM at its Liberty power plus 3 mW (`power.macro_mw` in the locked quad limits),
   where the specification counts 3 mW in all, so its quad figure (148.1 mW for release 1.0) is 26 mW above
   the project's (121.7 mW). The IR drop is therefore taken at a higher current than specified.
