@@ -67,7 +67,7 @@ What is open:
 
 ## Release 1.0
 
-Release 1.0 is commit 220da02, signed off by run 46. The commits after it change only documents and
+Release 1.0 is commit 220da02, signed off by run 46. The commits after it up to d23027c change only documents and
 report excerpts. Run 46 is `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 220da02 with an
 empty build folder. In 130 minutes it synthesized both levels, laid them out to GDS with their ECOs and
 hand-off views, ran the full sign-off of the lane and then of the quad, the project's checks and the
@@ -89,7 +89,9 @@ stage.
 Excerpts of the sign-off reports are in `runs/signoff/` and their figures in `runs/signoff.csv`. The record
 of the release build is `runs/011-release.rst`.
 
-Hand-off views come from `make handoff` on the layouts of run 46 and are listed in `doc/release_notes.rst`.
+Release 1.0's hand-off views come from `make handoff` on the layouts of run 46 and are listed in
+`doc/release_notes.rst`; they are the `views/` of commit 220da02. The `views/` of this state are those of the
+gated layouts (lane run 59, quad run 64), which are not signed off.
 The text views (LEF, Liberty per mode and corner, SDC per mode, pin order, scan description and manifest)
 are kept in `views/`, and each level's sign-off found them equal to the ones it had just built. GDS, DEF,
 netlists and SPEF are rebuilt by `make handoff` and named by checksum in `views/*/manifest.txt`.
@@ -136,7 +138,7 @@ own wall times, within the 40 s that the sign-off command asks for, and CI passe
 command"). On the machine of run 44 the bench took 54 s and CI 28 minutes, so both figures follow the
 machine.
 
-The RTL is frozen at commit 777855a. Layout figures below come from run 42 (`make lane-final lane-views
+Release 1.0's RTL is frozen at commit 777855a, and the table below gives release 1.0's figures. Its layout figures come from run 42 (`make lane-final lane-views
 quad-final` at 8 threads on commit cc7c662), which runs 43 to 46 rebuilt byte for byte, and the project's
 check reports in `runs/checks/` from the same layouts, equal to runs 45's and 46's. Sign-off figures come from run 46.
 
