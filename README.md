@@ -8,7 +8,7 @@ TRAIN_Tx requests and mirrors them to the far transmitter. Events are logged in 
 AXI4-Lite. The quad is four copies of one hardened lane partition (`snt_lane`) and a top (`snt_quad`) with
 the SRAMs and the clock root.
 
-![Routed quad, 143.2 x 421.2 um](doc/images/quad_routed.png)
+![Routed quad with clock gates, run 64, 140.8 x 416.9 um](doc/images/quad_routed.png)
 
 ## Release 1.1, in progress
 
