@@ -55,6 +55,9 @@ What is open:
 - The top gates no register group. With inferred gates its trees missed core_clk skew (131.5 ps against 100)
   and cfg_clk insertion (488.5 ps against 420) in two attempts, so the quad's own logic falls only 4.8% in
   func22 and 4.6% in func12 against the aim of 10% (record 015), with no third attempt yet.
+- `doc/floorplan.rst` and the outline figures of `doc/integration.rst` still give release 1.0's sizes. The
+  gated lane is 128.574 x 65.880 um and the gated quad 140.778 x 416.880 um (runs 59 and 64), because the
+  lane's outline follows its synthesized cells.
 - `make signoff` from a clean checkout with `--record` and `--release` at both levels, the netlist
   simulations on the routed netlists, the gated quad's IR drop, and the release notes of 1.1.
 - A survivor of the lane's mutant draw in the 8b/10b decoder's rate gate (the drain count's restart value)
