@@ -44,6 +44,10 @@ What is done, with the run that shows it:
 - The gated lane's whole sign-off, `signoff run signoff/lane.toml -j 4` on run 59 (run 65,
   `runs/signoff/lane-run65.txt`): 29 checks pass, setup +48.7 ps, hold +4.9 ps, mutants 26 of 30 and 19 of
   20, coverage 100%; `record` fails because the run did not renew `runs/signoff.csv`.
+- The quad's checks that CI runs pass on the same commit (`signoff run signoff/quad.toml --only
+  lock,design,bench,coverage,mutants -j 4`): mutants pass, with survivors in the rate gates (FEC gate's
+  `clock_on` stuck at 1, a bit of the 8b/10b gate's drain count) beside the old ones; the early checks of
+  both levels and the lane's placement checks pass as well.
 - The gating plan was reviewed before layout, and the five findings are in `doc/design_review.rst` (G1 to
   G5). Unit testbenches kill the mutants of the rate gate and of the gearbox's chunk gates
   (`tb/unit/mutate_rate_gate.sh`, `tb/unit/mutate_gearbox.sh`).
