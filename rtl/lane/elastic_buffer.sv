@@ -248,12 +248,20 @@ module elastic_buffer (
     rd_word <= words[read_address];
   end
 
+  // A read is valid only from an entry that the synchronized write pointer has
+  // published and that the writer cannot be changing: a level of 1 to LEVEL_LIMIT.
+  // The range check above stops the buffer a cycle later, so without this term the
+  // read made at level 0 would pass the entry at the write pointer.
+  logic level_published;
+
+  assign level_published = (level_now != 5'd0) & (level_now <= LEVEL_LIMIT);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
       level    <= '0;
     end else begin
-      rd_valid <= running & !stop & on_rclk;
+      rd_valid <= running & !stop & on_rclk & level_published;
       level    <= running ? level_now : 5'd0;
     end
   end

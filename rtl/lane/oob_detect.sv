@@ -17,15 +17,17 @@ module oob_detect (
   localparam logic [1:0] COMINIT = 2'd1;
   localparam logic [1:0] COMSAS = 2'd2;
   localparam logic [1:0] COMWAKE = 2'd3;
-  localparam logic [15:0] BURST_MIN = 16'd450;
-  localparam logic [15:0] BURST_MAX = 16'd1440;
+  localparam logic [16:0] BURST_MIN = 17'd450;
+  localparam logic [16:0] BURST_MAX = 17'd1440;
 
-  logic [15:0] step;
+  // The duration has one bit more than the 16-bit limits, so that a gap longer than
+  // any limit, 0xFFFF included, compares as longer. It saturates at 0x1FFFF.
+  logic [16:0] step;
   logic        idle_last;
-  logic [15:0] duration;
-  logic [16:0] duration_sum;
+  logic [16:0] duration;
+  logic [17:0] duration_sum;
 
-  assign step = rate_22g ? 16'd8 : 16'd15;
+  assign step = rate_22g ? 17'd8 : 17'd15;
   assign duration_sum = {1'b0, duration} + {1'b0, step};
 
   // measure the current burst or gap in ticks
@@ -37,10 +39,10 @@ module oob_detect (
       idle_last <= rx_idle;
       if (rx_idle != idle_last) begin
         duration <= step;
-      end else if (duration_sum[16]) begin
-        duration <= 16'hffff;
+      end else if (duration_sum[17]) begin
+        duration <= 17'h1ffff;
       end else begin
-        duration <= duration_sum[15:0];
+        duration <= duration_sum[16:0];
       end
     end
   end
@@ -54,15 +56,15 @@ module oob_detect (
 
   assign burst_end   = rx_idle & !idle_last;
   assign gap_end     = !rx_idle & idle_last;
-  assign long_gap    = idle_last & (duration > idle_max);
+  assign long_gap    = idle_last & (duration > {1'b0, idle_max});
   assign burst_valid = (duration >= BURST_MIN) & (duration <= BURST_MAX);
 
   always_comb begin
-    if (duration < idle_min) begin
+    if (duration < {1'b0, idle_min}) begin
       gap_class = NONE;
-    end else if (duration <= idle_t1) begin
+    end else if (duration <= {1'b0, idle_t1}) begin
       gap_class = COMWAKE;
-    end else if (duration <= idle_t2) begin
+    end else if (duration <= {1'b0, idle_t2}) begin
       gap_class = COMINIT;
     end else begin
       gap_class = COMSAS;

@@ -177,7 +177,10 @@ module rx_front
   logic [4:0] hit_count;
   logic [1:0] miss_count;
 
-  assign slip = rate_22g & check_valid & ~check_good & (~align_lock | (miss_count == 2'(LOSS_IN_A_ROW - 1)));
+  // Slip only while hunting. The check that loses the lock leaves the offset, so the
+  // codeword that it belongs to reaches the decoder whole at one framing, and the
+  // first bad check after the loss slips.
+  assign slip = rate_22g & check_valid & ~check_good & ~align_lock;
   assign lock_valid = align_lock & (rate_22g == rate_last);
 
   always_ff @(posedge clk) begin

@@ -28,6 +28,9 @@ module status_sync #(
   logic [2:0]       quiet_count;
   logic             send;
   logic             capture;
+  logic             src_running;
+  logic [1:0]       reset_tail;
+  logic             receiver_rst_n;
 
   // Synchronize the handshake
   sync_bit u_request_sync (
@@ -74,6 +77,29 @@ module status_sync #(
     end
   end
 
+  // The source's reset withdraws its request toggle at the source's first edge in
+  // reset, and that may be a toggle that the destination has already acknowledged.
+  // The receiver therefore takes nothing while it sees the source in reset, through
+  // a synchronizer, and its own reset lasts two cycles beyond dst_rst_n, which covers
+  // the synchronizer's delay where the destination's reset is the shorter. A
+  // withdrawn toggle then always arrives while one of the two holds, and the
+  // acknowledge absorbs it.
+  sync_bit u_source_reset_sync (
+    .clk (dst_clk),
+    .d   (src_rst_n),
+    .q   (src_running)
+  );
+
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n) begin
+      reset_tail <= '0;
+    end else begin
+      reset_tail <= {reset_tail[0], 1'b1};
+    end
+  end
+
+  assign receiver_rst_n = dst_rst_n & reset_tail[1];
+
   // Take the held word on a request toggle and return the toggle as the acknowledge.
   // The acknowledge follows the request in reset too, so that a toggle seen in reset
   // is never taken from a held word that may be changing.
@@ -81,10 +107,10 @@ module status_sync #(
     ack <= request_synced;
   end
 
-  assign capture = (request_synced != ack);
+  assign capture = (request_synced != ack) & src_running;
 
   always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
+    if (!receiver_rst_n) begin
       ready <= 1'b0;
       dst_word <= '0;
       dst_update <= 1'b0;

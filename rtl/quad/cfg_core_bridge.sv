@@ -55,6 +55,7 @@ module cfg_core_bridge (
   logic        target_log_entry;
   logic        result_done;
   logic [63:0] result_data;
+  logic        core_run;
 
   // Show the core reset to the cfg side
   // The slave only uses it to refuse a new access at once. The core side answers for everything that it has
@@ -65,6 +66,19 @@ module cfg_core_bridge (
     .clk (cfg_clk),
     .d   (core_rst_n),
     .q   (cfg_core_ready)
+  );
+
+  // Take the core reset into the sequencer through a synchronizer
+  // The reset falls asynchronously, so no register that keeps running through it may take it as data
+  // directly: the flops of one state register could take it in different cycles. Every sequencing term
+  // reads this copy instead. Only the response's error flag, a single register, also takes the reset
+  // directly, so that a response that the reset overtakes is an error at once.
+  sync_bit #(
+    .STAGES (2)
+  ) u_core_run_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (core_run)
   );
 
   // Mark the core cycle that ends on a rising cfg_clk edge
@@ -108,7 +122,7 @@ module cfg_core_bridge (
   // between transactions, so it also covers one accepted but not yet passed on, and one frozen in the cfg_clk
   // registers while cfg_clk stops for the cfg reset.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !divider_rst_n) begin
+    if (!core_run || !divider_rst_n) begin
       core_request_blocked <= 1'b1;
     end else if (cfg_phase && !cfg_request_open && cfg_edges_seen == 2'd2) begin
       core_request_blocked <= 1'b0;
@@ -152,7 +166,7 @@ module cfg_core_bridge (
       access_log <= '0;
       case (state)
         IDLE: begin
-          if (core_request_valid && !core_request_blocked && core_rst_n) begin
+          if (core_request_valid && !core_request_blocked && core_run) begin
             access_quad <= target_quad;
             access_lane <= target_lane ? 4'd1 << core_request_address[5:4] : 4'd0;
             if (target_log_entry) begin
@@ -166,7 +180,7 @@ module cfg_core_bridge (
           end
         end
         ACCESS: begin
-          if (result_done || core_request_blocked || !core_rst_n) begin
+          if (result_done || core_request_blocked || !core_run) begin
             state <= RESULT;
           end
         end
@@ -212,7 +226,7 @@ module cfg_core_bridge (
   always_ff @(posedge core_clk) begin
     if (state == IDLE) begin
       core_result_error <= 1'b1;
-    end else if (state == ACCESS && result_done && !core_request_blocked && core_rst_n) begin
+    end else if (state == ACCESS && result_done && !core_request_blocked && core_run) begin
       core_result_error <= 1'b0;
     end
   end
@@ -275,7 +289,7 @@ module cfg_core_bridge (
   // of the data has its own copy of the load, to bound its fan-out.
   always_ff @(posedge core_clk) begin
     if (response_load[0]) begin
-      core_response_error <= core_result_error | core_request_blocked | ~core_rst_n;
+      core_response_error <= core_result_error | core_request_blocked | ~core_run | ~core_rst_n;
     end
   end
 

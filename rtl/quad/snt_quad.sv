@@ -233,7 +233,8 @@ module snt_quad (
 
   // Assert the bridge's core reset at once and release it with the units
   // The bridge must see the reset before it can publish a response that the reset overtakes, and must not
-  // start an access while a unit is still in reset.
+  // start an access while a unit is still in reset. It takes the reset into its sequencer through a
+  // synchronizer of its own, since the reset falls asynchronously.
   assign bridge_core_rst_n = core_rst_sync_n & band01_bridge_rst_n;
 
   // Forward cfg_clk to the fabric
