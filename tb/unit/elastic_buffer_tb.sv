@@ -10,6 +10,7 @@ module elastic_buffer_tb;
   // Run settings
   string test_name;
   int    seed;
+  bit    unit_end_stops;
   bit    rate_fast;
   int    unit_spacing;
   real   core_period;
@@ -104,6 +105,38 @@ module elastic_buffer_tb;
     return ((position / 2) % unit_spacing == 0) && (position % 2 == 1);
   endfunction
 
+  // Classify a word that follows another: 0 the next word, 1 the first word of a
+  // unit read again, 2 the word after a deleted unit, -1 none of these
+  function automatic int step_kind(int previous, int current);
+    if (current == previous + 1) begin
+      return 0;
+    end
+    if (is_last(previous) && current == previous - unit_length() + 1) begin
+      return 1;
+    end
+    if (is_first(previous + 1) && is_last(previous + unit_length()) && current == previous + unit_length() + 1) begin
+      return 2;
+    end
+    return -1;
+  endfunction
+
+  // Find the phase of a word in the OOB square wave, or -1. Its runs are 8 line
+  // bits long at 12G and 15 at 22.5G.
+  function automatic int square_phase(logic [19:0] word);
+    int          run;
+    logic [19:0] wave;
+    run = rate_fast ? 15 : 8;
+    for (int phase = 0; phase < 2 * run; phase++) begin
+      for (int i = 0; i < 20; i++) begin
+        wave[i] = ((phase + i) % (2 * run)) < run;
+      end
+      if (word == wave) begin
+        return phase;
+      end
+    end
+    return -1;
+  endfunction
+
   // Clocks
   real  elapsed_write;
   bit   write_clock_stopped;
@@ -164,6 +197,7 @@ module elastic_buffer_tb;
   // Monitor on the falling core edge, when the output register has settled
   bit  have_previous;
   int  previous;
+  int  newest = -1;
   int  inserted;
   int  deleted;
   int  restarts;
@@ -186,9 +220,17 @@ module elastic_buffer_tb;
     end
   end
 
+  // on_rclk as the output stage sampled it for the word now at the output
+  logic [1:0] on_rclk_sampled = 2'b11;
+
+  always @(posedge clk) begin
+    on_rclk_sampled <= {on_rclk_sampled[0], on_rclk};
+  end
+
   always @(negedge clk) begin
     int  current;
     int  stored;
+    int  kind;
     real latency;
     if (reset_seen && $isunknown({tx_idle, tx_word, rd_valid, level})) begin
       fail("output unknown after reset");
@@ -205,11 +247,23 @@ module elastic_buffer_tb;
         restarts++;
       end
       have_previous = 1'b0;
+    end else if (!on_rclk_sampled[1]) begin
+      if (square_phase(tx_word) < 0) begin
+        fail($sformatf("tx_word %05h is not the square wave while the mux passes core_clk", tx_word));
+      end
+      if (have_previous) begin
+        restarts++;
+      end
+      have_previous = 1'b0;
     end else begin
       current = int'(tx_word);
+      kind = have_previous ? step_kind(previous, current) : 0;
       if (!have_previous) begin
         have_previous = 1'b1;
-      end else if (current == previous + 1) begin
+        if (current <= newest) begin
+          fail($sformatf("word %0d after a gap, not newer than word %0d", current, newest));
+        end
+      end else if (kind == 0) begin
         stored = occupancy_at_write[current % HISTORY];
         latency = ($realtime - core_period / 2.0 - input_time[current % HISTORY]) / core_period;
         if (measuring && stored >= 0) begin
@@ -225,26 +279,28 @@ module elastic_buffer_tb;
             fail($sformatf("word %0d took %.2f cycles", current, latency));
           end
         end
-      end else if (is_last(previous) && current == previous - unit_length() + 1) begin
+      end else if (kind == 1) begin
         inserted++;
-      end else if (is_first(previous + 1) && is_last(previous + unit_length())
-                   && current == previous + unit_length() + 1) begin
+      end else if (kind == 2) begin
         deleted++;
       end else begin
         fail($sformatf("word %0d follows %0d", current, previous));
       end
       previous = current;
+      newest = (current > newest) ? current : newest;
       words_out++;
     end
   end
 
-  // Check that the read address never meets or laps the write pointer
+  // Check that the read address never meets or laps a running write pointer. A
+  // stopped writer is met when the read side drains the buffer, and the output
+  // checks then decide, because that read must not be passed on.
   int distance_low = 99;
   int distance_high = -1;
 
   always @(posedge clk) begin
     int distance;
-    if (rst_n === 1'b1 && dut.running && !dut.stop) begin
+    if (rst_n === 1'b1 && dut.running && !dut.stop && !write_clock_stopped) begin
       distance = int'(5'(dut.write_pointer - dut.read_address));
       distance_low  = (distance < distance_low) ? distance : distance_low;
       distance_high = (distance > distance_high) ? distance : distance_high;
@@ -252,6 +308,30 @@ module elastic_buffer_tb;
         fail("read address met the write pointer");
       end
     end
+  end
+
+  // Check the buffer's own output. A valid read is a word that the bench has
+  // written, it follows the word read before it in line order or by a whole unit,
+  // and after a gap it is newer than every word read so far.
+  bit read_continued = 1'b0;
+  int read_previous;
+  int read_newest = -1;
+
+  always @(negedge clk) begin
+    int current;
+    if (rst_n === 1'b1 && rd_valid === 1'b1) begin
+      current = int'(rd_word);
+      if (current >= next_sequence) begin
+        fail($sformatf("read word %0d, which was never written", current));
+      end else if (read_continued && step_kind(read_previous, current) < 0) begin
+        fail($sformatf("read word %0d after %0d, which the line did not carry there", current, read_previous));
+      end else if (!read_continued && current <= read_newest) begin
+        fail($sformatf("read word %0d after a gap, not newer than word %0d", current, read_newest));
+      end
+      read_previous = current;
+      read_newest = (current > read_newest) ? current : read_newest;
+    end
+    read_continued = (rst_n === 1'b1) && (rd_valid === 1'b1);
   end
 
   // Count the re-centre reports and their causes
@@ -489,6 +569,92 @@ module elastic_buffer_tb;
     expect_reports(1, 2);
   endtask
 
+  // Stop the recovered clock while words pass, after a whole high or low phase,
+  // with the timing of the lane's clock mux. Its watchdog withdraws the recovered
+  // leg 10 to 13 core cycles after the last edge and starts the core leg, on which
+  // the writer goes on, and the returning recovered clock is taken through a new
+  // handover. The read side keeps reading until it meets the stopped pointer.
+  bit stopped_window = 1'b0;
+  bit met_pointer = 1'b0;
+
+  always @(posedge clk) begin
+    if (stopped_window && rst_n && dut.running && dut.level_now == 5'd0) begin
+      met_pointer = 1'b1;
+    end
+  end
+
+  // With at_unit_end set, each stop leaves the write pointer at an entry whose
+  // stale word, written 32 words earlier, is the last word of a unit.
+  task automatic run_stop(int stops, bit at_unit_end);
+    int  waited;
+    int  met = 0;
+    int  high_stops = 0;
+    bit  high;
+    start_clean();
+    wait_for_stream();
+    core_cycles(1000);
+    for (int stop = 0; stop < stops; stop++) begin
+      high = stop[0];
+
+      // wait for a level that the read side can drain before the watchdog fires
+      waited = 0;
+      core_cycles($urandom_range(200, 400));
+      while ((level > 5'd6 || tx_idle) && waited < 4000) begin
+        core_cycles(1);
+        waited++;
+      end
+      #($urandom_range(0, 999) * core_period / 1000.0);
+
+      // Stop the clock after a whole phase. After a write edge the last word
+      // written is next_sequence - 2, and the entry after it last held the word
+      // 31 before that.
+      waited = 0;
+      forever begin
+        if (high) begin
+          @(posedge wr_clk);
+        end else begin
+          @(negedge wr_clk);
+        end
+        waited++;
+        if (!at_unit_end || (is_last(next_sequence - 33) && level <= 5'd6 && !tx_idle)) begin
+          break;
+        end
+        if (waited > 40000) begin
+          fail("found no moment to stop at a stale unit end");
+          break;
+        end
+      end
+      high_stops += high;
+      write_clock_stopped = 1'b1;
+      stopped_window = 1'b1;
+      met_pointer = 1'b0;
+
+      // fall back to the core leg once the watchdog fires
+      core_cycles($urandom_range(10, 13));
+      on_rclk = 1'b0;
+      switch_busy = 1'b1;
+      stopped_window = 1'b0;
+      met += met_pointer;
+      core_cycles(3);
+      switch_busy = 1'b0;
+      write_clock_stopped = 1'b0;
+      core_cycles(40);
+
+      // take the recovered clock again
+      switch_busy = 1'b1;
+      core_cycles(10);
+      on_rclk = 1'b1;
+      switch_busy = 1'b0;
+      core_cycles(3);
+      wait_for_stream();
+    end
+    $display("elastic_buffer_tb: %0d stops (%0d high, %0d low), the read side met the stopped pointer in %0d",
+             stops, high_stops, stops - high_stops, met);
+    if (met < stops / 2) begin
+      fail("too few stops reached the stopped write pointer");
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "drift12";
@@ -497,6 +663,7 @@ module elastic_buffer_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    unit_end_stops = $test$plusargs("unit_end");
     write_clock_stopped = 1'b0;
     last_write_edge = 0.0;
 
@@ -518,6 +685,10 @@ module elastic_buffer_tb;
       core_period   = 0.888889;
       occupancy_max = 21;
       latency_max   = 27.0;
+    end else if (test_name == "stop22") begin
+      rate_fast     = 1'b1;
+      unit_spacing  = 26;
+      core_period   = 0.888889;
     end else if (test_name == "resets" || test_name == "switch" || test_name == "jump") begin
       unit_spacing  = 20;
     end else if (test_name == "range") begin
@@ -549,6 +720,8 @@ module elastic_buffer_tb;
       "switch":  run_switch();
       "range":   run_range();
       "jump":    run_jump();
+      "stop12":  run_stop(24, unit_end_stops);
+      "stop22":  run_stop(24, unit_end_stops);
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
