@@ -5,9 +5,20 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/lane_rx/status_sync}
 mkdir -p "$build"
 
+# Take the RTL of another commit when RTL_COMMIT names one, to run the bench
+# against the design before a change
+rtl_root="$root/rtl"
+if [ -n "${RTL_COMMIT:-}" ]; then
+  rtl_root="$build/rtl-$RTL_COMMIT"
+  echo "RTL of commit $RTL_COMMIT in $rtl_root"
+  rm -rf "$rtl_root"
+  mkdir -p "$rtl_root"
+  git -C "$root" archive "$RTL_COMMIT" rtl | tar -x -C "$rtl_root" --strip-components=1
+fi
+
 echo "building status_sync_tb"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module status_sync_tb \
-    -Mdir "$build" "$root/rtl/common/sync_bit.sv" "$root/rtl/lane/status_sync.sv" \
+    -Mdir "$build/obj" "$rtl_root/common/sync_bit.sv" "$rtl_root/lane/status_sync.sv" \
     "$root/tb/unit/status_sync_tb.sv" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "BENCH FAIL"
@@ -15,7 +26,7 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-modu
 fi
 
 echo "running status_sync_tb"
-"$build/Vstatus_sync_tb" +verilator+quiet | tee "$build/run.log"
+"$build/obj/Vstatus_sync_tb" +verilator+quiet | tee "$build/run.log"
 if [ "$(tail -n 1 "$build/run.log")" = "BENCH PASS" ]; then
   exit 0
 fi

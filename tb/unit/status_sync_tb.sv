@@ -39,9 +39,20 @@ module status_sync_tb;
   bit  running;
   bit  finished;
 
+  // The source clock can follow the destination clock, as a lane side does while its
+  // mux passes core_clk
+  bit same_clock = 1'b0;
+
   initial begin
     src_clk = 1'b0;
-    forever #(src_half) src_clk = ~src_clk;
+    forever begin
+      if (same_clock) begin
+        @(dst_clk);
+        src_clk = dst_clk;
+      end else begin
+        #(src_half) src_clk = ~src_clk;
+      end
+    end
   end
 
   initial begin
@@ -199,6 +210,130 @@ module status_sync_tb;
     end
   endtask
 
+  // Reset both ends as a lane's side reset does. The side bit is a destination
+  // register, which clears the source at once through the source's reset synchronizer
+  // and releases it on the second source edge after the bit clears. The destination's
+  // reset is the bit registered once more. The source's status clears with its reset,
+  // so from the destination's reset on the only word that may show is 0.
+  int side_resets;
+  int side_resets_toggled;
+  int side_resets_acknowledged;
+  int side_resets_failed;
+
+  task automatic wait_shown(logic [WIDTH-1:0] word);
+    int waited;
+    waited = 0;
+    while (dst_word !== word && waited < 100) begin
+      @(negedge dst_clk);
+      waited++;
+    end
+    if (dst_word !== word) begin
+      fail($sformatf("word %h not shown before a side reset", word));
+    end
+  endtask
+
+  task automatic send_word(logic [WIDTH-1:0] word);
+    @(negedge src_clk);
+    src_word <= word;
+    settle_from = $realtime;
+    wait_shown(word);
+  endtask
+
+  task automatic side_reset(int width, bit toggle, bit acknowledged);
+    logic [WIDTH-1:0] old_word;
+    int               waited;
+
+    // Leave the request toggle at the chosen value, with its transfer acknowledged
+    // at the source or only just sent
+    send_word({9'($urandom), 32'($urandom)} | 41'd1);
+    if ((dut.request == toggle) != acknowledged) begin
+      send_word({9'($urandom), 32'($urandom)} | 41'd1);
+    end
+    if (acknowledged) begin
+      waited = 0;
+      while (dut.ack_synced != dut.request && waited < 20) begin
+        @(posedge src_clk);
+        waited++;
+      end
+    end else begin
+      @(negedge src_clk);
+      src_word <= {9'($urandom), 32'($urandom)} | 41'd1;
+      settle_from = $realtime;
+      @(posedge src_clk iff dut.send);
+      repeat ($urandom_range(0, 2)) @(posedge src_clk);
+    end
+    #0.01;
+    old_word = dut.held_word;
+    side_resets++;
+    side_resets_toggled += dut.request;
+    side_resets_acknowledged += (dut.ack_synced == dut.request);
+
+    // Every register output here changes 10 ps after its clock edge
+    fork
+      begin
+        @(posedge dst_clk);
+        #0.01;
+        src_rst_n = 1'b0;
+        @(posedge src_clk);
+        #0.01;
+        src_word = '0;
+        settle_from = $realtime;
+      end
+      begin
+        repeat (2) @(posedge dst_clk);
+        #0.01;
+        dst_rst_n = 1'b0;
+        repeat (width) @(posedge dst_clk);
+        #0.01;
+        dst_rst_n = 1'b1;
+      end
+      begin
+        repeat (width + 1) @(posedge dst_clk);
+        #0.01;
+        repeat (2) @(posedge src_clk);
+        #0.01;
+        src_rst_n = 1'b1;
+      end
+
+      // from the destination's first edge in reset on, the destination shows 0
+      begin
+        bit returned;
+        returned = 1'b0;
+        repeat (3) @(posedge dst_clk);
+        repeat (40) begin
+          @(negedge dst_clk);
+          if (dst_word !== '0 && !returned) begin
+            fail($sformatf("side reset of %0d cycles, toggle %b: destination shows %h, the old word %h", width, toggle,
+                           dst_word, old_word));
+            returned = 1'b1;
+            side_resets_failed++;
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic run_side_resets(real source_period, real destination_period, bit follow);
+    src_half = source_period / 2.0;
+    dst_half = destination_period / 2.0;
+    bound_ns = BOUND_CYCLES * ((source_period > destination_period) ? source_period : destination_period);
+    same_clock = follow;
+    running = 1'b0;
+    side_resets = 0;
+    side_resets_toggled = 0;
+    side_resets_acknowledged = 0;
+    side_resets_failed = 0;
+    #20;
+    for (int step = 0; step < 48; step++) begin
+      #($urandom_range(0, 20) * 0.1);
+      side_reset(step % 6 + 1, (step / 6) % 2, (step / 12) % 2 == 0);
+    end
+    same_clock = 1'b0;
+    running = 1'b1;
+    $display("  %0d side resets, %0d with the request toggle at 1, %0d with the toggle acknowledged, %0d showed an old word",
+             side_resets, side_resets_toggled, side_resets_acknowledged, side_resets_failed);
+  endtask
+
   initial begin
     errors = 0;
     running = 1'b0;
@@ -225,6 +360,13 @@ module status_sync_tb;
     run_phase(0.888889, 1.666667, 200);
     $display("source at 12G, destination at 22.5G");
     run_phase(1.6626, 0.888889, 200);
+
+    $display("side resets, recovered clock 2,400 ppm fast");
+    run_side_resets(0.8867, 0.888889, 1'b0);
+    $display("side resets, recovered clock 2,400 ppm slow at 12G");
+    run_side_resets(1.670673, 1.666667, 1'b0);
+    $display("side resets, source on the destination clock");
+    run_side_resets(0.888889, 0.888889, 1'b1);
 
     finished = 1'b1;
     $finish;
