@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/lane_core/snt_lane"
+build="${UNIT_BUILD:-$root/build/lane_core}/snt_lane"
 cells="${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell"
 rtl=("$root/rtl/lane/gf10_pkg.sv" "$root/rtl/lane/line_pkg.sv")
 for file in "$root"/rtl/lane/*.sv "$root"/rtl/common/*.sv; do
