@@ -12,6 +12,10 @@ module oob_detect_tb;
   // SAS burst of 160 OOB intervals, in ticks of 1/9 ns
   localparam int BURST = 960;
 
+  // SAS COMSAS idle of 960 ns, and an idle longer than 0xFFFF ticks
+  localparam int SAS_IDLE = 8640;
+  localparam int LONG_IDLE = 70000;
+
   logic        clk;
   logic        rst_n;
   logic        rate_22g;
@@ -264,6 +268,61 @@ module oob_detect_tb;
     rearm();
   endtask
 
+  // Three COMSAS signals, each followed by an idle time longer than any 16-bit limit
+  task automatic send_comsas_with_long_idle(string name);
+    for (int signal = 1; signal <= 3; signal++) begin
+      send_ticks(BURST, SAS_IDLE, 5);
+      hold_line(1'b1, LONG_IDLE / step());
+      expect_detections($sformatf("%s, COMSAS signal %0d", name, signal), 1, COMSAS);
+    end
+  endtask
+
+  // Arm the detector through a gap beyond the reset maximum, whatever the limit in use
+  task automatic arm_detector();
+    logic [15:0] maximum;
+    maximum = idle_max;
+    idle_max = 16'd14175;
+    rearm();
+    idle_max = maximum;
+  endtask
+
+  // The duration of a gap must compare as longer than the largest limit, 0xFFFF
+  task automatic run_top_limits(bit fast);
+    rate_22g = fast;
+    period = fast ? 0.888889 : 1.666667;
+    $display("oob_detect_tb: %s, OOB_IDLE_MAX at the top of its range", fast ? "22.5G" : "12G");
+
+    // report every signal that a long idle ends
+    set_limits(495, 1575, 4725, 'hFFFF);
+    arm_detector();
+    send_comsas_with_long_idle("maximum 0xFFFF");
+    set_limits(495, 1575, 4725, 'hFFF0);
+    arm_detector();
+    send_comsas_with_long_idle("maximum 0xFFF0");
+
+    // find the longest COMSAS gap to the cycle
+    set_limits(495, 1575, 4725, 'hFFFF);
+    arm_detector();
+    send_cycles(BURST / step(), int'(idle_max) / step(), 6);
+    expect_detections("longest COMSAS gap below 0xFFFF", 1, COMSAS);
+    arm_detector();
+    send_cycles(BURST / step(), int'(idle_max) / step() + 1, 6);
+    expect_detections("gap beyond 0xFFFF", 0, 0);
+
+    // Re-arm after a gap beyond 0xFFFF but not after one at the maximum. Each signal
+    // already ends with four idle cycles, which count toward the gap.
+    arm_detector();
+    send_ticks(BURST, SAS_IDLE, 5);
+    expect_detections("signal before a gap at 0xFFFF", 1, COMSAS);
+    hold_line(1'b1, int'(idle_max) / step() - 4);
+    send_ticks(BURST, SAS_IDLE, 5);
+    expect_detections("signal after a gap at 0xFFFF", 0, 0);
+    hold_line(1'b1, int'(idle_max) / step() + 1 - 4);
+    send_ticks(BURST, SAS_IDLE, 5);
+    expect_detections("signal after a gap beyond 0xFFFF", 1, COMSAS);
+    rearm();
+  endtask
+
   initial begin
     period   = 0.888889;
     rst_n    = 1'b0;
@@ -298,6 +357,11 @@ module oob_detect_tb;
     rearm();
     send_ticks(BURST, INIT_GAP, 6);
     expect_detections("first signal after reset", 1, COMINIT);
+    rearm();
+
+    // limits at the top of the 16-bit range, at both rates
+    run_top_limits(1'b1);
+    run_top_limits(1'b0);
 
     finished = 1'b1;
     $finish;

@@ -3,15 +3,16 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/lane_core/oob_detect"
+build=${BUILD_DIR:-$root/build/lane_core/oob_detect}
+design=${OOB_DETECT_RTL:-$root/rtl/lane/oob_detect.sv}
 mkdir -p "$build"
 
-echo "run_oob_detect: lint"
-verilator --lint-only -Wall -Wno-DECLFILENAME "$root/rtl/lane/oob_detect.sv"
+echo "run_oob_detect: lint $design"
+verilator --lint-only -Wall -Wno-DECLFILENAME "$design"
 
 echo "run_oob_detect: build in $build/obj"
 verilator --binary --timing -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module oob_detect_tb \
-  -Mdir "$build/obj" -o oob_detect_tb "$root/rtl/lane/oob_detect.sv" "$root/tb/unit/oob_detect_tb.sv" \
+  -Mdir "$build/obj" -o oob_detect_tb "$design" "$root/tb/unit/oob_detect_tb.sv" \
   > "$build/build.log" 2>&1
 
 echo "run_oob_detect: run"
