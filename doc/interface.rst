@@ -361,7 +361,7 @@ clears the register and which reset makes an access to it fail.
      - RW
      - core
      - 921600
-     - bits 23:0, speed-negotiation lock time
+     - bits 23:0, speed-negotiation lock time, at most ``SNTT_LIMIT``
    * - 0x0110 + 0x40 N
      - ``OOB_IDLE_MIN``
      - RW
@@ -482,14 +482,16 @@ Where requests meet
 
    * - case
      - outcome
-   * - AXI write and read valid in the same cycle, no transaction in progress
-     - The write is taken first, and the read then returns the written value.
+   * - AXI write and read requests pending together
+     - A read is taken only while the slave is idle and ``AWVALID`` is 0. A write whose address is presented
+       therefore goes first and waits for its data, and a read of the same address then returns the written
+       value. A read presented while the slave is idle, before the write address, is taken first.
    * - Log write and AXI read of one SRAM in the same core cycle
      - The log write is made in that cycle and the read in the next, so a read of the entry being written
        returns the new event. A read waits at most one cycle for the SRAM.
-   * - Event raised while the queue holds ``EVQ_DEPTH`` entries
-     - The event is dropped and the drop count of that side rises by one, even if an entry leaves the queue
-       in the same cycle.
+   * - Event to be queued while the queue holds ``EVQ_DEPTH`` entries
+     - An event is dropped when the queue is full in the cycle at whose end it would be queued, and the drop
+       count of that side rises by one. An entry that leaves at that edge makes no room.
    * - Log write while the log holds 256 entries
      - The oldest entry is overwritten, the count stays 256 and ``LOG_LOST`` rises by one.
    * - 64-bit entry read as two words

@@ -91,7 +91,8 @@ combined by an OR gate after the ICGs, and a plain test mux after that selects c
   stopped recovered clock restarts while ``cdr_lock`` stays 1, that handover starts as soon as the watchdog
   sees the clock running again, with no new rise of ``cdr_lock``.
 - After reset the force stays on in the same way. With no recovered clock at power-up the force simply stays
-  and the core leg runs.
+  and the core leg runs. With ``cdr_lock`` at 1 when the reset ends, the handover starts once the force is
+  off, as after a rise of ``cdr_lock``.
 - The enable and handshake flops clear asynchronously on reset and are not in scan chains. No output pulse,
   high or low, is shorter than 45% of the faster clock's period (400 ps at 22.5G) in any switch, stop or
   restart. The one exception is the assertion of ``core_rst_n`` while a side runs on its recovered clock:
@@ -99,9 +100,10 @@ combined by an OR gate after the ICGs, and a plain test mux after that selects c
   own reset, which clears whatever the short pulse left.
 
 A handover takes the times below, in core cycles from the change of ``cdr_lock`` at the lane pin, with the
-recovered clock within 2,500 ppm of core_clk and ``a_rx_idle`` at 0. ``on_rclk`` is the lane's own signal, and
-the side's ``STATUS`` register shows it two core cycles later. During either handover the receive clock has no
-rising edge for at most 5 periods of the slower of the two clocks.
+recovered clock within 2,500 ppm of core_clk and ``a_rx_idle`` at 0. ``on_rclk`` is the lane's own signal.
+``lane_status`` shows it one core cycle later, and the side's ``STATUS`` register two core cycles later.
+During either handover the receive clock has no rising edge for at most 5 periods of the slower of the two
+clocks.
 
 .. list-table:: Handover times (core cycles)
    :header-rows: 1
@@ -115,6 +117,12 @@ rising edge for at most 5 periods of the slower of the two clocks.
    * - ``b_tx_word``
      - starts passing words after 19 to 28
      - stops passing words after 4 to 5
+
+After ``cdr_lock`` falls at the lane pin, the input register goes on taking ``a_rx_word`` on the recovered
+clock for 4 to 6 core cycles while that clock runs, and the receive logic then continues on core_clk with
+everything that it holds. Every word taken up to then still reaches the aligner, the decoders and the
+TRAIN_Tx detector, and only a pattern, comma or codeword whose last word arrives more than 4 core cycles
+after the fall may be lost.
 
 Every switch of a side's mux re-centres that side's elastic buffer (see below).
 
@@ -183,9 +191,10 @@ Alignment at 12G
 
 The receiver searches the 39-bit window of the previous and current word for the comma (bits ``abcdefg`` of
 0011111 or 1100000) at each of 20 bit offsets. The offset is the one that puts the comma's character into
-bits 9:0 of the aligned word. Alignment is gained after four commas in a row at the same offset, and lost
-after four commas in a row at another offset, when the search starts again. While it is lost the buffer still
-passes the words at the last offset.
+bits 9:0 of the aligned word. Of two commas in one window, one at the offset under test (the alignment
+offset, or the candidate while searching) counts, and otherwise the earlier in the line. Alignment is gained
+after four commas in a row at the same offset, and lost after four commas in a row at another offset, when
+the search starts again. While it is lost the buffer still passes the words at the last offset.
 
 Block lock at 22.5G
 ~~~~~~~~~~~~~~~~~~~
@@ -267,7 +276,9 @@ Monitor path
 
 The monitor taps the aligned words and never delays the pass-through.
 
-At 12G ``decoder_8b10b`` decodes both characters of each aligned word with running disparity.
+At 12G ``decoder_8b10b`` decodes both characters of each aligned word with running disparity. A loss of
+``cdr_lock`` does not restart the running disparity while alignment holds, so the first character after the
+CDR locks again may be decoded as an error.
 At 22.5G ``fec_decoder`` decodes RS(30,26) at one word (two symbols) a cycle, one codeword every 15 cycles,
 correcting up to two symbol errors. The key equation is solved directly (Peterson, two errors) in a pipeline
 of stages, each with at most one GF(2^10) multiply in series and each loaded once a codeword.
@@ -275,7 +286,7 @@ A codeword with more errors is counted as uncorrectable, unless it lies within t
 codeword, which a bounded-distance decoder then returns. The ``gearbox`` gathers the corrected words into
 the codeword's two 130-bit blocks, each with its codeword's failed flag. Uncorrectable codewords are
 not passed to the TRAIN_Tx detector. The corrected and uncorrectable counts appear in ``FEC_A`` and
-``FEC_B``.
+``FEC_B``. A codeword cut by a rate step is not counted.
 
 ``train_detect`` finds TRAIN_Tx dwords (12G) or blocks (22.5G). A request R is detected after four TRAIN_Tx
 patterns with the same R and no pattern with another R between them. A pattern whose ``~R`` does not match is
@@ -306,7 +317,8 @@ the signal. Four gaps of one class in a row, each between valid bursts, classify
 fifth valid burst: the last class is updated and an event of code 1 is raised. An invalid burst or gap sets
 the count to zero, and the gap after an invalid burst is not counted. A gap of another class starts a new
 count of one with that gap, so three more gaps of the new class classify the signal. A signal is reported
-once, and the detector re-arms after a gap longer than ``oob_idle_max``.
+once, and the detector re-arms after a gap longer than ``oob_idle_max``. After a report, gaps of another
+class are neither reported nor shown as the last class until the detector re-arms.
 
 Speed-negotiation window timers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +356,7 @@ cleared together with the registers that hold their last values, so the log show
 alignment nor a request of 0, which are only effects of your own write. The first alignment event after a
 side reset therefore reports 1 again, and the first request detected after it is logged even when it equals
 the request before the reset. OOB, window and CDR lock events go on as usual, because their sources are not
-reset.
+reset. A core reset with ``cdr_lock`` at 1 raises no CDR lock event.
 
 The requirements plan a depth of 8, accept 4 to 16, and ask for the depth that brings four lanes and the top
 nearest 119,000 placed cells. Every depth in that range gives more, so the depth is 4, the smallest. Routed at
