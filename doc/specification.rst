@@ -200,9 +200,11 @@ Block lock at 22.5G
 ~~~~~~~~~~~~~~~~~~~
 
 A candidate position is a bit offset (0 to 19) and a word phase (0 to 14), 300 in all. A codeword is good
-when both block headers are ``01`` or ``10``. While hunting, a bad codeword slips the candidate by one bit.
-Lock is gained after 32 good codewords in a row and lost after 4 bad codewords in a row, when hunting starts
-again from the next bit. Only the idle codeword is used to compensate, and the lock marks its words.
+when both block headers are ``01`` or ``10``. Lock is gained after 32 good codewords in a row and lost at the
+fourth bad codeword in a row. The position is left as it is at that loss, so the fourth codeword reaches the
+decoder whole at one framing, and hunting starts with the next codeword, where a bad codeword moves the
+candidate one bit later in the line. Only the idle codeword is used to compensate, and the lock marks its
+words.
 
 Elastic buffer and compensation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
