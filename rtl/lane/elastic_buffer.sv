@@ -163,14 +163,21 @@ module elastic_buffer (
   logic       delete_unit;
   logic [4:0] restart_pointer;
   logic       range_stop;
+  logic       head_published;
 
   assign switch_seen     = switch_busy | (on_rclk != on_rclk_last);
   assign restart         = !running & !switch_seen & single_step & (steady_steps == STEADY_STEPS);
   assign range_stop      = out_of_range & !pointer_moved;
   assign stop            = running & (switch_seen | write_jump | range_stop);
-  assign insert_unit     = insert_wanted & !pointer_moved & unit_last[read_pointer];
+  assign insert_unit     = insert_wanted & !pointer_moved & head_published & unit_last[read_pointer];
   assign delete_unit     = delete_wanted & !pointer_moved & unit_first[read_head] & unit_last[read_unit_end];
   assign restart_pointer = write_seen - RESTART_BEHIND;
+
+  // Take no insert at level 0, where the head's tag is the one of an entry that the
+  // synchronized pointer has not published. The insert would move the pointer and
+  // so hide the range stop that follows. A delete looks only at entries below the
+  // level, which exceeds its unit.
+  assign head_published  = write_seen != read_pointer;
 
   // Hold until the writer steps steadily, then restart behind it
   always_ff @(posedge clk) begin
