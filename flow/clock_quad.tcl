@@ -293,10 +293,13 @@ proc quad_clock_balance {} {
     if {[llength $firsts] == 0} {
       break
     }
-    set anchor [[lindex $firsts 0] getInst]
-    lassign [$anchor getLocation] x y
+    # Place the delay beside the root, so that the root net keeps only one long
+    # wire, the lane trunk's. At the tree's first buffer, 75 um away, it had
+    # slowed the root's edge at cfg_clk's divider past 60 ps at TT.
+    set root [$block findInst [file dirname $::core_root_pin]]
+    lassign [$root getLocation] x y
     set delay_net [add_clock_buffer top_tree_delay$delayed $::lane_trunk_delay_buffer \
-      [expr {$x - [dbu [expr {0.54 * ($delayed + 1)}]]}] $y $feed_net]
+      [expr {$x - [dbu [expr {0.54 * ($delayed + 1)}]]}] [expr {$y - [dbu 0.27]}] $feed_net]
     foreach iterm $firsts {
       $iterm disconnect
       $iterm connect $delay_net
