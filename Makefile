@@ -77,6 +77,7 @@ help:
 	@echo "make LEVEL-final               a level through clock tree, routing and GDS"
 	@echo "make signoff                   every level to GDS, its sign-off and the project's checks"
 	@echo "make power                     power of the routed levels in every mode, from netlist simulation"
+	@echo "make unit                      every unit testbench in tb/unit"
 
 .PHONY: help FORCE lane-place quad-place ci-place equiv-lane
 FORCE:
@@ -219,6 +220,23 @@ signoff-early-lane: $(BUILD)/lane/placed.def
 signoff-early-quad: $(BUILD)/quad/synth.v
 	signoff run signoff/quad.toml --early $< --out $(BUILD)/signoff/quad-early
 
+# Unit testbenches, each with a build folder of its own
+UNIT_BENCHES := $(sort $(wildcard tb/unit/run_*.sh))
+UNIT_DIR      = $(abspath $(BUILD))/unit
+unit:
+	@mkdir -p $(UNIT_DIR); failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  name=$$(basename $$bench .sh); \
+	  if BUILD_DIR=$(UNIT_DIR)/$$name UNIT_BUILD=$(UNIT_DIR)/$$name bash $$bench > $(UNIT_DIR)/$$name.log 2>&1; then \
+	    echo "unit: pass $$name"; \
+	  else \
+	    echo "unit: FAIL $$name, see $(UNIT_DIR)/$$name.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "unit: $$failed of $(words $(UNIT_BENCHES)) benches failed"; \
+	test $$failed -eq 0
+.PHONY: unit
+
 # The test command of the README and of CI
 # The two levels' bench, coverage and mutant runs take most of the time, so the
 # lane's placement, its equivalence proof and both levels' early checks run
@@ -226,7 +244,7 @@ signoff-early-quad: $(BUILD)/quad/synth.v
 CI_JOBS ?= 6
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) -j $(CI_JOBS) signoff-fast-lane signoff-fast-quad ci-place equiv-lane signoff-early-lane signoff-early-quad && \
+	$(MAKE) -j $(CI_JOBS) signoff-fast-lane signoff-fast-quad ci-place equiv-lane signoff-early-lane signoff-early-quad unit && \
 	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
 .PHONY: ci signoff-early-lane signoff-early-quad
 
