@@ -730,6 +730,50 @@ record beside this table.
      - n/r
      - n/r
      - :doc:`014-clock-gates-in-the-trees`
+   * - 66
+     - 0a65b1a
+     - lane
+     - routed ECO
+     - +66.3
+     - 0.0
+     - +5.5
+     - 1
+     - 0
+     - 4,627
+     - :doc:`016-port-faults`
+   * - 67
+     - 0a65b1a
+     - quad
+     - routed ECO
+     - +67.1
+     - 0.0
+     - +3.5
+     - n/r
+     - 0
+     - n/r
+     - :doc:`016-port-faults`
+   * - 68
+     - 55f4173
+     - lane
+     - routed ECO
+     - +37.5
+     - 0.0
+     - +1.7
+     - 1
+     - 0
+     - 4,626
+     - :doc:`016-port-faults`
+   * - 69
+     - 55f4173
+     - quad
+     - routed ECO
+     - +83.5
+     - 0.0
+     - +3.8
+     - 992
+     - 0
+     - 42,735
+     - :doc:`016-port-faults`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -785,3 +829,10 @@ Runs 54 to 64 are the layouts of record 014. Runs 54 and 56 ran at 4 threads and
 59, 62 and 64 give the sign-off's setup and hold (``--only slack,electrical,clocks``), the others the flow's own
 figures after the routed ECO. A trial ran with the flow of the commit named plus the change that its row in
 the record describes, which the next commit replaced.
+
+Runs 66 to 69 are the layouts of record 016, each ``make lane-final lane-views`` or ``make quad-final`` at
+8 threads. Their setup and hold are the sign-off's (``--only slack,electrical,clocks``), and overflow is the
+global router's last figure, in tracks over the adjusted capacity (the quad's edges all had free tracks).
+Runs 66 and 67 ran on commit 0a65b1a, and runs 68 and 69 on the files of commit 55f4173, before it was
+made.
+
