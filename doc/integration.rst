@@ -2,7 +2,7 @@ Integration guide
 =================
 
 ``snt_quad`` is one quad of the retimer: four lane partitions and a top with the clock root, the AXI4-Lite
-slave and eight log SRAMs, on a die of 143.208 x 421.200 um. You place four of them on the die, drive their
+slave and eight log SRAMs, on a die of 140.778 x 416.880 um. You place four of them on the die, drive their
 clocks, resets and PHY ports, and reach their registers over AXI4-Lite. The ports are listed in
 :doc:`interface`, section "Quad ports". This guide says how to drive them and gives the figures of the
 current layouts.
@@ -34,10 +34,13 @@ Every figure below names the run that made it, and each run has its row in the t
        chains: ``make lane-final`` at 4 threads
    * - run 53
      - the quad on the lane of run 52, with ``make check-quad flat-timing handoff`` on both layouts
+   * - runs 68 and 69
+     - the routed lane (run 68), with its clock gates and its outline sized with a 13% allowance, and the
+       routed quad on it (run 69), both on commit 55f4173
 
-The power and IR-drop figures below come from the sign-off of run 46. The clock, receive and transmit
-figures name runs 52 and 53. Every other figure is that of run 42, whose layouts runs 43 to 46 rebuilt
-byte for byte.
+The outlines, cell counts, utilization and scan chain lengths are those of runs 68 and 69. The power and
+IR-drop figures below come from the sign-off of run 46. The clock, receive and transmit figures name runs 52
+and 53. Every other figure is that of run 42, whose layouts runs 43 to 46 rebuilt byte for byte.
 
 ``make handoff`` writes the views of each level into ``build/handoff/lane/`` and ``build/handoff/quad/``:
 GDS, DEF, LEF, the netlist (``_pg.v`` with supplies), SPEF, the SDC of each mode, a timing view of each
@@ -45,9 +48,10 @@ functional mode at SS, TT and FF, the pin order, the scan description and a mani
 every file. You can also time the quad flat at the die level, from its netlist and SPEF and each lane's
 (``make flat-timing`` shows how).
 
-The quad holds 144,568 logic cells (4 x 31,496 in the lanes and 18,584 in the top, with taps, fill and decaps
-left out). SLVT cells make up 3.9% of the lane's, 3.0% of the top's and 3.8% of the whole, against the
-specification's 35%, and the routed lane fills 59.2% of its core (``make check-lane check-quad``, run 42).
+The quad holds 127,626 logic cells (4 x 26,970 in the lanes and 19,746 in the top, with taps, fill and decaps
+left out). SLVT cells make up 0.2% of the lane's, 2.1% of the top's and 0.5% of the whole, against the
+specification's 35%, and the routed lane fills 57.4% of its core (``make check-lane check-quad``, runs 68
+and 69).
 
 Clock pins
 ----------
@@ -370,7 +374,7 @@ Hold ``test_mode`` and ``scan_en`` at 0 in both functional modes. For scan, set 
 passes ``scan_clk`` to the core and configuration trees and to every lane, hold ``core_rst_n`` and
 ``cfg_rst_n`` high and the PLL and recovered clocks low, and shift with ``scan_en`` at 1.
 
-.. list-table:: Scan chains, from the scan simulation on the routed netlists of run 42
+.. list-table:: Scan chains of runs 68 and 69 (``make lane-check quad-check``)
    :header-rows: 1
 
    * - chains
@@ -379,14 +383,16 @@ passes ``scan_clk`` to the core and configuration trees and to every lane, hold 
      - output
    * - 4 in each lane
      - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]`` for lane N
-     - 1,721, 1,721, 1,721, 1,719
+     - 1,729, 1,729, 1,729, 1,729
      - inverted
    * - 4 in the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - 974, 974, 974, 973
+     - 977, 977, 977, 974
      - true on bits 16 to 18, inverted on bit 19
 
-Every chain holds one lockup latch where it passes from one clock tree to the next.
+Every chain holds one lockup latch where it passes from one clock tree to the next. The output polarity
+comes from the scan simulation on the routed netlists of run 42, which has not been repeated on runs 68
+and 69.
 
 Only shift is timed. Outside the quad each scan port takes 30% of the 10 ns period, and the flat shift hold
 is +10.0 ps at FF (``make flat-timing``, run 42). Flops with an asynchronous clear, the reset synchronizers, the clock
@@ -423,7 +429,7 @@ Power grid
      - M1 to M7
      - M7 0.544 um wide, pairs every 10.8 um across the die, joined to each lane's M6 straps
 
-The quad's supply pins are its M7 straps. In run 42 each supply has 17 shapes: 13 straps across the die and
+The quad's supply pins are its M7 straps. In run 69 each supply has 17 shapes: 13 straps across the die and
 four shorter ones near the east edge, over the lanes, which stop short of the bands' easternmost SRAMs. Feed every one of them from the die's grid, at the
 same 10.8 um pitch, because the sign-off's IR-drop analysis takes every pin shape as an ideal supply.
 
