@@ -279,12 +279,14 @@ lane is placed at the same x, the four lane clock pins share one x (64.33 um), a
 (35.10 um) north or south of its two pins. The taps stand on the column between the second and third SRAMs
 of their band (x = 83.1 um), the nearest column free of SRAMs, so each branch is 18.8 + 35.1 um long and the
 trunk from the centre buffer to each tap about 106.4 um: the four pins are equally far from the mux. The
-clock-tree stage builds this trunk itself (``flow/clock_quad.tcl``) and delays it until the lanes'
-registers arrive with the mean of the top's registers; the tree builder clocks the top's registers, and
-each SRAM takes a buffer of its own fed like the register leaf nearest to it. The column (``lane_trunk_x``,
-83.1 um) and the lane's insertion that the delay aims at (``lane_clock_insertion``, 226 ps at SS) are
-settings. On run 69 the column still lies between the SRAMs (70.40 to 88.34 um). On run 42 the lane's
-core_clk registers lay 209.4 to 241.5 ps after its pin at SS (``make check-lane``).
+clock-tree stage builds this trunk itself (``flow/clock_quad.tcl``) and balances it so that the lanes'
+registers arrive with the mean of the top's registers. Where the lanes are early it delays the trunk, and
+where they are late it delays the top's own tree by buffers beside the root (three on run 69). The tree
+builder clocks the top's registers, and each SRAM takes a buffer of its own fed like the register leaf
+nearest to it. The column (``lane_trunk_x``, 83.1 um) and the lane's insertion that the balance aims at
+(``lane_clock_insertion``, 264 ps at SS with the late derate) are settings. On run 69 the column still lies
+between the SRAMs (70.40 to 88.34 um). On run 68 the lane's core_clk registers lie 234.7 to 254.1 ps after
+its pin at SS without the derate (``make check-lane``).
 
 .. list-table::
    :header-rows: 1

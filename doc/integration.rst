@@ -524,11 +524,11 @@ list or among the open items of the README, each with the figure of the named ru
      -
      - ``make flat-timing``: 30 ps of extra hold on the AXI outputs cover it
    * - lane clock trunk settings
-     - ``lane_trunk_x`` (83.1 um) and ``lane_clock_insertion`` (219 ps) are settings
+     - ``lane_trunk_x`` (83.1 um) and ``lane_clock_insertion`` (264 ps) are settings
      -
-     - on run 53 the column still lies between the second and third SRAMs of each band, the lane's core_clk
-       registers lie 199.7 to 216.9 ps after its pin at SS (run 52), and the four lane pins are 0.7 ps
-       apart (``make check-lane check-quad``). A change of the floorplan or of the lane's tree needs them
+     - on run 69 the column still lies between the second and third SRAMs of each band, the lane's core_clk
+       registers lie 234.7 to 254.1 ps after its pin at SS without the derate (run 68), and the four lane
+       pins are 0.3 ps apart (``make check-lane check-quad``). A change of the floorplan or of the lane's tree needs them
        checked again
 
 The known risk of the requirements, the words crossing the lane within the latency bound, is analysed in
