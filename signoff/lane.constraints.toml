@@ -101,6 +101,12 @@ from = ["u_status_sync_a.request", "u_status_sync_b.request", "u_status_sync_a.a
 reason = "status handshake toggles"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_a.reset_sync_stage[1]", "u_reset_sync_b.reset_sync_stage[1]"]
+to = ["u_status_sync_a.u_source_reset_sync.sync_stage[0]", "u_status_sync_b.u_source_reset_sync.sync_stage[0]"]
+reason = "each status receiver takes nothing while it sees its receive domain's reset through a synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_status_sync_a.held_word", "u_status_sync_b.held_word"]
 reason = "the held status word is taken only on a change of the synchronized request toggle"
