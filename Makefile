@@ -58,6 +58,7 @@ lane_FINAL_STAGE := 10_eco
 quad_FINAL_STAGE := 10_eco
 
 include tools/tools.mk
+include scripts/sdf.mk
 include tools/netsim.mk
 include tools/power.mk
 include scripts/checks.mk

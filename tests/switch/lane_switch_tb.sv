@@ -16,6 +16,9 @@ module lane_switch_tb;
   localparam longint NO_PULSE_FS = 1_000_000_000;
   localparam longint STUCK_LIMIT_FS = 100_000_000;
   localparam longint RECENT_EDGE_FS = 20_000_000;
+  localparam longint LAG_LIMIT_FS = 700_000;
+  localparam longint LAG_TOLERANCE_FS = 2_000;
+  localparam longint CUT_DELAY_FS = 500_000;
   localparam real    SETTLE_PS = 250_000.0;
   localparam real    TIME_LIMIT_PS = 4.0e9;
   localparam int     POWERUP_ROUNDS = 12;
@@ -92,10 +95,14 @@ module lane_switch_tb;
 
   // Checker state
   int     errors = 0;
+  int     error_limit = 0;
+  bit     stopped = 1'b0;
   bit     checking = 1'b0;
   longint reset_assert_fs = -1;
   longint core_rise_fs = -1;
   longint rclk_rise_fs [2] = '{-1, -1};
+  longint core_lag_fs [2] = '{-1, -1};
+  longint rclk_lag_fs [2] = '{-1, -1};
   longint last_change_fs [2] = '{-1, -1};
   logic   last_level [2] = '{1'bx, 1'bx};
   longint last_rise_fs [2] = '{0, 0};
@@ -128,10 +135,16 @@ module lane_switch_tb;
     return side == 0 ? "rx_clk_a" : "rx_clk_b";
   endfunction
 
+  // End the run at +error_limit errors, where a run is meant to fail
   task automatic fail(string message);
     errors++;
     if (errors <= 50) begin
       $display("lane_switch_tb: ERROR at %0.3f ns: %s", $realtime / 1000.0, message);
+    end
+    if (errors == error_limit) begin
+      $display("lane_switch_tb: stopping at %0d errors", errors);
+      stopped = 1'b1;
+      finish_run();
     end
   endtask
 
@@ -196,6 +209,8 @@ module lane_switch_tb;
   // Asserting core_rst_n while a side runs on rclk forces the recovered leg low at once and lets the core leg
   // in at the next core_clk edge. The pulse in progress and the low pulse that the cut starts can then be
   // short while that side's domain enters reset, which the specification allows, so they are counted apart.
+  // The cut reaches the output through the netlist's delays, so every pulse that starts within
+  // CUT_DELAY_FS after the reset is counted with them.
   task automatic check_pulse(int side, logic level);
     longint time_fs;
     longint width_fs;
@@ -208,7 +223,7 @@ module lane_switch_tb;
       fail($sformatf("%s is unknown", side_name(side)));
     end
     if (checking && last_change_fs[side] >= 0 && !$isunknown(last_level[side]) && !$isunknown(level)) begin
-      if (reset_cut[side] && reset_assert_fs >= last_change_fs[side] && reset_assert_fs <= time_fs) begin
+      if (reset_cut[side] && reset_assert_fs + CUT_DELAY_FS >= last_change_fs[side] && reset_assert_fs <= time_fs) begin
         unjudged[side]++;
         if (width_fs < shortest_unjudged_fs[side][last_level[side]]) begin
           shortest_unjudged_fs[side][last_level[side]] = width_fs;
@@ -228,14 +243,30 @@ module lane_switch_tb;
   endtask
 
   // Name the clock that made each rising edge and count the switches
+  // An edge comes from a clock when it follows that clock's last rising edge by the same lag as before,
+  // within a few ps for the cells' state-dependent delays. The core_clk lag is taken from the first edge,
+  // made before any recovered clock runs, and the rclk lag from the first edge that core_clk did not make.
   task automatic classify_edge(int side);
     longint time_fs;
+    longint core_lag;
+    longint rclk_lag;
     bit     from_core;
     bit     from_rclk;
     time_fs = now_fs();
     #0.001;
-    from_core = core_rise_fs == time_fs;
-    from_rclk = rclk_rise_fs[side] == time_fs;
+    core_lag = time_fs - core_rise_fs;
+    rclk_lag = time_fs - rclk_rise_fs[side];
+    if (checking && core_lag_fs[side] < 0 && rclk_rise_fs[side] < 0 && core_rise_fs >= 0 && rx_clk[side] === 1'b1) begin
+      learn_lag(side, "core_clk", core_lag, core_lag_fs[side]);
+    end
+    from_core = core_lag_fs[side] >= 0 && core_lag >= core_lag_fs[side] - LAG_TOLERANCE_FS
+                && core_lag <= core_lag_fs[side] + LAG_TOLERANCE_FS;
+    if (checking && rclk_lag_fs[side] < 0 && core_lag_fs[side] >= 0 && !from_core && rclk_rise_fs[side] >= 0
+        && rx_clk[side] === 1'b1) begin
+      learn_lag(side, "rclk", rclk_lag, rclk_lag_fs[side]);
+    end
+    from_rclk = rclk_lag_fs[side] >= 0 && rclk_lag >= rclk_lag_fs[side] - LAG_TOLERANCE_FS
+                && rclk_lag <= rclk_lag_fs[side] + LAG_TOLERANCE_FS;
     if (checking && !from_core && !from_rclk) begin
       fail($sformatf("%s edge from neither clock", side_name(side)));
     end
@@ -247,6 +278,16 @@ module lane_switch_tb;
       source[side] = SOURCE_RCLK;
     end
     last_rise_fs[side] = time_fs;
+  endtask
+
+  task automatic learn_lag(int side, string clock, longint lag, output longint kept);
+    kept = -1;
+    if (lag < 0 || lag > LAG_LIMIT_FS) begin
+      fail($sformatf("%s edge %0d fs after %s, beyond the %0d fs limit", side_name(side), lag, clock, LAG_LIMIT_FS));
+    end else begin
+      kept = lag;
+      $display("lane_switch_tb: %s follows %s by %0.3f ps", side_name(side), clock, real'(lag) / 1000.0);
+    end
   endtask
 
   // Look for a mux output that stops
@@ -459,6 +500,7 @@ module lane_switch_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    void'($value$plusargs("error_limit=%d", error_limit));
     $display("lane_switch_tb: seed %0d", seed);
     rclk[0] = 1'($urandom_range(0, 1));
     rclk[1] = 1'($urandom_range(0, 1));
@@ -502,6 +544,8 @@ module lane_switch_tb;
       $display("FIGURE %s_shortest_high_ps %0.3f", side_name(side), real'(shortest_fs[side][1]) / 1000.0);
       $display("FIGURE %s_shortest_low_ps %0.3f", side_name(side), real'(shortest_fs[side][0]) / 1000.0);
       $display("FIGURE %s_longest_gap_ns %0.3f", side_name(side), real'(longest_gap_fs[side]) / 1.0e6);
+      $display("FIGURE %s_core_clk_lag_ps %0.3f", side_name(side), real'(core_lag_fs[side]) / 1000.0);
+      $display("FIGURE %s_rclk_lag_ps %0.3f", side_name(side), real'(rclk_lag_fs[side]) / 1000.0);
       $display("FIGURE %s_reset_pulses %0d", side_name(side), unjudged[side]);
       $display("FIGURE %s_reset_shortest_high_ps %0.3f", side_name(side), real'(shortest_unjudged_fs[side][1]) / 1000.0);
       $display("FIGURE %s_reset_shortest_low_ps %0.3f", side_name(side), real'(shortest_unjudged_fs[side][0]) / 1000.0);
@@ -509,7 +553,7 @@ module lane_switch_tb;
     $display("FIGURE core_rate_steps %0d", core_steps);
     $display("FIGURE core_resets %0d", core_resets);
     $display("FIGURE powerup_rounds %0d", POWERUP_ROUNDS);
-    for (int side = 0; side < 2; side++) begin
+    for (int side = 0; side < 2 && !stopped; side++) begin
       if (to_rclk[side] < SWITCH_TARGET) begin
         fail($sformatf("%s made only %0d switches to rclk", side_name(side), to_rclk[side]));
       end

@@ -19,6 +19,8 @@ module quad_switch_tb;
   localparam longint CFG_STUCK_FS = 60_000_000;
   localparam longint CFG_RESTART_FS = 30_000_000;
   localparam longint RECENT_EDGE_FS = 10_000_000;
+  localparam longint LAG_LIMIT_FS = 700_000;
+  localparam longint LAG_TOLERANCE_FS = 2_000;
   localparam real    SETTLE_PS = 80_000.0;
   localparam real    TIME_LIMIT_PS = 4.0e9;
   localparam int     STEP_TARGET = 1000;
@@ -165,9 +167,21 @@ module quad_switch_tb;
 
   // Checker state
   int     errors = 0;
+  int     error_limit = 0;
+  bit     stopped = 1'b0;
   bit     checking = 1'b0;
   longint pll22_rise_fs = -1;
   longint pll12_rise_fs = -1;
+  longint pll22_fall_fs = -1;
+  longint pll12_fall_fs = -1;
+  longint pll22_lag_fs = -1;
+  longint pll12_lag_fs = -1;
+  longint pll22_fall_lag_fs = -1;
+  longint pll12_fall_lag_fs = -1;
+  bit     rise_pending = 1'b0;
+  int     pending_slot = 0;
+  int     named_at_fall = 0;
+  longint cfg_lag_fs [2] = '{-1, -1};
   longint last_change_fs [2] = '{-1, -1};
   logic   last_level [2] = '{1'bx, 1'bx};
   longint last_rise_fs [2] = '{0, 0};
@@ -214,10 +228,16 @@ module quad_switch_tb;
     return index == CORE_OUT ? "core_clk" : "cfg_clk";
   endfunction
 
+  // End the run at +error_limit errors, where a run is meant to fail
   task automatic fail(string message);
     errors++;
     if (errors <= 50) begin
       $display("quad_switch_tb: ERROR at %0.3f ns: %s", $realtime / 1000.0, message);
+    end
+    if (errors == error_limit) begin
+      $display("quad_switch_tb: stopping at %0d errors", errors);
+      stopped = 1'b1;
+      finish_run();
     end
   endtask
 
@@ -244,6 +264,14 @@ module quad_switch_tb;
 
   always @(posedge pll12_clk) begin
     pll12_rise_fs = now_fs();
+  end
+
+  always @(negedge pll22_clk) begin
+    pll22_fall_fs = now_fs();
+  end
+
+  always @(negedge pll12_clk) begin
+    pll12_fall_fs = now_fs();
   end
 
   // Measure every pulse at the roots
@@ -280,9 +308,43 @@ module quad_switch_tb;
   end
 
   // Name the PLL behind each core_clk edge, count the rate steps and keep the edge
+  // An edge comes from a PLL when it follows that PLL's last edge in the same direction by the same lag as
+  // before, within a few ps for the cells' state-dependent delays. The mux runs on pll22_clk during reset,
+  // which gives the first lag, and the pll12_clk lag comes from the first edge that pll22_clk did not make.
+  // Where both PLLs rose at their lags, the falling edge names the PLL, because their half periods differ
+  // by 389 ps.
   always @(posedge root_clk[CORE_OUT]) begin
     record_core_edge();
   end
+
+  always @(negedge root_clk[CORE_OUT]) begin
+    name_edge_at_fall();
+  end
+
+  task automatic take_source(int from);
+    if (from == SOURCE_22 && source != SOURCE_22) begin
+      steps_to_22 += int'(source == SOURCE_12);
+      source = SOURCE_22;
+    end else if (from == SOURCE_12 && source != SOURCE_12) begin
+      steps_to_12 += int'(source == SOURCE_22);
+      source = SOURCE_12;
+    end
+    steps = steps_to_22 + steps_to_12;
+  endtask
+
+  function automatic bit lag_matches(longint lag, longint kept);
+    return kept >= 0 && lag >= kept - LAG_TOLERANCE_FS && lag <= kept + LAG_TOLERANCE_FS;
+  endfunction
+
+  task automatic learn_lag(string what, longint lag, output longint kept);
+    kept = -1;
+    if (lag < 0 || lag > LAG_LIMIT_FS) begin
+      fail($sformatf("%s edge %0d fs after its source, beyond the %0d fs limit", what, lag, LAG_LIMIT_FS));
+    end else begin
+      kept = lag;
+      $display("quad_switch_tb: %s follows its source by %0.3f ps", what, real'(lag) / 1000.0);
+    end
+  endtask
 
   task automatic record_core_edge();
     longint time_fs;
@@ -292,40 +354,91 @@ module quad_switch_tb;
     time_fs = now_fs();
     last_rise_fs[CORE_OUT] = time_fs;
     #0.001;
-    from_22 = pll22_rise_fs == time_fs;
-    from_12 = pll12_rise_fs == time_fs;
+    if (checking && pll22_lag_fs < 0 && pll22_rise_fs >= 0 && root_clk[CORE_OUT] === 1'b1) begin
+      learn_lag("core_clk on pll22_clk", time_fs - pll22_rise_fs, pll22_lag_fs);
+    end
+    from_22 = lag_matches(time_fs - pll22_rise_fs, pll22_lag_fs);
+    if (checking && pll12_lag_fs < 0 && pll22_lag_fs >= 0 && !from_22 && pll12_rise_fs >= 0
+        && root_clk[CORE_OUT] === 1'b1) begin
+      learn_lag("core_clk on pll12_clk", time_fs - pll12_rise_fs, pll12_lag_fs);
+    end
+    from_12 = lag_matches(time_fs - pll12_rise_fs, pll12_lag_fs);
     if (checking && !from_22 && !from_12) begin
       fail("core_clk edge from neither PLL");
     end
-    if (from_22 && !from_12 && source != SOURCE_22) begin
-      steps_to_22 += int'(source == SOURCE_12);
-      source = SOURCE_22;
-    end else if (from_12 && !from_22 && source != SOURCE_12) begin
-      steps_to_12 += int'(source == SOURCE_22);
-      source = SOURCE_12;
+    rise_pending = from_22 && from_12;
+    if (from_22 && !from_12) begin
+      take_source(SOURCE_22);
+    end else if (from_12 && !from_22) begin
+      take_source(SOURCE_12);
     end
-    steps = steps_to_22 + steps_to_12;
     slot = int'(edge_count % EDGE_RING);
+    pending_slot = slot;
     edge_time_fs[slot] = time_fs;
     edge_steps[slot] = steps;
     edge_source[slot] = source;
     edge_count++;
   endtask
 
-  // cfg_clk is core_clk divided by two, so each of its edges comes with a rising core_clk edge
+  // Learn each PLL's falling lag after a rise that it alone made, or name the PLL of an open rise
+  task automatic name_edge_at_fall();
+    longint time_fs;
+    bit     from_22;
+    bit     from_12;
+    time_fs = now_fs();
+    #0.001;
+    if (!checking || root_clk[CORE_OUT] !== 1'b0) begin
+      return;
+    end
+    if (!rise_pending) begin
+      if (source == SOURCE_22 && pll22_fall_lag_fs < 0) begin
+        learn_lag("core_clk fall on pll22_clk", time_fs - pll22_fall_fs, pll22_fall_lag_fs);
+      end else if (source == SOURCE_12 && pll12_fall_lag_fs < 0) begin
+        learn_lag("core_clk fall on pll12_clk", time_fs - pll12_fall_fs, pll12_fall_lag_fs);
+      end
+      return;
+    end
+    rise_pending = 1'b0;
+    from_22 = lag_matches(time_fs - pll22_fall_fs, pll22_fall_lag_fs);
+    from_12 = lag_matches(time_fs - pll12_fall_fs, pll12_fall_lag_fs);
+    if (from_22 == from_12) begin
+      fail($sformatf("core_clk pulse from %s PLL at both its edges", from_22 ? "either" : "neither"));
+      return;
+    end
+    take_source(from_22 ? SOURCE_22 : SOURCE_12);
+    edge_steps[pending_slot] = steps;
+    edge_source[pending_slot] = source;
+    named_at_fall++;
+  endtask
+
+  // cfg_clk is core_clk divided by two, so each of its edges follows a rising core_clk edge
+  // The lag, learned for each direction as for the PLLs, includes the divider's clock tree.
   always @(posedge root_clk[CFG_OUT] or negedge root_clk[CFG_OUT]) begin
     check_cfg_edge();
   end
 
   task automatic check_cfg_edge();
     longint time_fs;
+    logic   level;
+    bit     matched;
     time_fs = now_fs();
-    if (root_clk[CFG_OUT] === 1'b1) begin
+    level = root_clk[CFG_OUT];
+    if (level === 1'b1) begin
       last_rise_fs[CFG_OUT] = time_fs;
     end
-    #0.001;
-    if (checking && !$isunknown(root_clk[CFG_OUT]) && last_rise_fs[CORE_OUT] != time_fs) begin
-      fail("cfg_clk edge without a core_clk edge");
+    #0.002;
+    if (!checking || $isunknown(level)) begin
+      return;
+    end
+    if (cfg_lag_fs[level] < 0) begin
+      learn_lag($sformatf("cfg_clk %s", level ? "rise" : "fall"), time_fs - last_rise_fs[CORE_OUT], cfg_lag_fs[level]);
+    end
+    matched = 1'b0;
+    for (longint index = edge_count - 1; index >= 0 && index > edge_count - 4; index--) begin
+      matched |= lag_matches(time_fs - edge_time_fs[int'(index % EDGE_RING)], cfg_lag_fs[level]);
+    end
+    if (!matched) begin
+      fail($sformatf("cfg_clk %s without a core_clk edge before it", level ? "rise" : "fall"));
     end
   endtask
 
@@ -355,11 +468,13 @@ module quad_switch_tb;
     end
   end
 
-  // Find a kept core_clk edge by its time
+  // Find the core_clk edge that made a cfg_clk_out edge, the last one at or before it
   function automatic longint find_edge(longint time_fs);
+    int slot;
     for (longint index = edge_count - 1; index >= 0 && index > edge_count - 256; index--) begin
-      if (edge_time_fs[int'(index % EDGE_RING)] == time_fs) begin
-        return index;
+      slot = int'(index % EDGE_RING);
+      if (edge_time_fs[slot] <= time_fs) begin
+        return time_fs - edge_time_fs[slot] <= LAG_LIMIT_FS ? index : -1;
       end
     end
     return -1;
@@ -379,7 +494,7 @@ module quad_switch_tb;
   endfunction
 
   // AXI4-Lite read, driven 100 ps after a cfg_clk_out edge
-  // Outputs change only at clock edges in this netlist, so a look 50 ps after an edge sees the whole cycle.
+  // Outputs are looked at on the falling edge, by which time the 980 ps output budget has them settled.
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
                           output longint handshake_index, output longint response_index);
     longint handshake_fs;
@@ -392,7 +507,7 @@ module quad_switch_tb;
     cycles = 0;
     do begin
       @(posedge cfg_clk_out);
-      #(50.0);
+      @(negedge cfg_clk_out);
       cycles++;
     end while (s_axi_arready !== 1'b1 && cycles < ACCESS_LIMIT);
     @(posedge cfg_clk_out);
@@ -401,7 +516,7 @@ module quad_switch_tb;
     s_axi_arvalid = 1'b0;
     while (s_axi_rvalid !== 1'b1 && cycles < ACCESS_LIMIT) begin
       @(posedge cfg_clk_out);
-      #(50.0);
+      @(negedge cfg_clk_out);
       cycles++;
     end
     data = s_axi_rdata;
@@ -536,6 +651,18 @@ module quad_switch_tb;
     rate_toggles++;
   endtask
 
+  // Release core_rst_n, half a period after a core_clk edge where the read latency is to be found
+  // The time base starts at the first edge that the reset synchronizer sees, and the clock tree puts that
+  // edge behind the one at the root. Half a period keeps it the first root edge after the release.
+  task automatic release_core_reset(bit calibrating);
+    if (calibrating) begin
+      @(posedge root_clk[CORE_OUT]);
+      #(PERIOD22_PS / 2.0);
+    end
+    core_rst_n = 1'b1;
+    core_release_fs = now_fs();
+  endtask
+
   // Core reset, half of them with rate_sel held at 1 so that the read latency is found again
   task automatic core_reset_round();
     bit calibrating;
@@ -552,8 +679,7 @@ module quad_switch_tb;
       toggle_rate();
     end
     #(random_ps(calibrating ? 40000.0 : 5000.0, 60000.0));
-    core_rst_n = 1'b1;
-    core_release_fs = now_fs();
+    release_core_reset(calibrating);
     if (calibrating) begin
       calibrate();
     end
@@ -587,6 +713,7 @@ module quad_switch_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    void'($value$plusargs("error_limit=%d", error_limit));
     pll22_half_ps = PERIOD22_PS / 2.0 * (1.0 + random_ps(-PLL_PPM, PLL_PPM) * 1.0e-6);
     pll12_half_ps = PERIOD12_PS / 2.0 * (1.0 + random_ps(-PLL_PPM, PLL_PPM) * 1.0e-6);
     $display("quad_switch_tb: seed %0d, PLL half periods %0.4f and %0.4f ps", seed, pll22_half_ps, pll12_half_ps);
@@ -603,8 +730,7 @@ module quad_switch_tb;
       end
       begin
         #(random_ps(0.0, 10000.0));
-        core_rst_n = 1'b1;
-        core_release_fs = now_fs();
+        release_core_reset(1'b1);
       end
     join
     calibrate();
@@ -665,6 +791,11 @@ module quad_switch_tb;
       $display("FIGURE %s_shortest_low_ps %0.3f", output_name(index), real'(shortest_fs[index][0]) / 1000.0);
       $display("FIGURE %s_longest_gap_ns %0.3f", output_name(index), real'(longest_gap_fs[index]) / 1.0e6);
     end
+    $display("FIGURE core_clk_pll22_lag_ps %0.3f", real'(pll22_lag_fs) / 1000.0);
+    $display("FIGURE core_clk_pll12_lag_ps %0.3f", real'(pll12_lag_fs) / 1000.0);
+    $display("FIGURE core_clk_edges_named_at_fall %0d", named_at_fall);
+    $display("FIGURE cfg_clk_rise_lag_ps %0.3f", real'(cfg_lag_fs[1]) / 1000.0);
+    $display("FIGURE cfg_clk_fall_lag_ps %0.3f", real'(cfg_lag_fs[0]) / 1000.0);
     $display("FIGURE axi_reads %0d", reads);
     $display("FIGURE read_latency_edges %0d (found %0d times)", read_latency, calibrations);
     $display("FIGURE time_base_intervals %0d", intervals);
@@ -673,10 +804,10 @@ module quad_switch_tb;
              step_intervals[SOURCE_22]);
     $display("FIGURE time_base_loss_step_to_12g_ticks %0.1f to %0.1f over %0d", loss_min[SOURCE_12], loss_max[SOURCE_12],
              step_intervals[SOURCE_12]);
-    if (steps < STEP_TARGET) begin
+    if (steps < STEP_TARGET && !stopped) begin
       fail($sformatf("only %0d rate steps", steps));
     end
-    if (step_intervals[SOURCE_22] == 0 || step_intervals[SOURCE_12] == 0) begin
+    if ((step_intervals[SOURCE_22] == 0 || step_intervals[SOURCE_12] == 0) && !stopped) begin
       fail("no time base interval over a single rate step");
     end
     $display("quad_switch_tb: %0d errors", errors);
