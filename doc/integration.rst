@@ -98,24 +98,36 @@ so you may change it at any time. The core mux disables the running leg, waits f
 synchronizer on the new clock, and then enables the new leg, so core_clk stops low for a few cycles and
 never gives a short pulse. Read ``QUAD_STATUS`` bit 0 (``rate_22g``) to see which leg runs.
 
-.. list-table:: Rate steps in the switch simulation on the routed netlists of run 42
+.. list-table:: Rate steps in the switch simulation on the routed netlists of runs 68 and 69, with their delays
    :header-rows: 1
 
    * - figure
-     - measured
+     - SS
+     - FF
      - limit
    * - rate steps
-     - 1,000 (500 each way), with 1,054 changes of ``rate_sel``
+     - 1,000 (500 each way), with 1,066 changes of ``rate_sel``
+     - 1,000 (500 each way), with 1,064 changes of ``rate_sel``
      - at least 1,000
-   * - shortest core_clk pulse, high or low
-     - 444.4 ps
+   * - shortest core_clk pulse, high and low
+     - 440.5 ps, 448.4 ps
+     - 441.3 ps, 447.6 ps
      - 400 ps (45% of 889 ps)
    * - longest core_clk gap
+     - 7.6 ns
      - 7.5 ns
      -
-   * - shortest receive-clock pulse over 1,000 switches a side
-     - 443.3 ps
+   * - shortest receive-clock pulse over 1,000 switches a side, high and low
+     - 447.4 ps, 434.3 ps
+     - 442.7 ps, 441.6 ps
      - 400 ps
+
+The switch simulation runs the routed netlists with the delays of an SDF written from their parasitics, the
+maximum delays at SS and the minimum at FF, with the cells' timing checks off (``make switch-sim
+NETSIM_STAGE=final``). The mux cells delay rising and falling edges by different amounts, so a receive
+clock's low phase can be 9 ps shorter than the recovered clock's own (434.3 ps at SS for a recovered clock
+2,500 ppm fast). The lanes are a stub in the quad's run, so the quad's figures time its own clock root
+only.
 
 During reset the mux runs on ``pll22_clk`` whatever ``rate_sel`` is, and follows ``rate_sel`` once
 ``core_rst_n`` has been released. The window timers count ticks of 1/9 ns at either rate and lose at most
