@@ -16,9 +16,12 @@ if [ -n "${RTL_COMMIT:-}" ]; then
   git -C "$root" archive "$RTL_COMMIT" rtl | tar -x -C "$rtl_root" --strip-components=1
 fi
 
-echo "building status_sync_tb"
+# Take the crossing from STATUS_SYNC_RTL when it names a file, for mutants
+design=${STATUS_SYNC_RTL:-$rtl_root/lane/status_sync.sv}
+
+echo "building status_sync_tb from $design"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module status_sync_tb \
-    -Mdir "$build/obj" "$rtl_root/common/sync_bit.sv" "$rtl_root/lane/status_sync.sv" \
+    -Mdir "$build/obj" "$rtl_root/common/sync_bit.sv" "$design" \
     "$root/tb/unit/status_sync_tb.sv" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "BENCH FAIL"
@@ -26,7 +29,8 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-modu
 fi
 
 echo "running status_sync_tb"
-"$build/obj/Vstatus_sync_tb" +verilator+quiet | tee "$build/run.log"
+# Pass BENCH_PLUSARGS to the bench (+ideal_sync leaves out the late synchronizer stage)
+"$build/obj/Vstatus_sync_tb" +verilator+quiet ${BENCH_PLUSARGS:-} | tee "$build/run.log"
 if [ "$(tail -n 1 "$build/run.log")" = "BENCH PASS" ]; then
   exit 0
 fi

@@ -6,6 +6,7 @@ module status_sync_tb;
 
   localparam int WIDTH = 41;
   localparam int BOUND_CYCLES = 12;
+  localparam real APERTURE_NS = 0.1;
 
   logic             src_clk;
   logic             src_rst_n;
@@ -87,6 +88,13 @@ module status_sync_tb;
       src_word <= {9'($urandom), 32'($urandom)};
       settle_from = $realtime;
     end
+  end
+
+  // Note the time of the last destination edge
+  real dst_edge_time;
+
+  always @(posedge dst_clk) begin
+    dst_edge_time = $realtime;
   end
 
   // Check every destination cycle, against the resets as the clocks sampled them
@@ -219,6 +227,9 @@ module status_sync_tb;
   int side_resets_toggled;
   int side_resets_acknowledged;
   int side_resets_failed;
+  int side_resets_late;
+  int side_resets_early;
+  bit late_stage;
 
   task automatic wait_shown(logic [WIDTH-1:0] word);
     int waited;
@@ -271,14 +282,50 @@ module status_sync_tb;
     // Every register output here changes 10 ps after its clock edge
     fork
       begin
+        logic request_before;
         @(posedge dst_clk);
         #0.01;
         src_rst_n = 1'b0;
         @(posedge src_clk);
-        #0.01;
+        request_before = dut.request;
+        #0.001;
+
+        // Resolve the request synchronizer early. When the source edge that withdraws
+        // the toggle falls inside the aperture after a destination edge, the first
+        // stage takes the new value at that edge. The aperture is set far wider than
+        // a flop's so that more resets meet it. A shared clock times the path, so it
+        // is left out there.
+        if (late_stage && !same_clock && dut.request !== request_before &&
+            $realtime - 0.001 - dst_edge_time < APERTURE_NS) begin
+          dut.u_request_sync.sync_stage[0] = dut.request;
+          side_resets_early++;
+        end
+        #0.009;
         src_word = '0;
         settle_from = $realtime;
       end
+
+      // Hold the first stage of the source reset synchronizer at 1 for one more
+      // edge, as a stage that resolves a cycle late after metastability would.
+      // RTL simulation alone never shows src_running fall that late.
+      begin
+        if (late_stage) begin
+          repeat (2) @(posedge dst_clk);
+          #0.005;
+          if (dut.u_source_reset_sync.sync_stage[0] !== 1'b0) begin
+            fail("source reset synchronizer did not take the reset");
+          end
+          dut.u_source_reset_sync.sync_stage[0] = 1'b1;
+          @(posedge dst_clk);
+          #0.005;
+          if (dut.src_running !== 1'b1) begin
+            fail("late first stage did not delay src_running");
+          end else begin
+            side_resets_late++;
+          end
+        end
+      end
+
       begin
         repeat (2) @(posedge dst_clk);
         #0.01;
@@ -313,25 +360,36 @@ module status_sync_tb;
     join
   endtask
 
-  task automatic run_side_resets(real source_period, real destination_period, bit follow);
+  task automatic run_side_resets(real source_period, real destination_period, bit follow, bit late);
     src_half = source_period / 2.0;
     dst_half = destination_period / 2.0;
     bound_ns = BOUND_CYCLES * ((source_period > destination_period) ? source_period : destination_period);
     same_clock = follow;
+    late_stage = late;
     running = 1'b0;
     side_resets = 0;
     side_resets_toggled = 0;
     side_resets_acknowledged = 0;
     side_resets_failed = 0;
+    side_resets_late = 0;
+    side_resets_early = 0;
     #20;
     for (int step = 0; step < 48; step++) begin
       #($urandom_range(0, 20) * 0.1);
       side_reset(step % 6 + 1, (step / 6) % 2, (step / 12) % 2 == 0);
     end
     same_clock = 1'b0;
+    late_stage = 1'b0;
     running = 1'b1;
     $display("  %0d side resets, %0d with the request toggle at 1, %0d with the toggle acknowledged, %0d showed an old word",
              side_resets, side_resets_toggled, side_resets_acknowledged, side_resets_failed);
+    if (late) begin
+      $display("  %0d with the source reset's first stage late, %0d with the withdrawn toggle taken early",
+               side_resets_late, side_resets_early);
+      if (side_resets_late != side_resets) begin
+        fail("late first stage not applied in every side reset");
+      end
+    end
   endtask
 
   initial begin
@@ -339,6 +397,8 @@ module status_sync_tb;
     running = 1'b0;
     settled = 1'b0;
     held_changed = 0.0;
+    late_stage = 1'b0;
+    dst_edge_time = 0.0;
     settle_from = 0.0;
     src_half = 0.44335;
     dst_half = 0.444444;
@@ -362,11 +422,21 @@ module status_sync_tb;
     run_phase(1.6626, 0.888889, 200);
 
     $display("side resets, recovered clock 2,400 ppm fast");
-    run_side_resets(0.8867, 0.888889, 1'b0);
+    run_side_resets(0.8867, 0.888889, 1'b0, 1'b0);
     $display("side resets, recovered clock 2,400 ppm slow at 12G");
-    run_side_resets(1.670673, 1.666667, 1'b0);
+    run_side_resets(1.670673, 1.666667, 1'b0, 1'b0);
     $display("side resets, source on the destination clock");
-    run_side_resets(0.888889, 0.888889, 1'b1);
+    run_side_resets(0.888889, 0.888889, 1'b1, 1'b0);
+
+    // Repeat with the source reset synchronizer resolving late
+    if (!$test$plusargs("ideal_sync")) begin
+      $display("side resets, late source reset stage, recovered clock 2,400 ppm fast");
+      run_side_resets(0.8867, 0.888889, 1'b0, 1'b1);
+      $display("side resets, late source reset stage, recovered clock 2,400 ppm slow at 12G");
+      run_side_resets(1.670673, 1.666667, 1'b0, 1'b1);
+      $display("side resets, late source reset stage, source on the destination clock");
+      run_side_resets(0.888889, 0.888889, 1'b1, 1'b1);
+    end
 
     finished = 1'b1;
     $finish;
