@@ -1,10 +1,10 @@
-Runs 66 to 70: five faults at the ports, and the layouts with their mends
+Runs 66 to 71: five faults at the ports, and the layouts with their mends
 =========================================================================
 
 Five faults were seen at the ports of ``snt_lane`` and ``snt_quad`` in RTL simulation, or follow from the
 RTL's structure. Each was mended at its cause, and each has a unit testbench that fails on the RTL of commit
 c40ef40 and passes on the mended RTL. Both levels were then laid out again (runs 66 to 69) and signed off in
-full from a clean checkout (run 70).
+full from a clean checkout (runs 70 and 71).
 
 Faults and mends
 ----------------
@@ -116,3 +116,42 @@ core_clk skew with its lanes rose from 60.4 to 85.2 ps at SS (limit 100).
      - pass
 
 The hand-off views in ``views/`` come from runs 68 and 69 (commit c654ba3).
+
+Sign-off
+--------
+
+Run 70 is ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit c654ba3 with an empty build
+folder. Its lane rebuilt run 68 byte for byte (``rebuilt`` passed on every view and manifest) and passed 27
+checks, but ``crossings`` failed on the status receivers' new synchronizers:
+
+.. code-block:: text
+
+    fail unlisted/func22: 2 crossings with no [[crossing]] entry: u_reset_sync_a.reset_sync_stage[1]
+    (core_clk+rclk_a) to u_status_sync_a.u_source_reset_sync.sync_stage[0] (core_clk), ...
+
+Commit 20fbf6d lists them as synchronizers (``signoff/lane.constraints.toml``), and ``--only crossings`` on
+run 68 then passed. Run 71 is the same build on commit 20fbf6d.
+
+.. list-table:: Run 71
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, hold (ps)
+     - other figures
+   * - lane
+     - SIGNOFF PASS, 28 checks
+     - +37.5, +1.7
+     - IR 0.13%, 13.55 mW, mutants 27 of 30 and 19 of 20, coverage 100% of 1,003 lines and 379 branches
+   * - quad
+     - SIGNOFF PASS, 30 checks
+     - +83.5, +3.8
+     - IR 0.60%, 113.2 mW as the sign-off counts it, mutants 27 of 30 and 17 of 20, coverage 100% of 1,519
+       lines and 99.7% of 602 branches
+
+``make power`` in run 71 gives the lane 13.61, 3.58 and 2.62 mW at TT in func22, func12 and shift (13.58,
+3.56 and 2.61 on runs 59 and 64, record 015), and the quad's own logic 9.77, 5.35 and 1.86 mW (9.16, 5.03
+and 1.76). The third buffer that holds the top's tree back adds to its clock power.
+
+Not run here: the switch simulation with delays is record 017's, on the netlists of runs 68 and 69, and run
+71's ``make signoff`` ran the switch simulation of commit 20fbf6d, without delays.

@@ -774,6 +774,28 @@ record beside this table.
      - 0
      - 42,735
      - :doc:`016-port-faults`
+   * - 70
+     - c654ba3
+     - lane
+     - sign-off
+     - +37.5
+     - 0.0
+     - +1.7
+     - n/r
+     - 0
+     - 4,595
+     - :doc:`016-port-faults`
+   * - 71
+     - 20fbf6d
+     - both
+     - sign-off
+     - +37.5 / +83.5
+     - 0.0
+     - +1.7 / +3.8
+     - n/r
+     - 0
+     - 4,595 / 3,014
+     - :doc:`016-port-faults`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -835,4 +857,8 @@ Runs 66 to 69 are the layouts of record 016, each ``make lane-final lane-views``
 global router's last figure, in tracks over the adjusted capacity (the quad's edges all had free tracks).
 Runs 66 and 67 ran on commit 0a65b1a, and runs 68 and 69 on the files of commit 55f4173, before it was
 made.
+
+Runs 70 and 71 are ``make signoff SIGNOFF_ARGS=--record`` in clean checkouts with empty build folders, at 8
+threads. Each rebuilt runs 68 and 69 byte for byte. Run 70 stopped after the lane's sign-off, which failed
+only its crossing check; run 71 signed off both levels. Their figures are the sign-off's, lane before quad, with its cell area.
 
