@@ -8,69 +8,100 @@ TRAIN_Tx requests and mirrors them to the far transmitter. Events are logged in 
 AXI4-Lite. The quad is four copies of one hardened lane partition (`snt_lane`) and a top (`snt_quad`) with
 the SRAMs and the clock root.
 
-![Routed quad with clock gates, run 64, 140.8 x 416.9 um](doc/images/quad_routed.png)
+![Routed quad, run 69, 140.8 x 416.9 um](doc/images/quad_routed.png)
 
-## Release 1.1, in progress
+## Current state: the port mends, signed off by run 71
 
-Release 1.1 measures power in every mode and recovers it by clock gating, with the function, the ports and
-every target of release 1.0 unchanged. It is **not signed off**. The gated lane's whole sign-off (run 65)
-passes every check but `record`, whose figures moved and were not renewed, and the quad's layout still fails
-two items. The figures below come from the layouts of lane run 59 and quad run 64 on commit 14d0ef5.
-Release 1.0 stays buildable: check out commit 220da02 and run `make signoff` in a clean checkout with an empty
-build folder, as run 46 did.
+The lane's and the quad's ports had five faults, each now mended at its cause and covered by a unit
+testbench that fails on the RTL before the mend (commit c40ef40) and passes after it (`make unit`, part of
+`make ci`). Both levels were laid out again with the mends (lane run 68, quad run 69) and signed off in
+full by run 71, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 20fbf6d with an empty
+build folder: **SIGNOFF PASS** at both levels. The commits after 20fbf6d change documents, report excerpts, unit
+testbenches and their mutant lists, and the switch simulation's scripts, and no file that a layout or a
+sign-off check reads. Run records `runs/016-port-faults.rst` and `runs/017-switch-simulation-with-delays.rst` give the
+details.
 
-What is done, with the run that shows it:
+| fault at the ports | cause | mend | unit testbench |
+|---|---|---|---|
+| a recovered clock that stops while words pass sends a stale buffer entry to the far side | the elastic buffer's range check is a cycle late, so the read at level 0 was valid, and an insert there read a stale unit tag and masked the stop | a read is valid only at a level of 1 to `LEVEL_LIMIT`, and no insert is taken at level 0 | `tb/unit/run_elastic_buffer.sh` |
+| a core reset during an AXI access can hang the register interface | the bridge's two state flops took the asynchronous reset as data, and could load HOLD without RESULT | the bridge's sequencer takes the reset through a two-stage synchronizer | `tb/unit/run_cfg_bridge_reset.sh` |
+| a side reset of one or two cycles brings back the old status and logs events 4 and 5 | the source's reset withdrew an acknowledged request toggle, which the receiver, out of its short reset, took from the old held word | the receiver takes nothing while it sees the source in reset, and its reset lasts two cycles beyond the bit | `tb/unit/run_status_sync.sh`, `tb/unit/run_lane_side_reset.sh` |
+| the codeword with which block lock is lost is decoded at two framings and miscounted | the aligner slipped at the losing check, inside the codeword | the aligner slips only while hunting | `tb/unit/run_lock_loss.sh` |
+| with `OOB_IDLE_MAX` at 0xFFFF the OOB detector never re-arms | the gap's duration saturated at 0xFFFF | the duration has a 17th bit | `tb/unit/run_oob_detect.sh` |
 
-- `make power` reports each level in func22, func12 and shift at TT (the sign-off's power corner) and FF,
-  split by category and by unit, from simulation of the routed netlists. On release 1.0's layouts the lane
-  draws 22.10 mW in func22 at TT against the sign-off's 22.30 mW, 9.76 mW in func12 and 2.83 mW in shift,
-  and the quad 121.7, 68.3 and 37.3 mW with its SRAMs at 3 mW each (record 012).
-- Each lane side stops its FEC path at 12G and its 8b/10b decoder at 22.5G by rate gates with drain times,
-  and 120 more gates in the RTL stop every register group that loads on an enable (the specification's Power
-  section). The locked testbench passes on the gated RTL (the lane's bench check on commit 1fd052f), and the
-  placed lane of run 59 is proven equal to its RTL (`make equiv-lane`). On commit 1bb4b12, before the FEC
-  path's group gates moved beside its rate gate, every lane scan chain flushed at placement; the scan
-  simulation was not run again since.
-- The lane's layout holds its trees with the gates in them: receive insertion 333.4 and 332.3 ps at SS against
-  350, skew at most 29.1 ps, utilization 58.0%, and the sign-off's slack, clocks, electrical, placement and
-  routing checks pass (run 59, record 014).
-- The findings of release 1.0's review, on the ungated lane of run 52: the transmit port registers stand at
-  the lane's edge (port setup +114.8 to +132.6 ps at SS), side B's receive tree is no longer the longer one, the receive hold chains are
-  trimmed to 14 ps of hold at FF (498 cells for 40 bits, against 609), and the transmit insertion is published
-  without the on-chip variation (record 013). The quad's die is 60,319 um2 in the targets table.
-- Power at TT by `make power` (record 015): the lane draws 13.58 mW in func22 (22.10 in release 1.0,
-  -38.6%), 3.56 mW in func12 (9.76, -63.6%) and 2.61 mW in shift (2.83), so both lane aims are met; the quad
-  with its lanes and SRAMs 87.3, 43.2 and 36.2 mW (121.7, 68.3 and 37.3). The lane's sign-off gives 13.51 mW.
-- The gated lane's whole sign-off, `signoff run signoff/lane.toml -j 4` on run 59 (run 65,
-  `runs/signoff/lane-run65.txt`): 29 checks pass, setup +48.7 ps, hold +4.9 ps, mutants 26 of 30 and 19 of
-  20, coverage 100%; `record` fails because the run did not renew `runs/signoff.csv`.
-- The quad's checks that CI runs pass on the same commit (`signoff run signoff/quad.toml --only
-  lock,design,bench,coverage,mutants -j 4`): mutants pass, with survivors in the rate gates (FEC gate's
-  `clock_on` stuck at 1, a bit of the 8b/10b gate's drain count) beside the old ones; the early checks of
-  both levels and the lane's placement checks pass as well.
-- The gating plan was reviewed before layout, and the five findings are in `doc/design_review.rst` (G1 to
-  G5). Unit testbenches kill the mutants of the rate gate and of the gearbox's chunk gates
-  (`tb/unit/mutate_rate_gate.sh`, `tb/unit/mutate_gearbox.sh`).
+Run 71's verdicts and main figures:
+
+| run 71 | verdict | checks | figures |
+|---|---|---|---|
+| lane, `make signoff-lane` | **SIGNOFF PASS** | 28 passed; lock, frozen, macros, antenna, levels and record not applicable | setup +37.5 ps, hold +1.7 ps, IR 0.13%, 13.55 mW, mutants 27 of 30 and 19 of 20, coverage 100% |
+| quad, `make signoff-quad` | **SIGNOFF PASS** | 30 passed, `levels` against the lane's run among them; lock, frozen, antenna and record not applicable | setup +83.5 ps, hold +3.8 ps, IR 0.60%, 113.2 mW as the sign-off counts it, mutants 27 of 30 and 17 of 20, coverage 100% of lines and 99.7% of branches |
+| project checks and netlist simulations, in `make signoff` | passed, exit status 0 after 158 minutes | `lane-check quad-check check-lane check-quad flat-timing`, `switch-sim xprop-sim scan-sim` | `runs/checks/` |
+
+| target | specification | measured in run 71 | source |
+|---|---|---|---|
+| flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | func22 setup +33.0 ps at SS, hold +5.5 ps at FF; func12 +339.2 / +5.5 ps; transmit ports +80.7 / +49.4 ps | `make flat-timing` |
+| lane clocks | core_clk within 300 ps of the pin, receive clocks within 350 ps, skew 80 ps | core_clk 274.1 ps, receive clocks at most 332.2 ps, skew at most 28.7 ps, at SS | `make check-lane` |
+| quad clocks | core_clk 595 ps from the mux, 100 ps of skew with the lanes; cfg_clk 420 ps; lane pins within 20 ps | 446.5 ps, 85.2 ps at SS; cfg_clk 375.6 ps; pins 0.3 ps apart | `make check-quad` |
+| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 128.574 x 65.880 um (8,470.5 um2), quad 140.778 x 416.880 um (58,688 um2) | sign-off `goals` |
+| SLVT share, lane utilization | 35% at most; 58% within 2 points, 2:1 | lane 0.2%, top 2.1%, quad with lanes 0.5%; 57.4%, 1.984:1 | `make check-lane check-quad` |
+| placed cells | about 119,000 as planned; the specification's Size section corrects it | 127,626 logic cells (4 x 26,970 + 19,746) | `make check-quad` |
+| mux pulses | none under 400 ps over 1,000 switches a side and 1,000 rate steps | 434.3 ps (receive, low) and 440.5 ps (core_clk, high) at SS, with the routed delays | record 017, `runs/checks/netsim_delays.txt` |
+| scan shift | every chain flushes | lane 4 chains of 1,729 flops, quad's own 977, 977, 977 and 974; all 20 quad chains pass | scan simulation, `runs/checks/netsim.txt` |
+| throughput, occupancy, latency | 1,000 words per 1,000; 4 words stored; 6 cycles plus 4 to 8 words | 1000; at least 4 words at both rates; 12 cycles at 12G, 25 at 22.5G (a listed miss) | sign-off `bench` |
+
+In the clean checkout the lock check has no locked copies beside it and is not applicable; in the working
+tree `signoff run signoff/LEVEL.toml --only lock` passes at both levels. `record` is not applicable because
+`--record` renewed `runs/signoff.csv`. Excerpts of the two sign-offs are `runs/signoff/lane-run71.txt` and
+`runs/signoff/quad-run71.txt`.
+
+The switch simulation now runs the routed netlists with the delays of an SDF written from their parasitics
+(`make switch-sim NETSIM_STAGE=final`, record 017): over 1,000 switches a side and 1,000 rate steps the
+shortest receive-clock pulse is 434.3 ps (low, at SS) and the shortest core_clk pulse 440.5 ps (high, at
+SS), against 400 ps, on the netlists of runs 68 and 69 at commit c11bd76. Run 71's own `make signoff` ran
+the switch simulation of commit 20fbf6d, which has no delays and checks the muxes' logic only.
+`make switch-sim-slow-leg` plants 60 ps on one leg of each mux and passes only when both levels fail.
+
+The specification and interface now settle eleven behaviours that they left open, among them where
+block-lock hunting restarts after a loss, which the aligner's mend changed.
+
+Power by `make power` in run 71, at TT (the sign-off's power corner), from simulation of the routed
+netlists without delays, with each SRAM at 3 mW as the specification counts it (release 1.0's figures from
+record 012, on its own layouts):
+
+| level | func22 | func12 | shift |
+|---|---|---|---|
+| lane | 13.61 mW (22.10, -38.4%) | 3.58 mW (9.76, -63.3%) | 2.62 mW (2.83) |
+| quad with lanes and SRAMs | 88.09 mW (121.65) | 43.68 mW (68.30) | 36.39 mW (37.30) |
+| quad's own logic, without lanes and SRAMs | 9.77 mW (9.62, +1.6%) | 5.35 mW (5.27, +1.5%) | 1.86 mW (1.94) |
+
+The lane's clock gates (the specification's Power section) meet both of the lane's aims, at least 10% less
+in func22 and 25% less in func12. The lane's own sign-off gives 13.55 mW in func22. The tables by unit and
+category are in `build/power/` after `make power`.
 
 What is open:
 
-- The quad of run 64 fails two items of its sign-off: the `s_axi_wready` output misses setup by 0.5 ps in
-  func22 at SS, and the clock pin of the cfg_clk divider has 63.9 ps of slew at TT against 60 (record 014).
-- The top gates no register group. With inferred gates its trees missed core_clk skew (131.5 ps against 100)
-  and cfg_clk insertion (488.5 ps against 420) in two attempts, so the quad's own logic falls only 4.8% in
-  func22 and 4.6% in func12 against the aim of 10% (record 015), with no third attempt yet.
-- `doc/floorplan.rst` and the outline figures of `doc/integration.rst` still give release 1.0's sizes. The
-  gated lane is 128.574 x 65.880 um and the gated quad 140.778 x 416.880 um (runs 59 and 64), because the
-  lane's outline follows its synthesized cells.
-- `make signoff` from a clean checkout with `--record` and `--release` at both levels, the netlist
-  simulations on the routed netlists, the gated quad's IR drop, and the release notes of 1.1.
-- A survivor of the lane's mutant draw in the 8b/10b decoder's rate gate (the drain count's restart value)
-  is not yet in the rate gate's unit mutant list (`tests/cases/mutant_notes.rst`).
+- The top gates no register group, so the quad's own logic draws 1.6% more than release 1.0 in func22 and
+  1.5% more in func12, against the aim of 10% less. The buffers that hold the top's tree back for the gated
+  lanes (three on run 69) add to its clock power. Two attempts with inferred gates in the top broke core_clk
+  skew and cfg_clk insertion (record 015).
+- At 22.5G a word takes up to 25 cycles against the 14 of the latency target, because only a whole idle
+  codeword keeps the far receiver's framing (`latency22` in `tb/pending`, bench figure of run 71).
 - The sign-off counts each SRAM at its Liberty power plus 3 mW (`power.macro_mw` in the locked quad limits),
-  where the specification counts 3 mW in all, so its quad figure (148.1 mW for release 1.0) is 26 mW above
-  the project's (121.7 mW). The IR drop is therefore taken at a higher current than specified.
-- The lane testbench's ten runs took 42 to 46 s in the sign-off's bench check on the gated RTL, over the
-  40 s that the command asks for (a note, not a failure), and the lane's mutant score is 26 of 30, the limit.
+  where the specification counts 3 mW in all, so its quad power figure is higher than the project's and the
+  IR drop is taken at a higher current than specified.
+- The lane's hold margin at sign-off is 1.7 ps (run 71), thin against the 4 to 6 ps by which flat timing
+  can read a block's hold worse; the quad's flat timing in run 71 is the check of it.
+- Survivors of the lane's mutant draw (27 of 30, 19 of 20): the mux's reset synchronizer stage, which no
+  port can tell apart, and three in the clock gates, each killed by a unit testbench
+  (`tests/cases/mutant_notes.rst`). The quad's are in `tests/cases/mutant_notes_quad.rst`.
+- The switch simulation with delays ran with one seed, without the cells' timing checks, and with the lanes
+  as a stub in the quad's run (record 017). The four-state and scan simulations of run 71 ran without
+  delays.
+- After a bit slipped on the line, the codewords read at the old framing before the lock is lost are
+  counted as uncorrectable, as any receiver would count them. The bridge's reset test skews the reset's
+  arrival by one edge between flops and does not model metastability.
+- The lane testbench's runs took 52 s in the sign-off's bench check, over the 40 s that the command asks
+  for (a note, not a failure).
 
 ## Release 1.0
 
@@ -97,8 +128,8 @@ Excerpts of the sign-off reports are in `runs/signoff/` and their figures in `ru
 of the release build is `runs/011-release.rst`.
 
 Release 1.0's hand-off views come from `make handoff` on the layouts of run 46 and are listed in
-`doc/release_notes.rst`; they are the `views/` of commit 220da02. The `views/` of this state are those of the
-gated layouts (lane run 59, quad run 64), which are not signed off.
+`doc/release_notes.rst`; they are the `views/` of commit 220da02. The `views/` of the current state come
+from lane run 68 and quad run 69 (commit c654ba3), which run 71 rebuilt byte for byte and signed off.
 The text views (LEF, Liberty per mode and corner, SDC per mode, pin order, scan description and manifest)
 are kept in `views/`, and each level's sign-off found them equal to the ones it had just built. GDS, DEF,
 netlists and SPEF are rebuilt by `make handoff` and named by checksum in `views/*/manifest.txt`.
@@ -209,20 +240,20 @@ The project needs the team's synthesis, place-and-route, simulation and equivale
 
 This is what `.ci/run` calls. In one make (`CI_JOBS=6`) it runs the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the lane flow through global placement and scan stitch with its
-floorplan and scan checks, equivalence of the placed lane netlist against the RTL, and the sign-off
-command's early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist). A fresh
-clone of commit 4221cb4 (the testbench of release 1.0) run through `.ci/run` with an empty HOME passed every
-step in 1,057 s (18 minutes) on the machine of runs 45 and 46, while run 46's quad sign-off and project
-checks ran beside it, within the 20 minutes aimed at. On the machine of run 44, commit 468d8c0 took 1,688 s.
-The two levels' bench, coverage and mutant runs take nearly all of it.
+floorplan and scan checks, equivalence of the placed lane netlist against the RTL, the sign-off command's
+early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist), and every unit
+testbench in `tb/unit` (`make unit`, 19 benches in 2 minutes). A fresh clone of commit ee83617 run through
+`.ci/run` with an empty HOME passed every step in 1,156 s (19 minutes), while run 71's quad sign-off ran
+beside it. The two levels' bench, coverage and mutant runs take nearly all of it.
 
 `make signoff` builds both levels from the RTL to GDS with their hand-off views, runs the full sign-off of
 each (add `SIGNOFF_ARGS=--record` after a change that moves the main figures), the project's checks
 (`lane-check`, `quad-check`, `check-lane`, `check-quad`, `flat-timing`) and the netlist simulations
 (`switch-sim`, `xprop-sim`, `scan-sim`). `make handoff` writes every hand-off view of both levels into
 `build/handoff/`, and `make known-risk` and `make cell-budget` give the analysis of the word paths and the
-cell count by unit. `make check-bad` and `make scan-sim-broken` feed the checks wrong inputs and pass only when each
-check fails on them. The flow is deterministic at a pinned thread count: both levels rebuilt from an empty
+cell count by unit. `make switch-sim NETSIM_STAGE=final` runs the switch simulation on the routed netlists
+with their SDF at SS and FF (`make sdf`), in about 20 minutes. `make check-bad`, `make scan-sim-broken` and
+`make switch-sim-slow-leg` feed the checks wrong inputs and pass only when each check fails on them. The flow is deterministic at a pinned thread count: both levels rebuilt from an empty
 build folder at 8 threads, on another machine of the same kind, gave the same DEF, GDS and views byte for
 byte (run 35), and runs 43 to 46 gave run 42's layouts byte for byte, runs 45 and 46 on a machine that
 had replaced the one of run 44. Run 46's `make signoff` took 130 minutes on 15 cores, with both
