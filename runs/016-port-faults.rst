@@ -21,6 +21,10 @@ A core reset that asserts during an AXI access could hang the register interface
 flops took the asynchronously asserted reset as data, and a split in which bit 1 took it a cycle before bit
 0 loaded HOLD without passing RESULT. The bridge now takes the reset into its sequencer through a
 two-stage synchronizer. Only the response's error flag, a single register, still reads the reset directly.
+A reading of the RTL for other registers that take an asynchronously asserted reset or pin as data found
+the reset pipeline's own stages (``band01_rst_n``, ``band23_rst_n``, ``centre23_rst_n`` and the lane's
+``side_a_core_rst_n``), each of which starts a unit's reset and holds no state of its own, and the lane's
+pins, which all pass synchronizers first.
 
 A side reset of one or two cycles brought back the old status. The source's reset withdraws its request
 toggle, which the destination may already have acknowledged, and the destination's reset followed the

@@ -89,8 +89,8 @@ What is open:
 - The sign-off counts each SRAM at its Liberty power plus 3 mW (`power.macro_mw` in the locked quad limits),
   where the specification counts 3 mW in all, so its quad power figure is higher than the project's and the
   IR drop is taken at a higher current than specified.
-- The lane's hold margin at sign-off is 1.7 ps (run 71), thin against the 4 to 6 ps by which flat timing
-  can read a block's hold worse; the quad's flat timing in run 71 is the check of it.
+- The lane's hold margin at its own sign-off is 1.7 ps (run 71). Flat timing of the quad with its lanes
+  reads +5.5 ps at FF, so the margin holds there, but it is thin.
 - Survivors of the lane's mutant draw (27 of 30, 19 of 20): the mux's reset synchronizer stage, which no
   port can tell apart, and three in the clock gates, each killed by a unit testbench
   (`tests/cases/mutant_notes.rst`). The quad's are in `tests/cases/mutant_notes_quad.rst`.
