@@ -278,7 +278,8 @@ Monitor path
 
 The monitor taps the aligned words and never delays the pass-through.
 
-At 12G ``decoder_8b10b`` decodes both characters of each aligned word with running disparity. A loss of
+At 12G ``decoder_8b10b`` decodes both characters of each aligned word with running disparity.
+It decodes only while alignment holds, so no TRAIN_Tx pattern is detected while alignment is lost. A loss of
 ``cdr_lock`` does not restart the running disparity while alignment holds, so the first character after the
 CDR locks again may be decoded as an error.
 At 22.5G ``fec_decoder`` decodes RS(30,26) at one word (two symbols) a cycle, one codeword every 15 cycles,
