@@ -44,6 +44,11 @@ module status_sync_tb;
   // mux passes core_clk
   bit same_clock = 1'b0;
 
+  // The source clock can also stop high, as a recovered clock does that stops while
+  // its lock holds, and restart with a rising edge at src_restart
+  bit  src_stop = 1'b0;
+  real src_restart;
+
   initial begin
     src_clk = 1'b0;
     forever begin
@@ -52,6 +57,11 @@ module status_sync_tb;
         src_clk = dst_clk;
       end else begin
         #(src_half) src_clk = ~src_clk;
+        if (src_stop && src_clk) begin
+          wait (!src_stop);
+          src_clk = 1'b0;
+          #(src_restart - $realtime) src_clk = 1'b1;
+        end
       end
     end
   end
@@ -250,17 +260,33 @@ module status_sync_tb;
     wait_shown(word);
   endtask
 
-  task automatic side_reset(int width, bit toggle, bit acknowledged);
+  task automatic side_reset(int width, bit toggle, bit acknowledged, bit on_send = 1'b0);
     logic [WIDTH-1:0] old_word;
     int               waited;
 
     // Leave the request toggle at the chosen value, with its transfer acknowledged
     // at the source or only just sent
     send_word({9'($urandom), 32'($urandom)} | 41'd1);
-    if ((dut.request == toggle) != acknowledged) begin
+    if (on_send) begin
+
+      // Raise the toggle at the source edge where the reset arrives, so that the
+      // destination sees a fresh rise while the reset holds
+      if (dut.request) begin
+        send_word({9'($urandom), 32'($urandom)} | 41'd1);
+      end
+      waited = 0;
+      while ((dut.ack_synced != dut.request || dut.quiet_count != '0) && waited < 20) begin
+        @(posedge src_clk);
+        waited++;
+      end
+      @(negedge dst_clk);
+      src_word <= {9'($urandom), 32'($urandom)} | 41'd1;
+      settle_from = $realtime;
+    end else if ((dut.request == toggle) != acknowledged) begin
       send_word({9'($urandom), 32'($urandom)} | 41'd1);
     end
-    if (acknowledged) begin
+    if (on_send) begin
+    end else if (acknowledged) begin
       waited = 0;
       while (dut.ack_synced != dut.request && waited < 20) begin
         @(posedge src_clk);
@@ -274,7 +300,7 @@ module status_sync_tb;
       repeat ($urandom_range(0, 2)) @(posedge src_clk);
     end
     #0.01;
-    old_word = dut.held_word;
+    old_word = on_send ? src_word : dut.held_word;
     side_resets++;
     side_resets_toggled += dut.request;
     side_resets_acknowledged += (dut.ack_synced == dut.request);
@@ -360,7 +386,97 @@ module status_sync_tb;
     join
   endtask
 
-  task automatic run_side_resets(real source_period, real destination_period, bit follow, bit late);
+  // Reset both ends while the source clock is stopped, as in side_reset, and restart
+  // the clock offset ns after the fifth destination edge from the reset. With the
+  // source faster than the destination and a small offset, its first two edges fall
+  // inside one destination cycle, so the withdrawn toggle and the source's release
+  // leave their synchronizers together. The source reset synchronizer releases at
+  // the second source edge, as the lane's does.
+  int stopped_resets;
+  int stopped_failed;
+
+  task automatic stopped_clock_reset(real offset);
+    logic [WIDTH-1:0] old_word;
+    int               waited;
+
+    // Leave the request toggle at 1, acknowledged
+    send_word({9'($urandom), 32'($urandom)} | 41'd1);
+    if (!dut.request) begin
+      send_word({9'($urandom), 32'($urandom)} | 41'd1);
+    end
+    waited = 0;
+    while ((dut.ack_synced != dut.request || dut.quiet_count != '0) && waited < 20) begin
+      @(posedge src_clk);
+      waited++;
+    end
+    old_word = dut.held_word;
+    stopped_resets++;
+
+    // Stop the source clock high after its next rising edge
+    @(negedge src_clk);
+    src_stop = 1'b1;
+    @(posedge src_clk);
+    @(posedge dst_clk);
+
+    fork
+      begin
+        #0.01;
+        src_rst_n = 1'b0;
+        @(posedge dst_clk);
+        #0.01;
+        dst_rst_n = 1'b0;
+        @(posedge dst_clk);
+        #0.01;
+        dst_rst_n = 1'b1;
+        repeat (2) @(posedge dst_clk);
+        src_restart = $realtime + 2.0 * dst_half + offset;
+        #0.01;
+        src_stop = 1'b0;
+
+        // Clear the source's status at its first edge in reset, as the lane's
+        // synchronous reset does
+        @(posedge src_clk);
+        src_word <= '0;
+        settle_from = $realtime;
+        @(posedge src_clk);
+        src_rst_n <= 1'b1;
+      end
+
+      // from the destination's first edge in reset on, the destination shows 0
+      begin
+        bit returned;
+        returned = 1'b0;
+        repeat (2) @(posedge dst_clk);
+        repeat (40) begin
+          @(negedge dst_clk);
+          if (dst_word !== '0 && !returned) begin
+            fail($sformatf("stopped source clock, restart %.3f ns after a destination edge: destination shows %h, the old word %h",
+                           offset, dst_word, old_word));
+            returned = 1'b1;
+            stopped_failed++;
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic run_stopped_resets(real source_period, real destination_period, real offset_from, real offset_step);
+    src_half = source_period / 2.0;
+    dst_half = destination_period / 2.0;
+    bound_ns = BOUND_CYCLES * ((source_period > destination_period) ? source_period : destination_period);
+    running = 1'b0;
+    stopped_resets = 0;
+    stopped_failed = 0;
+    #20;
+    for (int step = 0; step < 24; step++) begin
+      stopped_clock_reset(offset_from + (step % 3) * offset_step);
+    end
+    running = 1'b1;
+    $display("  %0d side resets with the source clock stopped, %0d showed an old word", stopped_resets, stopped_failed);
+  endtask
+
+  task automatic run_side_resets(real source_period, real destination_period, bit follow, bit late,
+                                 bit on_send = 1'b0);
     src_half = source_period / 2.0;
     dst_half = destination_period / 2.0;
     bound_ns = BOUND_CYCLES * ((source_period > destination_period) ? source_period : destination_period);
@@ -376,7 +492,7 @@ module status_sync_tb;
     #20;
     for (int step = 0; step < 48; step++) begin
       #($urandom_range(0, 20) * 0.1);
-      side_reset(step % 6 + 1, (step / 6) % 2, (step / 12) % 2 == 0);
+      side_reset(step % 6 + 1, (step / 6) % 2, (step / 12) % 2 == 0, on_send);
     end
     same_clock = 1'b0;
     late_stage = 1'b0;
@@ -428,6 +544,13 @@ module status_sync_tb;
     $display("side resets, source on the destination clock");
     run_side_resets(0.888889, 0.888889, 1'b1, 1'b0);
 
+    $display("side resets, source clock stopped, restart just after a destination edge at 12G");
+    run_stopped_resets(1.66268, 1.666667, 0.0, 0.001);
+    $display("side resets, source clock stopped, restart just after a destination edge at 22.5G");
+    run_stopped_resets(0.886761, 0.888889, 0.0, 0.001);
+    $display("side resets, source clock stopped, restart mid-cycle at 12G");
+    run_stopped_resets(1.66268, 1.666667, 0.8, 0.001);
+
     // Repeat with the source reset synchronizer resolving late
     if (!$test$plusargs("ideal_sync")) begin
       $display("side resets, late source reset stage, recovered clock 2,400 ppm fast");
@@ -436,6 +559,10 @@ module status_sync_tb;
       run_side_resets(1.670673, 1.666667, 1'b0, 1'b1);
       $display("side resets, late source reset stage, source on the destination clock");
       run_side_resets(0.888889, 0.888889, 1'b1, 1'b1);
+      $display("side resets at a send, late source reset stage, recovered clock 2,400 ppm fast");
+      run_side_resets(0.8867, 0.888889, 1'b0, 1'b1, 1'b1);
+      $display("side resets at a send, late source reset stage, source on the destination clock");
+      run_side_resets(0.888889, 0.888889, 1'b1, 1'b1, 1'b1);
     end
 
     finished = 1'b1;
