@@ -31,6 +31,7 @@ module status_sync #(
   logic             src_running;
   logic [1:0]       reset_tail;
   logic             receiver_rst_n;
+  logic             first_word;
 
   // Synchronize the handshake
   sync_bit u_request_sync (
@@ -77,12 +78,10 @@ module status_sync #(
     end
   end
 
-  // The source's reset withdraws its request toggle at the source's first edge in
-  // reset, and that may be a toggle that the destination has already acknowledged.
-  // The receiver therefore takes nothing while it sees the source in reset, through
-  // a synchronizer, and its own reset lasts two cycles beyond dst_rst_n, which covers
-  // the synchronizer's delay where the destination's reset is the shorter. A
-  // withdrawn toggle then always arrives while one of the two holds, and the
+  // The receiver takes nothing while it sees the source in reset, through a
+  // synchronizer, and its own reset lasts two cycles beyond dst_rst_n, which covers
+  // the synchronizer's delay where the destination's reset is the shorter. A toggle
+  // sent just before the reset then arrives while one of the two holds, and the
   // acknowledge absorbs it.
   sync_bit u_source_reset_sync (
     .clk (dst_clk),
@@ -100,6 +99,20 @@ module status_sync #(
 
   assign receiver_rst_n = dst_rst_n & reset_tail[1];
 
+  // The source's reset withdraws its request toggle from 1 to 0, possibly after the
+  // destination has acknowledged it, and with the source clock stopped in reset the
+  // withdrawal can arrive as late as the source's release. The receiver therefore
+  // takes only a rising toggle from either reset until its first capture. The first
+  // word that the source sends after its reset always raises the toggle, and a
+  // withdrawn toggle always lowers it, whatever order the two synchronizers give.
+  always_ff @(posedge dst_clk) begin
+    if (!receiver_rst_n | !src_running) begin
+      first_word <= 1'b1;
+    end else if (capture) begin
+      first_word <= 1'b0;
+    end
+  end
+
   // Take the held word on a request toggle and return the toggle as the acknowledge.
   // The acknowledge follows the request in reset too, so that a toggle seen in reset
   // is never taken from a held word that may be changing.
@@ -107,7 +120,7 @@ module status_sync #(
     ack <= request_synced;
   end
 
-  assign capture = (request_synced != ack) & src_running;
+  assign capture = (request_synced != ack) & src_running & (request_synced | ~first_word);
 
   always_ff @(posedge dst_clk) begin
     if (!receiver_rst_n) begin
