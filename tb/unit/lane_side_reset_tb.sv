@@ -12,7 +12,9 @@ module lane_side_reset_tb;
   int  seed;
   bit  rate_fast;
   bit  on_core;
+  bit  stopped_clock;
   real ppm;
+  real ppm_b;
   real core_period;
   int  trials;
 
@@ -85,7 +87,10 @@ module lane_side_reset_tb;
     end
   endfunction
 
-  // Clocks: side A's recovered clock runs ppm fast and side B's ppm slow
+  // Clocks: side A's recovered clock runs ppm fast and side B's ppm slow, or also
+  // fast in the stopped-clock run
+  realtime core_rise = 0.0;
+
   initial begin
     core_clk = 1'b0;
     forever begin
@@ -94,12 +99,38 @@ module lane_side_reset_tb;
     end
   end
 
+  always @(posedge core_clk) begin
+    core_rise = $realtime;
+  end
+
+  // Stop a recovered clock high on request. It stops only at a rising edge that
+  // falls 0.35 to 0.45 of a core period after a core edge, so that a restart 6.6
+  // core periods later still beats the mux's watchdog. The stopped-clock trial
+  // drives the restart and then hands the clock back.
+  bit stop_armed [2] = '{1'b0, 1'b0};
+  bit clock_stopped [2] = '{1'b0, 1'b0};
+
+  function automatic bit stop_due(int side);
+    real phase;
+    phase = ($realtime - core_rise) / core_period;
+    return stop_armed[side] && phase >= 0.35 && phase <= 0.45;
+  endfunction
+
+  task automatic hold_clock(int side);
+    stop_armed[side] = 1'b0;
+    clock_stopped[side] = 1'b1;
+    wait (!clock_stopped[side]);
+  endtask
+
   initial begin
     a_rclk = 1'b0;
     #(core_period * 0.31);
     forever begin
       #(core_period / 2.0 / (1.0 + ppm * 1.0e-6));
       a_rclk = !a_rclk;
+      if (a_rclk && stop_due(0)) begin
+        hold_clock(0);
+      end
     end
   end
 
@@ -107,8 +138,11 @@ module lane_side_reset_tb;
     b_rclk = 1'b0;
     #(core_period * 0.73);
     forever begin
-      #(core_period / 2.0 / (1.0 - ppm * 1.0e-6));
+      #(core_period / 2.0 / (1.0 + ppm_b * 1.0e-6));
       b_rclk = !b_rclk;
+      if (b_rclk && stop_due(1)) begin
+        hold_clock(1);
+      end
     end
   end
 
@@ -296,7 +330,7 @@ module lane_side_reset_tb;
   string failed_resets = "";
   int clear_latest = 0;
 
-  task automatic side_reset(int side, int width);
+  task automatic side_reset(int side, int width, string label);
     int          since;
     int          cleared_at;
     bit          returned;
@@ -340,7 +374,7 @@ module lane_side_reset_tb;
     clear_latest = (cleared_at > clear_latest) ? cleared_at : clear_latest;
     in_window[side] = 1'b0;
     if (errors != errors_before) begin
-      failed_resets = {failed_resets, $sformatf(" %s%0d", name, width)};
+      failed_resets = {failed_resets, " ", label};
     end
     if (align_events[1 - side] != other_align || request_events[1 - side] != other_request) begin
       fail($sformatf("side %s reset raised events on the other side", name));
@@ -358,54 +392,196 @@ module lane_side_reset_tb;
     end
   endtask
 
-  initial begin
-    string rate_name;
-    string clock_name;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
-    rate_fast = $test$plusargs("rate22");
-    on_core = $test$plusargs("on_core");
-    if (!$value$plusargs("ppm=%f", ppm)) begin
-      ppm = 2400.0;
-    end
-    if (!$value$plusargs("trials=%d", trials)) begin
-      trials = 48;
-    end
-    core_period = rate_fast ? 0.888889 : 1.666667;
-    code_init();
-    source[0] = new(rate_fast, $urandom_range(0, 19));
-    source[1] = new(rate_fast, $urandom_range(0, 19));
-    request = '{8'h35, 8'hA6};
-    rate_name = rate_fast ? "22.5G" : "12G";
-    clock_name = on_core ? "core_clk" : $sformatf("recovered clocks at +-%0.0f ppm", ppm);
-    $display("lane_side_reset_tb: %s, sides on %s, %0d trials, line shifts %0d and %0d", rate_name, clock_name,
-             trials, source[0].shift, source[1].shift);
+  // Stopped recovered clock
 
-    core_rst_n = 1'b0;
-    rate_22g   = rate_fast;
-    timestamp  = '0;
-    a_cdr_lock = !on_core;
-    b_cdr_lock = !on_core;
-    a_rx_idle  = 1'b0;
-    b_rx_idle  = 1'b0;
-    a_rx_word  = '0;
-    b_rx_word  = '0;
-    lane_ctrl  = {16'd14175, 16'd4725, 16'd1575, 16'd495, 24'd921600, 24'd983040, 24'd4500000, 5'h1c};
-    cycles(20);
-    core_rst_n = 1'b1;
+  task automatic set_rclk(int side, logic value);
+    if (side == 0) begin
+      a_rclk = value;
+    end else begin
+      b_rclk = value;
+    end
+  endtask
 
-    // lock both sides
-    wait_for_status(0);
-    wait_for_status(1);
-    $display("lane_side_reset_tb: both sides locked at cycle %0d, status %08h %08h, FEC %08h %08h", cycle,
-             lane_status[31:0], lane_status[63:32], fec_field(0), fec_field(1));
+  int      edge_trials = 0;
+  int      mid_trials = 0;
+  string   failed_edge_trials [2] = '{"", ""};
+  string   failed_mid_trials = "";
+  int      edge_failures = 0;
+  int      mid_failures = 0;
+  realtime first_offset_min = 1.0e9;
+  realtime first_offset_max = -1.0e9;
+  realtime second_offset_min = 1.0e9;
+  realtime second_offset_max = -1.0e9;
 
-    // Reset each side for 1 to 6 cycles at a random moment, with the status toggle at
-    // 1 or 0, and with its last transfer acknowledged or not yet. At 12G the status is
-    // steady, so one more request sets the toggle, and at 22.5G the FEC counts keep it
-    // moving.
+  // Restart a stopped clock with a rising edge delay after core edge restart_edge,
+  // counted from the set of the reset bit, after a low phase of half a period. Then
+  // let the clock run on and measure where its first two edges fell.
+  task automatic restart_clock(int side, int restart_edge, real delay, bit near_edge);
+    real     half;
+    realtime edge_time;
+    realtime first_rise;
+    realtime second_rise;
+    half = core_period / 2.0 / (1.0 + (side ? ppm_b : ppm) * 1.0e-6);
+
+    // lower the clock half a period before the restart
+    repeat (restart_edge) @(posedge core_clk);
+    #(core_period + delay - half);
+    set_rclk(side, 1'b0);
+
+    // raise it, timed from the actual core edge
+    if (delay < half) begin
+      @(posedge core_clk);
+      edge_time = $realtime;
+      if (delay > 0.0) begin
+        #(delay);
+      end
+    end else begin
+      edge_time = core_rise;
+      #(half);
+    end
+    set_rclk(side, 1'b1);
+    first_rise = $realtime;
+    clock_stopped[side] = 1'b0;
+
+    // measure the second edge against the same core edge
+    if (side == 0) begin
+      @(posedge a_rclk);
+    end else begin
+      @(posedge b_rclk);
+    end
+    second_rise = $realtime;
+    if (!near_edge) begin
+      return;
+    end
+    first_offset_min = (first_rise - edge_time < first_offset_min) ? first_rise - edge_time : first_offset_min;
+    first_offset_max = (first_rise - edge_time > first_offset_max) ? first_rise - edge_time : first_offset_max;
+    second_offset_min = (second_rise - edge_time < second_offset_min) ? second_rise - edge_time : second_offset_min;
+    second_offset_max = (second_rise - edge_time > second_offset_max) ? second_rise - edge_time : second_offset_max;
+    if (first_rise - edge_time > 0.0021 || second_rise - edge_time >= core_period) begin
+      fail($sformatf("side %s: restart edges %0.4f and %0.4f ns after the core edge, not within one core cycle",
+                     side ? "B" : "A", first_rise - edge_time, second_rise - edge_time));
+    end
+  endtask
+
+  // Check that the side's mux passes the recovered clock throughout, so that the
+  // watchdog has not turned the trial into a clock switch
+  task automatic watch_mux(int side);
+    repeat (24) begin
+      cycles(1);
+      if (lane_status[32 * side + 1] !== 1'b1) begin
+        fail($sformatf("side %s: on_rclk fell, the watchdog caught the stopped clock", side ? "B" : "A"));
+        return;
+      end
+    end
+  endtask
+
+  // Stop the side's recovered clock high right after a rising edge between core edges
+  // -2 and -1, where edge 0 is the one that registers the reset bit, and set the bit
+  // for that one core cycle. The clock restarts about 6.6 core periods after its last
+  // edge, before the watchdog fires, either 0 to 2 ps after core edge 5 or in the
+  // middle of the cycle after edge 4. At 2,400 ppm fast a restart near the edge puts
+  // both of the source's edges in reset, which withdraw the toggle and release the
+  // reset, inside one core cycle.
+  //
+  // The PHY sends zeros from the set on, so the side cannot align or detect a request
+  // again before the line is restored at the end of side_reset's window of 160 cycles.
+  // Any align_lock, request, FEC count or mirrored coefficient seen in the window, and
+  // any event 4 or 5, is therefore the status from before the reset. The window also
+  // runs well past the crossing's resend of the reset word, about 16 cycles after the
+  // set.
+  task automatic stopped_clock_reset(int side, bit mid_cycle, real delay, int trial);
+    string name;
+    string label;
+    int    waited;
+    int    errors_before;
+    name = side ? "B" : "A";
+    label = mid_cycle ? $sformatf("%s%0d", name, trial) : $sformatf("%s+%0.3f", name, delay * 1000.0);
+
+    // set the toggle and its acknowledge to 1
+    if (status_toggle(side) !== 1'b1) begin
+      new_request(side);
+    end
+    waited = 0;
+    while ((status_toggle(side) !== 1'b1 || status_acknowledge(side) !== 1'b1) && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+
+    // stop the clock and set the bit half a cycle after edge -1
+    errors_before = errors;
+    stop_armed[side] = 1'b1;
+    wait (clock_stopped[side]);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (!align_field(side) || request_field(side) != request[side] || mirrored(side) != request[side]
+        || lane_status[32 * side + 1] !== 1'b1 || status_toggle(side) !== 1'b1
+        || status_acknowledge(side) !== 1'b1) begin
+      fail($sformatf("side %s: case not reached, status %08h, coefficient %02h, toggle %b, acknowledge %b", name,
+                     lane_status[32 * side +: 32], mirrored(side), status_toggle(side), status_acknowledge(side)));
+    end
+
+    // reset, restart and watch
+    fork
+      side_reset(side, 1, label);
+      restart_clock(side, mid_cycle ? 4 : 5, delay, !mid_cycle);
+      watch_mux(side);
+    join
+
+    // tally
+    if (mid_cycle) begin
+      mid_trials++;
+    end else begin
+      edge_trials++;
+    end
+    if (errors != errors_before) begin
+      if (mid_cycle) begin
+        mid_failures++;
+        failed_mid_trials = {failed_mid_trials, " ", label};
+      end else begin
+        edge_failures++;
+        failed_edge_trials[side] = {failed_edge_trials[side], " ", label};
+      end
+    end
+  endtask
+
+  // Stop and restart each side's clock in a reset, 0 to 2 ps after a core edge in 24
+  // steps and, as a control, in mid-cycle
+  task automatic stopped_clock_resets();
+    for (int trial = 0; trial < trials; trial++) begin
+      int  side;
+      bit  mid_cycle;
+      real delay;
+      side = trial % 2;
+      mid_cycle = (trial / 2) % 2 == 1;
+      delay = mid_cycle ? core_period / 2.0 : 0.002 * real'((trial / 4) % 24) / 23.0;
+      cycles($urandom_range(20, 100));
+      stopped_clock_reset(side, mid_cycle, delay, trial);
+      if (trial % 8 == 7) begin
+        $display("lane_side_reset_tb: %0d trials done at cycle %0d", trial + 1, cycle);
+      end
+    end
+
+    $display("lane_side_reset_tb: %0d restarts 0 to 2 ps after a core edge, %0d failed", edge_trials, edge_failures);
+    $display("lane_side_reset_tb: restart edges after the core edge: first %0.1f to %0.1f ps, second %0.1f to %0.1f ps",
+             first_offset_min * 1000.0, first_offset_max * 1000.0, second_offset_min * 1000.0,
+             second_offset_max * 1000.0);
+    for (int side = 0; side < 2; side++) begin
+      if (failed_edge_trials[side] != "") begin
+        $display("lane_side_reset_tb: failed restarts of side %s (ps after the edge):%s", side ? "B" : "A",
+                 failed_edge_trials[side]);
+      end
+    end
+    $display("lane_side_reset_tb: %0d restarts in mid-cycle, %0d failed", mid_trials, mid_failures);
+    if (mid_failures != 0) begin
+      $display("lane_side_reset_tb: failed mid-cycle restarts (side and trial):%s", failed_mid_trials);
+    end
+  endtask
+
+  // Reset each side for 1 to 6 cycles at a random moment, with the status toggle at
+  // 1 or 0, and with its last transfer acknowledged or not yet. At 12G the status is
+  // steady, so one more request sets the toggle, and at 22.5G the FEC counts keep it
+  // moving.
+  task automatic random_resets();
     for (int trial = 0; trial < trials; trial++) begin
       int   side;
       int   width;
@@ -429,7 +605,7 @@ module lane_side_reset_tb;
       end
       toggles_high += status_toggle(side);
       acknowledged_resets += status_acknowledge(side) == status_toggle(side);
-      side_reset(side, width);
+      side_reset(side, width, $sformatf("%s%0d", side ? "B" : "A", width));
       if (trial % 6 == 5) begin
         $display("lane_side_reset_tb: %0d trials done at cycle %0d", trial + 1, cycle);
       end
@@ -437,8 +613,68 @@ module lane_side_reset_tb;
 
     $display("lane_side_reset_tb: %0d side resets, %0d with the status toggle at 1, %0d with it acknowledged",
              trials, toggles_high, acknowledged_resets);
+  endtask
+
+  initial begin
+    string rate_name;
+    string clock_name;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    rate_fast = $test$plusargs("rate22");
+    on_core = $test$plusargs("on_core");
+    stopped_clock = $test$plusargs("stopped_clock");
+    if (!$value$plusargs("ppm=%f", ppm)) begin
+      ppm = 2400.0;
+    end
+    ppm_b = stopped_clock ? ppm : -ppm;
+    if (!$value$plusargs("trials=%d", trials)) begin
+      trials = stopped_clock ? 96 : 48;
+    end
+    core_period = rate_fast ? 0.888889 : 1.666667;
+    code_init();
+    source[0] = new(rate_fast, $urandom_range(0, 19));
+    source[1] = new(rate_fast, $urandom_range(0, 19));
+    request = '{8'h35, 8'hA6};
+    rate_name = rate_fast ? "22.5G" : "12G";
+    if (on_core) begin
+      clock_name = "core_clk";
+    end else if (stopped_clock) begin
+      clock_name = $sformatf("recovered clocks at +%0.0f ppm, stopped in each reset", ppm);
+    end else begin
+      clock_name = $sformatf("recovered clocks at +-%0.0f ppm", ppm);
+    end
+    $display("lane_side_reset_tb: %s, sides on %s, %0d trials, line shifts %0d and %0d", rate_name, clock_name,
+             trials, source[0].shift, source[1].shift);
+
+    core_rst_n = 1'b0;
+    rate_22g   = rate_fast;
+    timestamp  = '0;
+    a_cdr_lock = !on_core;
+    b_cdr_lock = !on_core;
+    a_rx_idle  = 1'b0;
+    b_rx_idle  = 1'b0;
+    a_rx_word  = '0;
+    b_rx_word  = '0;
+    lane_ctrl  = {16'd14175, 16'd4725, 16'd1575, 16'd495, 24'd921600, 24'd983040, 24'd4500000, 5'h1c};
+    cycles(20);
+    core_rst_n = 1'b1;
+
+    // lock both sides
+    wait_for_status(0);
+    wait_for_status(1);
+    $display("lane_side_reset_tb: both sides locked at cycle %0d, status %08h %08h, FEC %08h %08h", cycle,
+             lane_status[31:0], lane_status[63:32], fec_field(0), fec_field(1));
+
+    // reset the sides
+    if (stopped_clock) begin
+      stopped_clock_resets();
+    end else begin
+      random_resets();
+    end
     $display("lane_side_reset_tb: fields clear at most %0d cycles after the set", clear_latest);
-    if (failed_resets != "") begin
+    if (!stopped_clock && failed_resets != "") begin
       $display("lane_side_reset_tb: failed side resets (side and width):%s", failed_resets);
     end
     $display("lane_side_reset_tb: events 4 and 5: side A %0d and %0d, side B %0d and %0d", align_events[0],
