@@ -26,7 +26,7 @@ for file in "$rtl_root"/lane/*.sv "$rtl_root"/common/*.sv; do
 done
 models=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
         "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v")
-runs=("+seed=1" "+seed=2 +on_core" "+rate22 +seed=3" "+rate22 +on_core +seed=4")
+runs=("+seed=1" "+seed=2 +on_core" "+rate22 +seed=3" "+rate22 +on_core +seed=4" "+stopped_clock +seed=5")
 
 # Build at -O1 with loops kept rolled, because the line model's field tables
 # otherwise unroll into minutes of compilation
