@@ -209,18 +209,30 @@ proc buffer_bare_ports {} {
     }
   }
   set count 0
+  set kept 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
       continue
     }
     set bare 0
+    set port_buffers {}
     foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|TIE)} $master]} {
         set bare 1
+      } elseif {[regexp {^BUF} $master]} {
+        lappend port_buffers [$iterm getInst]
       }
     }
+
+    # Keep the buffers that placement's repair already put on the port, since
+    # timing repair may remove one and hang its loads on the port again
     if {!$bare} {
+      foreach inst $port_buffers {
+        $inst setDoNotTouch 1
+        incr kept
+      }
       continue
     }
     set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
@@ -237,7 +249,7 @@ proc buffer_bare_ports {} {
   if {[llength $buffers]} {
     set_dont_touch $buffers
   }
-  puts "layout: $count ports buffered"
+  puts "layout: $count ports buffered, $kept buffers kept on other ports"
 }
 
 # Give each output port a net of its own
