@@ -8,10 +8,10 @@ HANDOFF_STA    = sta -no_splash -threads 1 -exit
 # Runs and commits of the routed layouts that the views come from
 # Name the new ones on the command line after a rebuild, for example
 # make handoff LANE_RUN=39 LANE_COMMIT=0123abc.
-LANE_RUN    ?= 68
-LANE_COMMIT ?= 55f4173
-QUAD_RUN    ?= 69
-QUAD_COMMIT ?= 55f4173
+LANE_RUN    ?= 74
+LANE_COMMIT ?= 7aa71ef
+QUAD_RUN    ?= 75
+QUAD_COMMIT ?= 7aa71ef
 lane_RUN     = $(LANE_RUN)
 lane_COMMIT  = $(LANE_COMMIT)
 quad_RUN     = $(QUAD_RUN)
