@@ -302,8 +302,10 @@ the codeword whose block 0 holds the fourth pattern, or 41 cycles after it when 
 
 ``status_sync`` carries the receive domain's status (``align_lock``, the current request, the FEC counts)
 into core_clk as a toggle-qualified word: the source holds the word and flips a toggle, and the destination
-takes the word when the synchronized toggle changes and returns an acknowledge toggle. A change reaches the
-core side within 16 core cycles. The word bus is bounded by a maximum delay of one core period.
+takes the word when the synchronized toggle changes and returns an acknowledge toggle. A reset of either
+end returns the source's toggle to 0, and from that reset until its next word the destination takes a word
+only on a rising toggle, so a toggle withdrawn by the source's reset is never taken, however the receive
+clock runs during the reset. A change reaches the core side within 16 core cycles. The word bus is bounded by a maximum delay of one core period.
 
 ``coef_mirror`` drives ``b_tx_coef`` with side A's current request while ``mirror_en`` is 1, and with 0
 otherwise. ``b_tx_coef`` changes one core cycle after the request reaches the core side.
