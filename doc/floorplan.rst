@@ -4,8 +4,8 @@ Floorplan and clocking
 The quad is built in two levels. The lane partition ``snt_lane`` is laid out once and placed four times in
 the top ``snt_quad``, which stacks the four lanes from north to south with a band of SRAMs and top logic
 facing each pair of lane north edges. Every size below is derived by the floorplan stage from the netlist it
-is given, so the figures move with the RTL. The sizes here are those of lane run 68 and quad run 69, the
-layouts of commit 55f4173, read from their floorplan logs, their routed DEFs and the floorplan and layout
+is given, so the figures move with the RTL. The sizes here are those of lane run 74 and quad run 75, the
+layouts of commit 7aa71ef, read from their floorplan logs, their routed DEFs and the floorplan and layout
 checks. A figure from another run names that run. You build a level through placement with
 ``make lane-place`` or ``make quad-place``, and ``tools/README.rst`` lists the stages.
 
@@ -28,23 +28,23 @@ place of the enable multiplexers in synthesis, and the trees behind them are onl
    * - quantity
      - value
    * - synthesized cells
-     - 22,390 cells with 6,956 flops and 130 clock gates, 3,596.288 um2
+     - 22,442 cells with 6,958 flops and 130 clock gates, 3,600.327 um2
    * - scan flops over plain flops
-     - 6,916 x 0.0729 = 504.176 um2
+     - 6,918 x 0.0729 = 504.322 um2
    * - planned cell area, with 13% for the tree and repair
-     - (3,596.288 + 504.176) x 1.13 = 4,633.52 um2
+     - (3,600.327 + 504.322) x 1.13 = 4,638.25 um2
    * - core at 58%
-     - 7,988.8 um2, built as 126.414 x 63.720 um (2,341 sites, 236 rows), 8,055.1 um2
+     - 7,997.0 um2, built as 126.468 x 63.720 um (2,342 sites, 236 rows), 8,058.5 um2
    * - die, 1.08 um margin on each side
-     - 128.574 x 65.880 um
+     - 128.628 x 65.880 um
 
-Only the 6,916 plain flops are counted, because the 40 flops with an asynchronous clear have no scan twin.
-A 2:1 core of 7,988.8 um2 is 126.40 x 63.20 um. This rounds up to 2,341 sites and 235 rows, and the row
+Only the 6,918 plain flops are counted, because the 40 flops with an asynchronous clear have no scan twin.
+A 2:1 core of 7,997.0 um2 is 126.47 x 63.23 um. This rounds up to 2,342 sites and 235 rows, and the row
 count is then made even.
 
 The cells and scan flops alone fill 50.9% of the core. Placement and its repair bring the placed lane to
-53.2%, and the floorplan check accepts 48.3% to 58% at that point (58% divided by 1.13, less three points).
-The clock tree and the routed repair take the routed lane to 57.4%, with a core of 1.984:1, which the layout
+53.8%, and the floorplan check accepts 48.3% to 58% at that point (58% divided by 1.13, less three points).
+The clock tree and the routed repair take the routed lane to 57.3%, with a core of 1.985:1, which the layout
 check accepts within two points of 58%.
 
 Regions
@@ -83,7 +83,7 @@ and the top connection on the north edge on M5. Side A to B runs across the sout
 the west edge, ``b_tx_word`` low on the east edge) and B to A across the north half. Each recovered clock
 enters near the middle of its edge, next to its mux. The north edge carries, from west to east, the test
 pins and scan inputs, the A events, ``lane_status``, ``core_rst_n``, ``core_clk``, ``rate_22g``,
-``timestamp``, ``lane_ctrl``, the B events and the scan outputs. ``core_clk`` lands at x = 58.19 um.
+``timestamp``, ``lane_ctrl``, the B events and the scan outputs. ``core_clk`` lands at x = 58.24 um.
 
 Power grid
 ~~~~~~~~~~
@@ -125,20 +125,20 @@ chain and fails one that breaks, misses a lockup latch, or ends on another tree.
      - flops
      - trees
    * - 0
-     - 1,729 (1,404 + 325)
+     - 1,730 (1,404 + 326)
      - side A, core_clk
    * - 1
-     - 1,729 (1,404 + 325)
+     - 1,730 (1,404 + 326)
      - side A, core_clk
    * - 2
-     - 1,729 (1,404 + 325)
+     - 1,730 (1,404 + 326)
      - side B, core_clk
    * - 3
-     - 1,729 (1,404 + 325)
+     - 1,728 (1,404 + 324)
      - side B, core_clk
 
-The receive trees hold 2,808 scan flops each and the core_clk tree 1,300. The chains hold all 6,916 scan
-flops of the lane, each with one lockup latch (run 68, ``make lane-check``).
+The receive trees hold 2,808 scan flops each and the core_clk tree 1,302. The chains hold all 6,918 scan
+flops of the lane, each with one lockup latch (run 74, ``make lane-check``).
 
 Quad
 ----
@@ -179,15 +179,15 @@ router reaches no block pin that lies between tracks.
      - 65.88
      - lane, R0
 
-The core is 128.574 + 2 x 5.022 = 138.618 um wide and 4 x 65.88 + 2 x 70.20 + 10.80 = 414.720 um tall, and
-the die with its 1.08 um margins is 140.778 x 416.880 um (58,688 um2). The edge channels are 93 sites
+The core is 128.628 + 2 x 5.022 = 138.672 um wide and 4 x 65.88 + 2 x 70.20 + 10.80 = 414.720 um tall, and
+the die with its 1.08 um margins is 140.832 x 416.880 um (58,710 um2). The edge channels are 93 sites
 (5.022 um) each, and the centre channel is 40 rows (10.80 um), within the 12 um that a plain channel may take.
 As placed, the edge channels are 5.064 um wide on the west and 4.980 um on the east, and the centre channel
-10.776 um, because each lane sits on the routing tracks (``make check-quad``, run 69).
+10.776 um, because each lane sits on the routing tracks (``make check-quad``, run 75).
 
 A band must hold its four SRAMs, each with a 1.08 um halo all round and 4.32 um of room west of its pins,
-and half the top's logic at 55% density. The top's 1,778 um2 of cells come to 2,271 um2 with scan and its
-10% allowance (run 69), which needs a band of 44.5 um, so the SRAMs set the band. They block M1 to M4, so a
+and half the top's logic at 55% density. The top's 1,778.3 um2 of cells come to 2,270.5 um2 with scan and its
+10% allowance (run 75), which needs a band of 44.4 um, so the SRAMs set the band. They block M1 to M4, so a
 wire that crosses a band from east to west passes each SRAM column on M6 or in the rows above and below it.
 A band keeps 12.96 um (48 rows) of such rows on each side: 42.0 um plus two halos plus 2 x 12.96 um is
 70.08 um, rounded to 260 rows (70.20 um). With 45.36 um bands and four rows, the first global route of the
@@ -198,12 +198,12 @@ SRAMs
 
 The eight ``fakeram_256x64`` macros (16.72 x 42.0 um) are found by their master, numbered by the log that
 each serves, and spread evenly over each band, all R0 with their pins on the west edge, the last one flush
-with the core's east edge. Each has 17.89 to 17.95 um to its west, of which the 4.32 um next to the halo is a
+with the core's east edge. Each has 17.93 to 17.95 um to its west, of which the 4.32 um next to the halo is a
 soft blockage that keeps logic out during placement and leaves room for the hold buffers that come later.
 Each SRAM has 75 inputs, and five buffers an input take 27.3 um2. The floorplan check measures the free area
-there, 161.4 to 175.0 um2 on the placed quad of run 69. The lanes and SRAMs are placed on the routing tracks,
+there, 162.0 to 175.4 um2 on the placed quad of run 75. The lanes and SRAMs are placed on the routing tracks,
 up to 42 nm off the site and row grid, so the check holds each block's signal pins to their layers' tracks
-instead of its corner to the grid. Every item of the check passes on run 69's placement.
+instead of its corner to the grid. Every item of the check passes on run 75's placement.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ instead of its corner to the grid. Every item of the check passes on run 69's pl
      - y of their south edges (um)
    * - ``band01``
      - ``u_log0``, ``u_log2``, ``u_log1``, ``u_log3``
-     - 19.008, 53.676, 88.344, 122.958
+     - 19.008, 53.676, 88.344, 123.012
      - 293.760
    * - ``band23``
      - ``u_log4``, ``u_log6``, ``u_log5``, ``u_log7``
@@ -222,7 +222,7 @@ instead of its corner to the grid. Every item of the check passes on run 69's pl
      - 81.024
 
 The A-direction logs of a band sit west of the B-direction logs, under the lanes' A and B event pins. Each
-SRAM leaves 14.040 um to the lane south of it and 14.160 um to the lane north of it (run 69, from
+SRAM leaves 14.040 um to the lane south of it and 14.160 um to the lane north of it (run 75, from
 ``build/quad/final.def``).
 
 Regions
@@ -236,20 +236,20 @@ west to east and reaches the placed edges of the lanes beside it, so that no str
 counts as a plain channel. The centre region also takes the repeaters between the bands (see Placement and
 repair).
 
-.. list-table:: Regions of run 69 (``build/quad/final.def``)
+.. list-table:: Regions of run 75 (``build/quad/final.def``)
    :header-rows: 1
 
    * - region
      - x (um)
      - y (um)
    * - ``band01``
-     - 1.080 to 139.698
+     - 1.080 to 139.752
      - 279.720 to 349.920
    * - ``centre``
-     - 1.080 to 139.698
+     - 1.080 to 139.752
      - 203.064 to 213.840
    * - ``band23``
-     - 1.080 to 139.698
+     - 1.080 to 139.752
      - 66.984 to 137.184
 
 Pins
@@ -275,17 +275,17 @@ Clocking plan
 
 The core mux sits in the centre channel. A trunk of its own runs north and south from a buffer there to a
 tap at the middle of each band, and each tap feeds the two lane ``core_clk`` pins beside it. Because every
-lane is placed at the same x, the four lane clock pins share one x (64.33 um), and each tap lies half a band
+lane is placed at the same x, the four lane clock pins share one x (64.38 um), and each tap lies half a band
 (35.10 um) north or south of its two pins. The taps stand on the column between the second and third SRAMs
-of their band (x = 83.1 um), the nearest column free of SRAMs, so each branch is 18.8 + 35.1 um long and the
+of their band (x = 83.1 um), the nearest column free of SRAMs, so each branch is 18.7 + 35.1 um long and the
 trunk from the centre buffer to each tap about 106.4 um: the four pins are equally far from the mux. The
 clock-tree stage builds this trunk itself (``flow/clock_quad.tcl``) and balances it so that the lanes'
 registers arrive with the mean of the top's registers. Where the lanes are early it delays the trunk, and
-where they are late it delays the top's own tree by buffers beside the root (three on run 69). The tree
+where they are late it delays the top's own tree by buffers beside the root (two on run 75). The tree
 builder clocks the top's registers, and each SRAM takes a buffer of its own fed like the register leaf
 nearest to it. The column (``lane_trunk_x``, 83.1 um) and the lane's insertion that the balance aims at
-(``lane_clock_insertion``, 264 ps at SS with the late derate) are settings. On run 69 the column still lies
-between the SRAMs (70.40 to 88.34 um). On run 68 the lane's core_clk registers lie 234.7 to 254.1 ps after
+(``lane_clock_insertion``, 264 ps at SS with the late derate) are settings. On run 75 the column still lies
+between the SRAMs (70.40 to 88.34 um). On run 74 the lane's core_clk registers lie 240.6 to 263.1 ps after
 its pin at SS without the derate (``make check-lane``).
 
 .. list-table::

@@ -2,7 +2,7 @@ Integration guide
 =================
 
 ``snt_quad`` is one quad of the retimer: four lane partitions and a top with the clock root, the AXI4-Lite
-slave and eight log SRAMs, on a die of 140.778 x 416.880 um. You place four of them on the die, drive their
+slave and eight log SRAMs, on a die of 140.832 x 416.880 um. You place four of them on the die, drive their
 clocks, resets and PHY ports, and reach their registers over AXI4-Lite. The ports are listed in
 :doc:`interface`, section "Quad ports". This guide says how to drive them and gives the figures of the
 current layouts.
@@ -37,8 +37,12 @@ Every figure below names the run that made it, and each run has its row in the t
    * - runs 68 and 69
      - the routed lane (run 68), with its clock gates and its outline sized with a 13% allowance, and the
        routed quad on it (run 69), both on commit 55f4173
+   * - runs 74 and 75
+     - the routed lane (run 74), with the first-word guard of the status crossing, and the routed quad on it
+       (run 75), both on commit 7aa71ef, whose port buffering keeps the repair buffers that already serve a
+       port
 
-The outlines, cell counts, utilization and scan chain lengths are those of runs 68 and 69. The power and
+The outlines, cell counts, utilization and scan chain lengths are those of runs 74 and 75. The power and
 IR-drop figures below come from the sign-off of run 46. The clock, receive and transmit figures name runs 52
 and 53. Every other figure is that of run 42, whose layouts runs 43 to 46 rebuilt byte for byte.
 
@@ -48,10 +52,10 @@ functional mode at SS, TT and FF, the pin order, the scan description and a mani
 every file. You can also time the quad flat at the die level, from its netlist and SPEF and each lane's
 (``make flat-timing`` shows how).
 
-The quad holds 127,626 logic cells (4 x 26,970 in the lanes and 19,746 in the top, with taps, fill and decaps
-left out). SLVT cells make up 0.2% of the lane's, 2.1% of the top's and 0.5% of the whole, against the
-specification's 35%, and the routed lane fills 57.4% of its core (``make check-lane check-quad``, runs 68
-and 69).
+The quad holds 125,916 logic cells (4 x 26,732 in the lanes and 18,988 in the top, with taps, fill and decaps
+left out). SLVT cells make up 1.4% of the lane's, 2.5% of the top's and 1.6% of the whole, against the
+specification's 35%, and the routed lane fills 57.3% of its core (``make check-lane check-quad``, runs 74
+and 75).
 
 Clock pins
 ----------
@@ -386,7 +390,7 @@ Hold ``test_mode`` and ``scan_en`` at 0 in both functional modes. For scan, set 
 passes ``scan_clk`` to the core and configuration trees and to every lane, hold ``core_rst_n`` and
 ``cfg_rst_n`` high and the PLL and recovered clocks low, and shift with ``scan_en`` at 1.
 
-.. list-table:: Scan chains of runs 68 and 69 (``make lane-check quad-check``)
+.. list-table:: Scan chains of runs 74 and 75 (``make lane-check quad-check``)
    :header-rows: 1
 
    * - chains
@@ -395,16 +399,16 @@ passes ``scan_clk`` to the core and configuration trees and to every lane, hold 
      - output
    * - 4 in each lane
      - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]`` for lane N
-     - 1,729, 1,729, 1,729, 1,729
-     - inverted
+     - 1,730, 1,730, 1,730, 1,728
+     - true
    * - 4 in the top
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - 977, 977, 977, 974
-     - true on bits 16 to 18, inverted on bit 19
+     - inverted on bits 16 to 18, true on bit 19
 
-Every chain holds one lockup latch where it passes from one clock tree to the next. The output polarity
-comes from the scan simulation on the routed netlists of run 42, which has not been repeated on runs 68
-and 69.
+Every chain holds one lockup latch where it passes from one clock tree to the next. The output polarity is
+that of the scan descriptions which ``make handoff`` wrote from the routed databases of runs 74 and 75. The
+scan simulation on the routed netlists dates from run 42 and has not been repeated on runs 74 and 75.
 
 Only shift is timed. Outside the quad each scan port takes 30% of the 10 ns period, and the flat shift hold
 is +10.0 ps at FF (``make flat-timing``, run 42). Flops with an asynchronous clear, the reset synchronizers, the clock
@@ -441,7 +445,7 @@ Power grid
      - M1 to M7
      - M7 0.544 um wide, pairs every 10.8 um across the die, joined to each lane's M6 straps
 
-The quad's supply pins are its M7 straps. In run 69 each supply has 17 shapes: 13 straps across the die and
+The quad's supply pins are its M7 straps. In run 75 each supply has 17 shapes: 13 straps across the die and
 four shorter ones near the east edge, over the lanes, which stop short of the bands' easternmost SRAMs. Feed every one of them from the die's grid, at the
 same 10.8 um pitch, because the sign-off's IR-drop analysis takes every pin shape as an ideal supply.
 
@@ -538,9 +542,9 @@ list or among the open items of the README, each with the figure of the named ru
    * - lane clock trunk settings
      - ``lane_trunk_x`` (83.1 um) and ``lane_clock_insertion`` (264 ps) are settings
      -
-     - on run 69 the column still lies between the second and third SRAMs of each band, the lane's core_clk
-       registers lie 234.7 to 254.1 ps after its pin at SS without the derate (run 68), and the four lane
-       pins are 0.3 ps apart (``make check-lane check-quad``). A change of the floorplan or of the lane's tree needs them
+     - on run 75 the column still lies between the second and third SRAMs of each band, the lane's core_clk
+       registers lie 240.6 to 263.1 ps after its pin at SS without the derate (run 74), and the four lane
+       pins are 1.0 ps apart (``make check-lane check-quad``). A change of the floorplan or of the lane's tree needs them
        checked again
 
 The known risk of the requirements, the words crossing the lane within the latency bound, is analysed in
