@@ -34,13 +34,9 @@ Every figure below names the run that made it, and each run has its row in the t
        chains: ``make lane-final`` at 4 threads
    * - run 53
      - the quad on the lane of run 52, with ``make check-quad flat-timing handoff`` on both layouts
-   * - runs 68 and 69
-     - the routed lane (run 68), with its clock gates and its outline sized with a 13% allowance, and the
-       routed quad on it (run 69), both on commit 55f4173
    * - runs 74 and 75
-     - the routed lane (run 74), with the first-word guard of the status crossing, and the routed quad on it
-       (run 75), both on commit 7aa71ef, whose port buffering keeps the repair buffers that already serve a
-       port
+     - the routed lane (run 74), with its clock gates and its outline sized with a 13% allowance, and the
+       routed quad on it (run 75), both on commit 7aa71ef
 
 The outlines, cell counts, utilization and scan chain lengths are those of runs 74 and 75. The power and
 IR-drop figures below come from the sign-off of run 46. The clock, receive and transmit figures name runs 52
@@ -102,7 +98,7 @@ so you may change it at any time. The core mux disables the running leg, waits f
 synchronizer on the new clock, and then enables the new leg, so core_clk stops low for a few cycles and
 never gives a short pulse. Read ``QUAD_STATUS`` bit 0 (``rate_22g``) to see which leg runs.
 
-.. list-table:: Rate steps in the switch simulation on the routed netlists of runs 68 and 69, with their delays
+.. list-table:: Rate steps in the switch simulation on the routed netlists of runs 74 and 75, with their delays
    :header-rows: 1
 
    * - figure
@@ -110,20 +106,20 @@ never gives a short pulse. Read ``QUAD_STATUS`` bit 0 (``rate_22g``) to see whic
      - FF
      - limit
    * - rate steps
-     - 1,000 (500 each way), with 1,066 changes of ``rate_sel``
      - 1,000 (500 each way), with 1,064 changes of ``rate_sel``
+     - 1,000 (500 each way), with 1,066 changes of ``rate_sel``
      - at least 1,000
    * - shortest core_clk pulse, high and low
-     - 440.5 ps, 448.4 ps
-     - 441.3 ps, 447.6 ps
+     - 444.9 ps, 444.0 ps
+     - 442.7 ps, 446.2 ps
      - 400 ps (45% of 889 ps)
    * - longest core_clk gap
      - 7.6 ns
      - 7.5 ns
      -
    * - shortest receive-clock pulse over 1,000 switches a side, high and low
-     - 447.4 ps, 434.3 ps
-     - 442.7 ps, 441.6 ps
+     - 448.1 ps, 434.3 ps
+     - 443.0 ps, 441.4 ps
      - 400 ps
 
 The switch simulation runs the routed netlists with the delays of an SDF written from their parasitics, the
