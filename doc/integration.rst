@@ -37,8 +37,12 @@ Every figure below names the run that made it, and each run has its row in the t
    * - runs 74 and 75
      - the routed lane (run 74), with its clock gates and its outline sized with a 13% allowance, and the
        routed quad on it (run 75), both on commit 7aa71ef
+   * - run 76
+     - ``make signoff`` in a clean checkout of commit 6b681be with an empty build folder, which rebuilt runs
+       74 and 75 byte for byte, signed off both levels and passed the project's checks
 
-The outlines, cell counts, utilization and scan chain lengths are those of runs 74 and 75. The power and
+The outlines, cell counts, utilization, scan chains, the cfg_clk insertion, the flat shift hold and the switch
+simulation are those of runs 74 to 76. The power and
 IR-drop figures below come from the sign-off of run 46. The clock, receive and transmit figures name runs 52
 and 53. Every other figure is that of run 42, whose layouts runs 43 to 46 rebuilt byte for byte.
 
@@ -155,8 +159,8 @@ master must launch and capture on that clock, not on a copy of its own.
      - 797.8 ps less 53.3 ps of uncertainty (2,353.3 ps less 100 ps at 12G)
 
 ``cfg_clk_out`` stops while ``cfg_rst_n`` is low and restarts with a full first pulse, so reset the AXI
-master with the same reset. cfg_clk reaches its registers 376.8 ps after the core mux at SS and 207.9 ps at
-FF (limit 420 ps, ``make check-quad``, run 42). In scan shift ``cfg_clk_out`` carries ``scan_clk``.
+master with the same reset. cfg_clk reaches its registers 408.1 ps after the core mux at SS and 223.6 ps at
+FF (limit 420 ps, ``make check-quad``, run 75). In scan shift ``cfg_clk_out`` carries ``scan_clk``.
 
 In shift the port budgets count from the mean arrival of scan_clk at the registers. On the depth-8 layouts
 the flat timing found that mean over every register of the flat quad about 20 ps later than the quad's own
@@ -404,10 +408,10 @@ passes ``scan_clk`` to the core and configuration trees and to every lane, hold 
 
 Every chain holds one lockup latch where it passes from one clock tree to the next. The output polarity is
 that of the scan descriptions which ``make handoff`` wrote from the routed databases of runs 74 and 75. The
-scan simulation on the routed netlists dates from run 42 and has not been repeated on runs 74 and 75.
+scan simulation on the routed netlists of run 76, which rebuilt runs 74 and 75, flushed all 20 chains.
 
 Only shift is timed. Outside the quad each scan port takes 30% of the 10 ns period, and the flat shift hold
-is +10.0 ps at FF (``make flat-timing``, run 42). Flops with an asynchronous clear, the reset synchronizers, the clock
+is +7.9 ps at FF (``make flat-timing``, run 76). Flops with an asynchronous clear, the reset synchronizers, the clock
 muxes' enable and handshake flops and the cfg_clk divider are left out of the chains, so a scan test does
 not reach them.
 

@@ -796,6 +796,61 @@ record beside this table.
      - 0
      - 4,595 / 3,014
      - :doc:`016-port-faults`
+   * - 72
+     - cc85b6b
+     - lane
+     - routed ECO
+     - +81.7
+     - 0.0
+     - +2.0
+     - n/r
+     - 0
+     - n/r
+     - :doc:`018-status-crossing-stopped-clock`
+   * - 73
+     - cc85b6b
+     - quad
+     - routed ECO
+     - +49.4
+     - 0.0
+     - +3.9
+     - n/r
+     - 0
+     - n/r
+     - :doc:`018-status-crossing-stopped-clock`
+   * - 74
+     - 7aa71ef
+     - lane
+     - routed ECO
+     - +81.8
+     - 0.0
+     - +2.4
+     - 0
+     - 0
+     - 4,615
+     - :doc:`018-status-crossing-stopped-clock`
+   * - 75
+     - 7aa71ef
+     - quad
+     - routed ECO
+     - +48.7
+     - 0.0
+     - +2.0
+     - 92
+     - 0
+     - 42,693
+     - :doc:`018-status-crossing-stopped-clock`
+   * - 76
+     - 6b681be
+     - both
+     - sign-off
+     - +81.8 / +48.7
+     - 0.0
+     - +2.4 / +2.0
+     - n/r
+     - 0
+     - 4,584 / 2,958
+     - :doc:`018-status-crossing-stopped-clock`
 
 n/r: not recorded by that run. Runs 1 to 5 were made in separate build folders while the RTL changed; runs
 6 and 7 are ``make lane-place quad-place`` in ``build/`` on commit b61a4d3. They were repeated on commit
@@ -861,4 +916,10 @@ made.
 Runs 70 and 71 are ``make signoff SIGNOFF_ARGS=--record`` in clean checkouts with empty build folders, at 8
 threads. Each rebuilt runs 68 and 69 byte for byte. Run 70 stopped after the lane's sign-off, which failed
 only its crossing check; run 71 signed off both levels. Their figures are the sign-off's, lane before quad, with its cell area.
+
+Runs 72 to 75 are the layouts of record 018, each ``make lane-final lane-views`` or ``make quad-final`` at 8
+threads, with the sign-off's setup and hold (``--only slack,electrical,clocks``). Runs 72 and 73 were made
+over by runs 74 and 75 in the same build folder before their overflow and area were read. Run 76 is ``make
+signoff SIGNOFF_ARGS=--record`` in a clean checkout with an empty build folder at 8 threads, which rebuilt runs
+74 and 75 byte for byte; its figures are the sign-off's, lane before quad, with its cell area.
 

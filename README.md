@@ -8,99 +8,102 @@ TRAIN_Tx requests and mirrors them to the far transmitter. Events are logged in 
 AXI4-Lite. The quad is four copies of one hardened lane partition (`snt_lane`) and a top (`snt_quad`) with
 the SRAMs and the clock root.
 
-![Routed quad, run 69, 140.8 x 416.9 um](doc/images/quad_routed.png)
+![Routed quad, run 75, 140.8 x 416.9 um](doc/images/quad_routed.png)
 
-## Current state: the port mends, signed off by run 71
+## Current state: signed off by run 76
 
-The lane's and the quad's ports had five faults, each now mended at its cause and covered by a unit
-testbench that fails on the RTL before the mend (commit c40ef40) and passes after it (`make unit`, part of
-`make ci`). Both levels were laid out again with the mends (lane run 68, quad run 69) and signed off in
-full by run 71, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 20fbf6d with an empty
-build folder: **SIGNOFF PASS** at both levels. The commits after 20fbf6d change documents, report excerpts, unit
-testbenches and their mutant lists, and the switch simulation's scripts, and no file that a layout or a
-sign-off check reads. Run records `runs/016-port-faults.rst` and `runs/017-switch-simulation-with-delays.rst` give the
-details.
+The lane's and the quad's ports had five faults, each mended at its cause and covered by a unit testbench
+that fails on the RTL before its mend and passes after it (`make unit`, part of `make ci`). Both levels were
+laid out with every mend (lane run 74, quad run 75, commit 7aa71ef) and signed off in full by run 76, `make
+signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 6b681be with an empty build folder: **SIGNOFF
+PASS** at both levels. The commits after 6b681be change documents, report excerpts and their check reports,
+and no file that a layout or a sign-off check reads. Run records `runs/016-port-faults.rst` and
+`runs/018-status-crossing-stopped-clock.rst` give the details.
 
 | fault at the ports | cause | mend | unit testbench |
 |---|---|---|---|
 | a recovered clock that stops while words pass sends a stale buffer entry to the far side | the elastic buffer's range check is a cycle late, so the read at level 0 was valid, and an insert there read a stale unit tag and masked the stop | a read is valid only at a level of 1 to `LEVEL_LIMIT`, and no insert is taken at level 0 | `tb/unit/run_elastic_buffer.sh` |
 | a core reset during an AXI access can hang the register interface | the bridge's two state flops took the asynchronous reset as data, and could load HOLD without RESULT | the bridge's sequencer takes the reset through a two-stage synchronizer | `tb/unit/run_cfg_bridge_reset.sh` |
-| a side reset of one or two cycles brings back the old status and logs events 4 and 5 | the source's reset withdrew an acknowledged request toggle, which the receiver, out of its short reset, took from the old held word | the receiver takes nothing while it sees the source in reset, and its reset lasts two cycles beyond the bit | `tb/unit/run_status_sync.sh`, `tb/unit/run_lane_side_reset.sh` |
+| a one-cycle side reset brings back the old status and logs events 4 and 5, also with the receive clock stopped during the reset | the source's reset withdraws a request toggle that the receiver may have acknowledged, and the receiver took the withdrawal from the old held word | from either reset until its first capture the receiver takes only a rising toggle, which the first word after a reset always gives and a withdrawal never does. It takes nothing while it sees the source in reset, and its reset lasts two cycles beyond the bit | `tb/unit/run_status_sync.sh`, `tb/unit/run_lane_side_reset.sh` (run `+stopped_clock`) |
 | the codeword with which block lock is lost is decoded at two framings and miscounted | the aligner slipped at the losing check, inside the codeword | the aligner slips only while hunting | `tb/unit/run_lock_loss.sh` |
 | with `OOB_IDLE_MAX` at 0xFFFF the OOB detector never re-arms | the gap's duration saturated at 0xFFFF | the duration has a 17th bit | `tb/unit/run_oob_detect.sh` |
 
-Run 71's verdicts and main figures:
+Run 76's verdicts and main figures:
 
-| run 71 | verdict | checks | figures |
+| run 76 | verdict | checks | figures |
 |---|---|---|---|
-| lane, `make signoff-lane` | **SIGNOFF PASS** | 28 passed; lock, frozen, macros, antenna, levels and record not applicable | setup +37.5 ps, hold +1.7 ps, IR 0.13%, 13.55 mW, mutants 27 of 30 and 19 of 20, coverage 100% |
-| quad, `make signoff-quad` | **SIGNOFF PASS** | 30 passed, `levels` against the lane's run among them; lock, frozen, antenna and record not applicable | setup +83.5 ps, hold +3.8 ps, IR 0.60%, 113.2 mW as the sign-off counts it, mutants 27 of 30 and 17 of 20, coverage 100% of lines and 99.7% of branches |
-| project checks and netlist simulations, in `make signoff` | passed, exit status 0 after 158 minutes | `lane-check quad-check check-lane check-quad flat-timing`, `switch-sim xprop-sim scan-sim` | `runs/checks/` |
+| lane, `make signoff-lane` | **SIGNOFF PASS** | 28 passed; lock, frozen, macros, antenna, levels and record not applicable | setup +81.8 ps, hold +2.4 ps, IR 0.14%, 13.54 mW, mutants 27 of 30 and 19 of 20, coverage 100% |
+| quad, `make signoff-quad` | **SIGNOFF PASS** | 30 passed, `levels` against the lane's run among them; lock, frozen, antenna and record not applicable | setup +48.7 ps, hold +2.0 ps, IR 0.60%, 113.1 mW as the sign-off counts it, mutants 27 of 30 and 17 of 20, coverage 100% of lines and 99.7% of branches |
+| project checks and netlist simulations, in `make signoff` | passed, exit status 0 after 175 minutes | `lane-check quad-check check-lane check-quad flat-timing`, `switch-sim xprop-sim scan-sim` | `runs/checks/` |
 
-| target | specification | measured in run 71 | source |
+| target | specification | measured in run 76 | source |
 |---|---|---|---|
-| flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | func22 setup +33.0 ps at SS, hold +5.5 ps at FF; func12 +339.2 / +5.5 ps; transmit ports +80.7 / +49.4 ps | `make flat-timing` |
-| lane clocks | core_clk within 300 ps of the pin, receive clocks within 350 ps, skew 80 ps | core_clk 274.1 ps, receive clocks at most 332.2 ps, skew at most 28.7 ps, at SS | `make check-lane` |
-| quad clocks | core_clk 595 ps from the mux, 100 ps of skew with the lanes; cfg_clk 420 ps; lane pins within 20 ps | 446.5 ps, 85.2 ps at SS; cfg_clk 375.6 ps; pins 0.3 ps apart | `make check-quad` |
-| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 128.574 x 65.880 um (8,470.5 um2), quad 140.778 x 416.880 um (58,688 um2) | sign-off `goals` |
-| SLVT share, lane utilization | 35% at most; 58% within 2 points, 2:1 | lane 0.2%, top 2.1%, quad with lanes 0.5%; 57.4%, 1.984:1 | `make check-lane check-quad` |
-| placed cells | about 119,000 as planned; the specification's Size section corrects it | 127,626 logic cells (4 x 26,970 + 19,746) | `make check-quad` |
-| mux pulses | none under 400 ps over 1,000 switches a side and 1,000 rate steps | 434.3 ps (receive, low) and 440.5 ps (core_clk, high) at SS, with the routed delays | record 017, `runs/checks/netsim_delays.txt` |
-| scan shift | every chain flushes | lane 4 chains of 1,729 flops, quad's own 977, 977, 977 and 974; all 20 quad chains pass | scan simulation, `runs/checks/netsim.txt` |
+| flat timing of the quad with its lanes | setup and hold at least 0, every mode, SS and FF | func22 setup +38.3 ps at SS, hold +8.6 ps at FF; func12 +332.3 / +8.6 ps; transmit ports +128.8 / +42.8 ps | `make flat-timing` |
+| lane clocks | core_clk within 300 ps of the pin, receive clocks within 350 ps, skew 80 ps | core_clk 283.4 ps, receive clocks at most 340.6 ps, skew at most 22.9 ps, at SS | `make check-lane` |
+| quad clocks | core_clk 595 ps from the mux, 100 ps of skew with the lanes; cfg_clk 420 ps; lane pins within 20 ps | 435.8 ps, 44.0 ps at SS; cfg_clk 408.1 ps; pins 1.0 ps apart | `make check-quad` |
+| outline goals | lane die at most 9,250 um2, quad 62,800 um2 | lane 128.628 x 65.880 um (8,474.0 um2), quad 140.832 x 416.880 um (58,710 um2) | sign-off `goals` |
+| SLVT share, lane utilization | 35% at most; 58% within 2 points, 2:1 | lane 1.4%, top 2.5%, quad with lanes 1.6%; 57.3%, 1.985:1 | `make check-lane check-quad` |
+| placed cells | about 119,000 as planned; the specification's Size section corrects it | 125,916 logic cells (4 x 26,732 + 18,988) | `make check-quad` |
+| mux pulses | none under 400 ps over 1,000 switches a side and 1,000 rate steps | 434.3 ps (receive, low, SS) and 442.7 ps (core_clk, high, FF), with the routed delays of runs 74 and 75 | switch simulation, `runs/checks/netsim.txt` |
+| scan shift | every chain flushes | lane 4 chains of 1,730, 1,730, 1,730 and 1,728 flops, quad's own 977, 977, 977 and 974; all 20 quad chains pass | scan simulation, `runs/checks/netsim.txt` |
 | throughput, occupancy, latency | 1,000 words per 1,000; 4 words stored; 6 cycles plus 4 to 8 words | 1000; at least 4 words at both rates; 12 cycles at 12G, 25 at 22.5G (a listed miss) | sign-off `bench` |
 
 In the clean checkout the lock check has no locked copies beside it and is not applicable; in the working
 tree `signoff run signoff/LEVEL.toml --only lock` passes at both levels. `record` is not applicable because
-`--record` renewed `runs/signoff.csv`. Excerpts of the two sign-offs are `runs/signoff/lane-run71.txt` and
-`runs/signoff/quad-run71.txt`.
+`--record` renewed `runs/signoff.csv`. Excerpts of the two sign-offs are `runs/signoff/lane-run76.txt` and
+`runs/signoff/quad-run76.txt`.
 
-The switch simulation now runs the routed netlists with the delays of an SDF written from their parasitics
-(`make switch-sim NETSIM_STAGE=final`, record 017): over 1,000 switches a side and 1,000 rate steps the
-shortest receive-clock pulse is 434.3 ps (low, at SS) and the shortest core_clk pulse 440.5 ps (high, at
-SS), against 400 ps, on the netlists of runs 68 and 69 at commit c11bd76. Run 71's own `make signoff` ran
-the switch simulation of commit 20fbf6d, which has no delays and checks the muxes' logic only.
-`make switch-sim-slow-leg` plants 60 ps on one leg of each mux and passes only when both levels fail.
+Run 76's `make signoff` ran the switch simulation on the routed netlists with their SDF at SS and FF, and
+gave the same figures as `make switch-sim NETSIM_STAGE=final` on runs 74 and 75 at commit 7aa71ef.
+`make switch-sim-slow-leg`, which plants 60 ps on one leg of each mux and passes only when both levels fail,
+was last run on runs 68 and 69 (record 017).
 
-The specification and interface now settle eleven behaviours that they left open, among them where
-block-lock hunting restarts after a loss, which the aligner's mend changed.
-
-Power by `make power` in run 71, at TT (the sign-off's power corner), from simulation of the routed
+Power by `make power` in run 76, at TT (the sign-off's power corner), from simulation of the routed
 netlists without delays, with each SRAM at 3 mW as the specification counts it (release 1.0's figures from
 record 012, on its own layouts):
 
 | level | func22 | func12 | shift |
 |---|---|---|---|
-| lane | 13.61 mW (22.10, -38.4%) | 3.58 mW (9.76, -63.3%) | 2.62 mW (2.83) |
-| quad with lanes and SRAMs | 88.09 mW (121.65) | 43.68 mW (68.30) | 36.39 mW (37.30) |
-| quad's own logic, without lanes and SRAMs | 9.77 mW (9.62, +1.6%) | 5.35 mW (5.27, +1.5%) | 1.86 mW (1.94) |
+| lane | 13.60 mW (22.10, -38.5%) | 3.58 mW (9.76, -63.3%) | 2.63 mW (2.83) |
+| quad with lanes and SRAMs | 88.02 mW (121.65) | 43.65 mW (68.30) | 36.41 mW (37.30) |
+| quad's own logic, without lanes and SRAMs | 9.76 mW (9.62, +1.5%) | 5.35 mW (5.27, +1.6%) | 1.85 mW (1.94) |
 
 The lane's clock gates (the specification's Power section) meet both of the lane's aims, at least 10% less
-in func22 and 25% less in func12. The lane's own sign-off gives 13.55 mW in func22. The tables by unit and
+in func22 and 25% less in func12. The lane's own sign-off gives 13.54 mW in func22. The tables by unit and
 category are in `build/power/` after `make power`.
 
 What is open:
 
-- The top gates no register group, so the quad's own logic draws 1.6% more than release 1.0 in func22 and
-  1.5% more in func12, against the aim of 10% less. The buffers that hold the top's tree back for the gated
-  lanes (three on run 69) add to its clock power. Two attempts with inferred gates in the top broke core_clk
-  skew and cfg_clk insertion (record 015).
+- The top gates no register group, so the quad's own logic draws 1.5% more than release 1.0 in func22 and
+  1.6% more in func12, against the aim of 10% less. The buffers that hold the top's tree back for the gated
+  lanes add to its clock power. Two attempts with inferred gates in the top broke core_clk skew and cfg_clk
+  insertion (record 015).
 - At 22.5G a word takes up to 25 cycles against the 14 of the latency target, because only a whole idle
-  codeword keeps the far receiver's framing (`latency22` in `tb/pending`, bench figure of run 71).
+  codeword keeps the far receiver's framing (`latency22` in `tb/pending`, bench figure of run 76).
 - The sign-off counts each SRAM at its Liberty power plus 3 mW (`power.macro_mw` in the locked quad limits),
   where the specification counts 3 mW in all, so its quad power figure is higher than the project's and the
   IR drop is taken at a higher current than specified.
-- The lane's hold margin at its own sign-off is 1.7 ps (run 71). Flat timing of the quad with its lanes
-  reads +5.5 ps at FF, so the margin holds there, but it is thin.
+- Hold margins are thin at both levels' own sign-offs: lane +2.4 ps, quad +2.0 ps (run 76). Flat timing of
+  the quad with its lanes reads +8.6 ps at FF.
+- The clock pin of cfg_clk's divider hangs on core_clk's root net and is the quad's closest clock pin to the
+  60 ps slew limit. It read 49.2 ps on run 75 but 64.9 ps (a failure) on run 73, a layout that differed
+  only in the lane's view and a few repair buffers (record 018). cfg_clk's insertion is 408.1 ps against 420.
 - Survivors of the lane's mutant draw (27 of 30, 19 of 20): the mux's reset synchronizer stage, which no
   port can tell apart, and three in the clock gates, each killed by a unit testbench
-  (`tests/cases/mutant_notes.rst`). The quad's are in `tests/cases/mutant_notes_quad.rst`.
+  (`tests/cases/mutant_notes.rst`). The quad's are in `tests/cases/mutant_notes_quad.rst`. The status
+  crossing's own mutant list leaves `first_word_source_only` alive, since in the lane both ends of the
+  crossing are always reset together (`tb/unit/mutate_status_sync.sh` reports `MUTANTS FAIL` for it).
+- The lane side-reset testbench's stopped-clock run is at 12G only, where the FEC fields are 0, and its
+  restart at 0 ps after a core edge relies on the simulator's event order. The status crossing bench covers
+  22.5G at the unit.
 - The switch simulation with delays ran with one seed, without the cells' timing checks, and with the lanes
-  as a stub in the quad's run (record 017). The four-state and scan simulations of run 71 ran without
-  delays.
+  as a stub in the quad's run (`runs/017-switch-simulation-with-delays.rst`). The four-state and scan
+  simulations of run 76 ran without delays.
 - After a bit slipped on the line, the codewords read at the old framing before the lock is lost are
   counted as uncorrectable, as any receiver would count them. The bridge's reset test skews the reset's
-  arrival by one edge between flops and does not model metastability.
-- The lane testbench's runs took 52 s in the sign-off's bench check, over the 40 s that the command asks
+  arrival by one edge between flops and does not model metastability, and the status crossing bench models
+  a late synchronizer stage by forcing it.
+- The lane testbench's runs took 44 s in the sign-off's bench check, over the 40 s that the command asks
   for (a note, not a failure).
 
 ## Release 1.0
@@ -129,7 +132,7 @@ of the release build is `runs/011-release.rst`.
 
 Release 1.0's hand-off views come from `make handoff` on the layouts of run 46 and are listed in
 `doc/release_notes.rst`; they are the `views/` of commit 220da02. The `views/` of the current state come
-from lane run 68 and quad run 69 (commit c654ba3), which run 71 rebuilt byte for byte and signed off.
+from lane run 74 and quad run 75 (commit 6b681be), which run 76 rebuilt byte for byte and signed off.
 The text views (LEF, Liberty per mode and corner, SDC per mode, pin order, scan description and manifest)
 are kept in `views/`, and each level's sign-off found them equal to the ones it had just built. GDS, DEF,
 netlists and SPEF are rebuilt by `make handoff` and named by checksum in `views/*/manifest.txt`.
@@ -242,8 +245,8 @@ This is what `.ci/run` calls. In one make (`CI_JOBS=6`) it runs the sign-off com
 coverage and mutant checks on both levels, the lane flow through global placement and scan stitch with its
 floorplan and scan checks, equivalence of the placed lane netlist against the RTL, the sign-off command's
 early run on both levels (the lane on its placed DEF, the quad on its synthesized netlist), and every unit
-testbench in `tb/unit` (`make unit`, 19 benches in 2 minutes). A fresh clone of commit ee83617 run through
-`.ci/run` with an empty HOME passed every step in 1,156 s (19 minutes), while run 71's quad sign-off ran
+testbench in `tb/unit` (`make unit`, 19 benches in 2 minutes). A fresh clone of commit 1c9e8e9 run through
+`.ci/run` with an empty HOME passed every step in 1,516 s (25 minutes), while run 76's quad sign-off ran
 beside it. The two levels' bench, coverage and mutant runs take nearly all of it.
 
 `make signoff` builds both levels from the RTL to GDS with their hand-off views, runs the full sign-off of
