@@ -16,8 +16,8 @@ The lane's and the quad's ports had five faults, each mended at its cause and co
 that fails on the RTL before its mend and passes after it (`make unit`, part of `make ci`). Both levels were
 laid out with every mend (lane run 74, quad run 75, commit 7aa71ef) and signed off in full by run 76, `make
 signoff SIGNOFF_ARGS=--record` in a clean checkout of commit 6b681be with an empty build folder: **SIGNOFF
-PASS** at both levels. The commits after 6b681be change documents, report excerpts and their check reports,
-and no file that a layout or a sign-off check reads. Run records `runs/016-port-faults.rst` and
+PASS** at both levels. The commits after 6b681be change documents, pictures, report excerpts and check reports, and
+`runs/signoff.csv` as run 76's `--record` wrote it, and no file that a layout reads. Run records `runs/016-port-faults.rst` and
 `runs/018-status-crossing-stopped-clock.rst` give the details.
 
 | fault at the ports | cause | mend | unit testbench |
