@@ -93,6 +93,11 @@ What is open:
   (`tests/cases/mutant_notes.rst`). The quad's are in `tests/cases/mutant_notes_quad.rst`. The status
   crossing's own mutant list leaves `first_word_source_only` alive, since in the lane both ends of the
   crossing are always reset together (`tb/unit/mutate_status_sync.sh` reports `MUTANTS FAIL` for it).
+- The quad's tree is balanced against `lane_clock_insertion`, a setting of 264 ps at SS with the late
+  derate, chosen on the lane of run 68. Run 74's lane reaches its core_clk registers 240.6 to 263.1 ps after
+  its pin at SS without the derate (234.7 to 254.1 on run 68), and the setting was not renewed. The quad's
+  core_clk skew with its lanes is 44.0 ps at SS on run 75 (limit 100) and flat timing passes, so the setting
+  still serves, but it no longer matches the lane.
 - The lane side-reset testbench's stopped-clock run is at 12G only, where the FEC fields are 0, and its
   restart at 0 ps after a core edge relies on the simulator's event order. The status crossing bench covers
   22.5G at the unit.
